@@ -224,7 +224,7 @@ Register map
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``RUN``, bit 1 ``COMMIT_PENDING``, bit 2 ``BUSY`` (a frame in compute or in drain)
+     - bit 0 ``RUN``, bit 1 ``COMMIT_PENDING``, bit 2 ``BUSY`` (a frame in compute or in drain), bit 3 ``GRU`` (a GRU phase runs)
    * - 0x000C
      - ``RECORD_ERRORS``
      - RW

@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it, and a second review of the plan followed. Each finding below gives the failing case, its severity, the fix that the design carries, and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Record B's hidden state reaches the single holding register before record A's frame has copied it, so frame A runs its GRU on B's state.
+     - serious
+     - The holding register has a full flag and ``s_axis_tready`` stays low at beat 0 while it is set. The state is copied into register-file entries 4 to 7 once the frame in compute has finished its combine.
+     - ``idle`` (back-to-back records from idle with distinct hidden states), ``workload``
+   * - R2
+     - The itemized frame time came to about 2,100 cycles against the 2,048 that 4,100 streams need.
+     - serious
+     - One activation unit per GRU lane, r and z rows first, the dense layer from the last h' write, band logarithms taken as bands complete, and the next filter pass issued behind the last update read. The budget is derived from the RTL in the frame schedule.
+     - ``workload``, figure ``frame_cycles`` against 2,048
+   * - R3
+     - (a) During a core reset the slave never got an acknowledge and held HREADYOUT low. (b) After a fab reset during a long access, an old acknowledge completed the next request with OKAY unserved.
+     - serious
+     - A synchronized ``core_ready`` level gives ERROR while low and ends a waiting transfer with ERROR when it falls. The core drops a request that fell before it was served, and the slave raises a request after its reset only once the acknowledge is low. The crossing's data registers take no reset.
+     - ``fab_reset``, ``core_reset_ahb``
+   * - R4
+     - A core reset after output beat 150 made the receiver see 441 beats as one record.
+     - serious
+     - ``m_axis_tuser`` marks beat 0 of every output record.
+     - ``core_reset_out``
+   * - R5
+     - A synchronously reset TREADY flop stayed high in the edge at which the reset asserted, so the sender counted a beat that the cleared skid buffer lost.
+     - serious
+     - TREADY and TVALID are cleared at the edge at which the clock-aligned domain reset asserts, and are gated by it (see also S1).
+     - ``core_reset_in``
+   * - R6
+     - Two full-height stream strips left the logic 31% of the core and no room for macro halos.
+     - serious
+     - The logic band runs edge to edge above a centred macro row, with about 20 um at each end of the row and 2 um halos on sides without a channel.
+     - first placement: density map and macro check in the run records
+   * - R7
+     - A register-file region over one 16.72 um macro held at most 1,003 um2 for about 810 um2 of array after scan.
+     - serious
+     - A region of about 1,500 um2 at about 55% density, drawn from the synthesized array.
+     - first placement: the ``regfile`` path group's slack in the run records
+   * - R8
+     - V = E / P in 16-bit parts cannot span 60 dB of reference power.
+     - minor
+     - The reciprocal is a 16-bit mantissa and a shift, and the shift is applied after step x mantissa x E.
+     - ``corners`` (quiet and loud reference bins)
+   * - R9
+     - Clock gates closed during reset left gated state random.
+     - minor
+     - Every clock gate is forced open while its domain is in reset.
+     - gate-level runs from random starts
+   * - R10
+     - Leaving test mode released shifted state into function.
+     - minor
+     - While ``test_mode`` is high the reset synchronizers are held asserted, so each domain leaves test mode in reset.
+     - scan shift simulation, ending with a return to functional mode
+   * - R11
+     - GRU memory rows or band edges written during a frame gave results that depended on handshake timing.
+     - minor
+     - GRU memory accesses wait while a GRU phase runs, and staged settings take effect only after a commit, when no frame is in compute.
+     - ``config``
+   * - R12
+     - A core reset kept the GRU memory but lost the configuration silently.
+     - minor
+     - The ``RUN`` bit, cleared by the core reset, holds ``s_axis_tready`` low until software sets it again.
+     - ``core_reset_in``
+   * - R13
+     - P = 0 and a zero band energy have no leading one, forming conj(X) by negation wraps -1.0, and two full-scale products overflow a 32-bit sum.
+     - minor
+     - Both zero cases are defined in the specification, the update exchanges additions and subtractions, and sums carry the bits they need.
+     - ``corners``
+   * - R14
+     - The ``func`` port budget cannot hold on ``scan_out``, which chains 0 to 14 drive from ``core_clk`` flops.
+     - minor
+     - Scan ports are timed in ``shift`` only, and the ``func`` constraints cut the scan outputs with a commented exception.
+     - ``signoff run --early`` in both modes, in CI
+   * - R15
+     - The locked cell count was said to double the planned size.
+     - not adopted
+     - The locked figure is a ceiling at twice the estimate, and the planned size stays 54,000, tracked at each synthesis with ``LANES``.
+     - cell count in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The reset synchronizer's output falls at any point in the cycle but feeds synchronous logic, SRAM controls and the live stream ports. A core reset just before an edge could leave a GRU memory read-modify-write half done and make TREADY or TVALID change within the setup window of the neighbours.
+     - serious
+     - Each reset synchronizer is followed by two plain flops of its domain, and every synchronous reset, port gate and clock-gate override is driven from the last one, so assertion falls on a clock edge too.
+     - ``core_reset_in``, ``core_reset_ahb`` (row read back whole)
+   * - S2
+     - An address phase taken in the first cycles after a fab reset, while the slave is still held in reset, was answered OKAY and lost, so software believed a write of ``RUN`` had landed.
+     - serious
+     - A data-phase-pending flop outside the reset holds HREADYOUT low for such a transfer and ends it with ERROR after the release.
+     - ``fab_reset``
+   * - S3
+     - Band edges written after a commit but before the next frame start were copied half old and half new, giving a set that was never committed.
+     - serious
+     - Writes to staged registers get ERROR while a commit is pending, and ``COMMIT_PENDING`` is readable.
+     - ``ahb``, ``config``
