@@ -182,7 +182,7 @@ def band_of(starts):
     return [sum(1 for band in range(1, BANDS) if starts[band] <= k) for k in range(BINS)]
 
 
-# GRU memory layout
+# gru memory layout
 GATES = ("r", "z", "n")
 
 
@@ -549,8 +549,12 @@ def main(arguments):
         return 2
     folder = Path(arguments[0])
     expected = read_hex(folder / "out.hex")
+    frames = replay(folder)
     failures = 0
-    for index, (config, gmem, beats) in enumerate(replay(folder)):
+    if len(expected) != len(frames) * OUTPUT_BEATS:
+        print(f"out.hex has {len(expected)} beats, the stream gives {len(frames)} good records")
+        failures += 1
+    for index, (config, gmem, beats) in enumerate(frames):
         out, trace = run_frame(config, gmem, beats)
         for beat, data in enumerate(out):
             line = int(format_output(beat, data), 16)
@@ -561,7 +565,7 @@ def main(arguments):
                 break
         if len(arguments) == 2 and index == int(arguments[1]):
             show(trace)
-    print(f"{folder}: {len(expected) // OUTPUT_BEATS} records in out.hex, {failures} differ from the model")
+    print(f"{folder}: {len(frames)} records, {failures} differ from the model")
     return 1 if failures else 0
 
 

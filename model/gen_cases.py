@@ -8,8 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import aec_model as model
 from aec_model import BANDS, BINS, HIDDEN, PARTITIONS, Config, Record
 
-# Every file under tests/cases is written by this script from fixed seeds.
-# Run it again and commit its output with it whenever the model or a case changes.
+# every file under tests/cases is generated here from fixed seeds, so rerun this
+# script and commit its output whenever the model or a case changes
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 # echo path scale of each partition, Q2.14
@@ -153,7 +153,7 @@ def case_corners():
     config = Config()
     gmem = model.pack_gmem(corner_gru(rng))
 
-    # power range, zero power and an empty band
+    # power range and a band with zero energy
     record = make_record(rng)
     for k in range(16):
         record.power[k] = 0
