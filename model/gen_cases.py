@@ -139,6 +139,10 @@ def corner_gru(rng):
         gru["bh_" + gate][negative] = -(1 << 16)
     gru["Wx_n"][5] = [-128] * HIDDEN
     gru["bx_n"][5] = -(1 << 16)
+
+    # an update gate that follows h keeps h' at full scale for the dense layer
+    for neuron in range(6, HIDDEN):
+        gru["Wh_z"][neuron] = [127] * HIDDEN
     for positive, negative in ((0, 1), (16, 17)):
         gru["Wd"][positive] = [127] * HIDDEN
         gru["bd"][positive] = 1 << 16
