@@ -249,7 +249,7 @@ Register map
      - ``LOG_OFFSET``
      - RW, staged
      - 0x14001400
-     - bits 15:0 residual offset o_e, bits 31:16 reference offset o_x
+     - bits 15:0 residual offset o_e, bits 31:16 reference offset o_x, both unsigned
    * - 0x0020 to 0x002C
      - ``BAND_START0`` to ``BAND_START3``
      - RW, staged
@@ -266,7 +266,7 @@ Unused register bits read 0 and ignore writes.
 Staged configuration
 ~~~~~~~~~~~~~~~~~~~~
 
-``GRU_SHIFT``, ``LOG_SHIFT``, ``LOG_OFFSET`` and ``BAND_START*`` are staged. A read returns the staged value. Writing 1 to ``CTRL.COMMIT`` sets ``COMMIT_PENDING``, and the staged values are copied to the working registers in the first cycle in which no frame is in compute. A frame that starts in that cycle uses the new values, and a frame in compute keeps the values it started with. The copy clears ``COMMIT_PENDING``. While it is set, a write to a staged register gets ERROR and leaves the register unchanged, so a frame never sees a set that was not committed. Software polls ``STATUS.COMMIT_PENDING`` before it writes the next set.
+``GRU_SHIFT``, ``LOG_SHIFT``, ``LOG_OFFSET`` and ``BAND_START*`` are staged. A read returns the staged value. Writing 1 to ``CTRL.COMMIT`` sets ``COMMIT_PENDING``, and the staged values are copied to the working registers at the next frame boundary: at once when no frame is in compute, otherwise when the frame in compute ends its update, before the next frame starts its filter pass. A frame in compute keeps the values it started with, and every later frame uses the new ones. A write to ``CTRL`` also writes ``RUN`` from bit 0. The copy clears ``COMMIT_PENDING``. While it is set, a write to a staged register gets ERROR and leaves the register unchanged, so a frame never sees a set that was not committed. Software polls ``STATUS.COMMIT_PENDING`` before it writes the next set.
 
 GRU memory access
 ~~~~~~~~~~~~~~~~~
