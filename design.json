@@ -13,6 +13,8 @@
     "rtl/aec_gru.sv",
     "rtl/aec_cmac_lane.sv",
     "rtl/aec_recip.sv",
+    "rtl/aec_step.sv",
+    "rtl/aec_band.sv",
     "rtl/aec_feature.sv",
     "rtl/aec_scaler.sv",
     "rtl/aec_stream_in.sv",

@@ -1,0 +1,111 @@
+module aec_recip (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        valid_in,
+  input  logic [31:0] power,
+  output logic        valid_out,
+  output logic [4:0]  shift,
+  output logic [15:0] mantissa
+);
+
+  logic [31:0] normal [6];
+  logic [4:0]  zeros;
+
+  // leading-zero normalize
+  always_comb begin
+    normal[0] = power;
+    for (int level = 0; level < 5; level++) begin
+      int width;
+      width = 16 >> level;
+      zeros[4-level] = normal[level][31 -: 16] >> (16 - width) == 16'd0;
+      normal[level+1] = zeros[4-level] ? normal[level] << width : normal[level];
+    end
+  end
+
+  logic        norm_valid;
+  logic        norm_zero;
+  logic [4:0]  norm_shift;
+  logic [3:0]  norm_segment;
+  logic [11:0] norm_fraction;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      norm_valid <= 1'b0;
+    end else begin
+      norm_valid <= valid_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    norm_zero <= power == 32'd0;
+    norm_shift <= zeros;
+    norm_segment <= normal[5][30:27];
+    norm_fraction <= normal[5][26:15];
+  end
+
+  // segment lookup and slope product
+  logic [15:0] base;
+  logic [10:0] slope;
+
+  localparam logic [255:0] BASE = {
+    16'd16913, 16'd17476, 16'd18079, 16'd18725, 16'd19418, 16'd20165, 16'd20972, 16'd21845,
+    16'd22795, 16'd23831, 16'd24966, 16'd26214, 16'd27594, 16'd29127, 16'd30840, 16'd32768
+  };
+
+  localparam logic [175:0] SLOPE = {
+    11'd529, 11'd563, 11'd603, 11'd646, 11'd693, 11'd747, 11'd807, 11'd873,
+    11'd950, 11'd1036, 11'd1135, 11'd1248, 11'd1380, 11'd1533, 11'd1713, 11'd1928
+  };
+
+  assign base = BASE[16*norm_segment +: 16];
+  assign slope = SLOPE[11*norm_segment +: 11];
+
+  logic        product_valid;
+  logic        product_zero;
+  logic [4:0]  product_shift;
+  logic [15:0] product_base;
+  logic [22:0] product;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= norm_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_zero <= norm_zero;
+    product_shift <= norm_shift;
+    product_base <= base;
+    product <= slope * norm_fraction;
+  end
+
+  // round to nearest even and subtract
+  logic [10:0] quotient;
+  logic [11:0] remainder;
+  logic        round_up;
+
+  assign quotient = product[22:12];
+  assign remainder = product[11:0];
+  assign round_up = remainder > 12'h800 || (remainder == 12'h800 && quotient[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_out <= 1'b0;
+    end else begin
+      valid_out <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_zero) begin
+      shift <= 5'd0;
+      mantissa <= 16'd0;
+    end else begin
+      shift <= product_shift;
+      mantissa <= product_base - 16'(quotient) - 16'(round_up);
+    end
+  end
+
+endmodule
