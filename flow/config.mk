@@ -1,0 +1,66 @@
+AEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+AEC_BUILD ?= $(AEC_ROOT)/build/flow
+
+export DESIGN_NAME = aec
+export DESIGN_NICKNAME = aec
+export PLATFORM = asap7
+
+# sources
+AEC_RTL_LIST = $(shell python3 -c "import json; print(' '.join(json.load(open('$(AEC_ROOT)/design.json'))['files']))" 2>/dev/null)
+export VERILOG_FILES ?= $(addprefix $(AEC_ROOT)/,$(AEC_RTL_LIST))
+export SDC_FILE ?= $(AEC_ROOT)/constraints/func.sdc
+export AEC_SDC = $(SDC_FILE)
+
+# memories
+AEC_MACROS = fakeram_256x128 fakeram7_128x64 fakeram7_256x256
+export ADDITIONAL_LEFS = $(foreach macro,$(AEC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(AEC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SYNTH_BLACKBOXES = $(AEC_MACROS)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# threads
+export NUM_CORES = 8
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export AEC_UTILIZATION = 53
+export AEC_ASPECT = 1.6
+export AEC_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(AEC_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(AEC_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(AEC_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(AEC_ROOT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(AEC_ROOT)/flow/regions.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(AEC_ROOT)/flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AEC_ROOT)/flow/scan_stitch.tcl
+export AEC_SCAN_CHAINS = $(AEC_BUILD)/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(AEC_ROOT)/flow/place_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(AEC_ROOT)/flow/place_report.tcl
+export AEC_REPORTS = $(AEC_BUILD)/reports
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

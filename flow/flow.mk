@@ -1,0 +1,37 @@
+FLOW_HOME ?= /opt/orfs/flow
+AEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD ?= $(AEC_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/aec/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/aec/$(FLOW_VARIANT)
+
+# the platform sets DONT_USE_CELLS itself, so only make's command line overrides it
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(AEC_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
+	AEC_BUILD=$(FLOW_BUILD) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-check flow-clean
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan: flow-synth
+	$(ORFS) floorplan
+
+flow-gp: flow-floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-place: flow-gp
+	$(ORFS) place
+
+flow-check: flow-place
+	openroad -no_init -no_splash -threads 8 -exit \
+	  -log $(FLOW_LOGS)/check_floorplan.log $(AEC_ROOT)/scripts/check_floorplan.tcl \
+	  $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/scan_chains.txt
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/results/asap7/aec/$(FLOW_VARIANT) $(FLOW_BUILD)/logs/asap7/aec/$(FLOW_VARIANT) \
+	  $(FLOW_BUILD)/reports/asap7/aec/$(FLOW_VARIANT) $(FLOW_BUILD)/objects/asap7/aec/$(FLOW_VARIANT)

@@ -1,0 +1,50 @@
+# register file region over the weight buffer W2 and its channel
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set density 0.55
+
+set regfile_flops {}
+set flop_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match u_regfile* [$inst getName]] && [$master isSequential]} {
+    lappend regfile_flops $inst
+    set flop_area [expr {$flop_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
+if {![llength $regfile_flops]} {
+  utl::error FLW 931 "no register file flops found under u_regfile"
+}
+
+# the read and write multiplexers share the region and are about as large as the flops
+set array_area [expr {2.0 * $flop_area}]
+
+set anchor NULL
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_wbuf2* [$inst getName]]} {
+    set anchor $inst
+  }
+}
+if {$anchor eq "NULL"} {
+  utl::error FLW 932 "weight buffer u_wbuf2 not found"
+}
+set box [$anchor getBBox]
+set channel 10.0
+set halo 2.0
+set left [expr {double([$box xMin]) / $dbu}]
+set right [expr {double([$box xMax]) / $dbu + $channel}]
+set bottom [expr {double([$box yMax]) / $dbu + $halo}]
+set height [expr {$array_area / $density / ($right - $left)}]
+set top [expr {min($bottom + $height, double([$core yMax]) / $dbu)}]
+
+set region [odb::dbRegion_create $block regfile]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+  [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+set group [odb::dbGroup_create $region regfile]
+foreach inst $regfile_flops {
+  $group addInst $inst
+}
+utl::info FLW 933 [format "register file region %.1f x %.1f um for %d flops of %.0f um2" \
+  [expr {$right - $left}] [expr {$top - $bottom}] [llength $regfile_flops] $flop_area]

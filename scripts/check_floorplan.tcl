@@ -1,0 +1,267 @@
+# usage: openroad -exit scripts/check_floorplan.tcl PLACED.odb SYNTH.odb CHAINS.txt [CONFIG.mk]
+lassign $argv placed_db synth_db chain_file config
+if {$config eq ""} {
+  set config [file join [file dirname [info script]] .. flow config.mk]
+}
+set failures 0
+set checks 0
+
+proc check {condition message} {
+  global failures checks
+  incr checks
+  if {!$condition} {
+    incr failures
+    puts "FAIL $message"
+  }
+}
+
+# flow settings
+set settings [dict create]
+set file [open $config]
+foreach line [split [read $file] \n] {
+  if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $file
+foreach {name value} {AEC_UTILIZATION 53 AEC_ASPECT 1.6 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MACRO_ROWS_HALO_X 2 MACRO_ROWS_HALO_Y 2} {
+  check {[dict exists $settings $name] && [dict get $settings $name] eq $value} "setting $name is not $value"
+}
+
+# synthesized area against the outline
+set synth [odb::dbDatabase_create]
+odb::read_db $synth $synth_db
+set synth_block [[$synth getChip] getBlock]
+set dbu [$synth_block getDbUnitsPerMicron]
+set synth_area 0.0
+foreach inst [$synth_block getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+read_db $placed_db
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set utilization [expr {100.0 * $synth_area / $core_area}]
+puts [format "outline %.2f x %.2f um, aspect %.3f, synthesized utilization %.1f%%" \
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $aspect $utilization]
+check {abs($aspect - 1.6) <= 0.01} [format "aspect %.3f is not 1.6" $aspect]
+check {abs($utilization - 53.0) <= 0.5} [format "utilization %.1f%% at synthesis is not 53%%" $utilization]
+
+# macros in one row on the south edge, upright or mirrored, pins facing a channel
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+check {[llength $macros] == 8} "[llength $macros] macros, not 8"
+set bottom_row 0
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  check {$orient in {R0 MY MX R180}} "macro $name is turned $orient"
+  check {[$inst getPlacementStatus] in {FIRM LOCKED}} "macro $name is not fixed"
+  if {[$box yMin] - [$core yMin] < 2 * $dbu} {
+    incr bottom_row
+  }
+
+  # pins on the west edge in R0 and MX, on the east edge in MY and R180
+  set pin_side [expr {$orient in {R0 MX} ? "west" : "east"}]
+  set gap 1e9
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+    if {$pin_side eq "west" && [$other_box xMax] <= [$box xMin]} {
+      set gap [expr {min($gap, double([$box xMin] - [$other_box xMax]) / $dbu)}]
+    }
+    if {$pin_side eq "east" && [$other_box xMin] >= [$box xMax]} {
+      set gap [expr {min($gap, double([$other_box xMin] - [$box xMax]) / $dbu)}]
+    }
+  }
+  check {$gap >= 9.0} [format "macro %s faces %.1f um on its pin side" $name $gap]
+}
+check {$bottom_row == 7} "$bottom_row macros on the south core edge, not 7"
+
+# no standard cell within the 2 um halo of a macro
+set halo [expr {2 * $dbu - 1}]
+set intruders 0
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach macro $macros {
+  set macro_area [expr {$macro_area + double([[$macro getMaster] getWidth]) * [[$macro getMaster] getHeight] / ($dbu * $dbu)}]
+}
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo
+        && [$box yMax] > [$macro_box yMin] - $halo && [$box yMin] < [$macro_box yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+check {$intruders == 0} "$intruders cells inside a macro halo"
+set slvt [expr {100.0 * [dict get $flavours SL] / $cells}]
+puts [format "%d cells, placed utilization %.1f%%, SLVT %.1f%%" $cells \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $slvt]
+check {$slvt <= 25.0} [format "SLVT share %.1f%% is over 25%%" $slvt]
+
+# pins by side, and no signal pin above M7
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        check {[[$shape getTechLayer] getName] eq "M9"} "supply pin $name is not on M9"
+      }
+    }
+    continue
+  }
+  set side none
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      check {[[$shape getTechLayer] getRoutingLevel] <= 7} "pin $name is on $layer"
+      if {[$shape xMin] <= [$die xMin]} { set side west }
+      if {[$shape xMax] >= [$die xMax]} { set side east }
+      if {[$shape yMax] >= [$die yMax]} { set side north }
+      if {[$shape yMin] <= [$die yMin]} { set side south }
+    }
+  }
+  set expected north
+  if {[string match s_axis_* $name]} { set expected west }
+  if {[string match m_axis_* $name]} { set expected east }
+  check {$side eq $expected} "pin $name is on the $side edge, not $expected"
+}
+
+# register file flops inside their region
+set region [$block findRegion regfile]
+check {$region ne "NULL"} "no register file region"
+if {$region ne "NULL"} {
+  set boundary [lindex [$region getBoundaries] 0]
+  set outside 0
+  set members 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      lassign [$inst getLocation] x y
+      if {$x < [$boundary xMin] || $x > [$boundary xMax] || $y < [$boundary yMin] || $y > [$boundary yMax]} {
+        incr outside
+      }
+    }
+  }
+  check {$members > 0} "register file region holds no flops"
+  check {$outside == 0} "$outside register file flops outside their region"
+}
+
+# scan chains as written, and as connected
+set chains [dict create]
+set file [open $chain_file]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] chain position clock instance
+  dict lappend chains $chain [list $position $clock $instance]
+}
+close $file
+check {[dict size $chains] == 16} "[dict size $chains] scan chains, not 16"
+
+proc through_buffers {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+set clock_of [dict create]
+dict for {chain flops} $chains {
+  foreach flop $flops {
+    dict set clock_of [lindex $flop 2] [lindex $flop 1]
+  }
+}
+
+proc source_flops {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return {}
+  }
+  set inst [[$net getFirstOutput] getInst]
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    return [list [$inst getName]]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  set found {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend found {*}[source_flops $input [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
+set stitched 0
+set scan_enable [[$block findBTerm scan_en] getNet]
+dict for {chain flops} $chains {
+  set clock [expr {$chain == 15 ? "fab_clk" : "core_clk"}]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $flops {
+    lassign $flop position flop_clock name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      check 0 "chain $chain flop $name is missing"
+      continue
+    }
+    check {$flop_clock eq $clock} "chain $chain flop $name is on $flop_clock"
+    check {[through_buffers [$inst findITerm SI]] eq $previous} "chain $chain breaks before $name"
+    check {[through_buffers [$inst findITerm SE]] eq $scan_enable} "flop $name is not on scan_en"
+    set previous [[$inst findITerm QN] getNet]
+    incr stitched
+  }
+  set last [$block findInst [lindex $flops end 2]]
+  foreach source [source_flops [$last findITerm D] 3] {
+    check {![dict exists $clock_of $source] || [dict get $clock_of $source] eq $clock} \
+      "chain $chain ends on [$last getName], which takes data from $source on the other clock"
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tail $previous
+  foreach iterm [$previous getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set tail [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  check {[$scan_out getNet] eq $previous || [$scan_out getNet] eq $tail} "chain $chain does not reach scan_out"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+  check {![regexp {^DFFHQN} [[$inst getMaster] getName]]} "flop [$inst getName] has no scan"
+}
+check {$scan_flops == $stitched} "$stitched of $scan_flops scan flops are in a chain"
+puts "$stitched flops in [dict size $chains] chains"
+
+puts "check_floorplan: $checks checks, $failures failed"
+exit [expr {$failures > 0}]
