@@ -52,7 +52,7 @@ module aec_seq #(
   // cycles that the output unit holds register-file port c at the update start
   localparam int HEAD = 6;
   // first bin-buffer read to first weight read of the update, enough for the step of bins 0 to 3
-  localparam int LEAD = 13;
+  localparam int LEAD = 14;
   localparam int ROW_CYCLES = 256 * PHASES;
 
   typedef enum logic [2:0] {
@@ -66,9 +66,14 @@ module aec_seq #(
   state_t state;
   logic [9:0] count;
   logic       ready;
-  logic       last_read;
   logic       hidden_loaded;
   logic       copying;
+
+  // a frame starts from idle, or in the last slot of the previous update, which is then no longer in compute
+  logic frame_end;
+  logic frame_start;
+
+  assign frame_start = ready && (state == IDLE || frame_end);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -80,44 +85,42 @@ module aec_seq #(
     end else begin
       count <= count + 10'd1;
       gru_start <= 1'b0;
-      feature_start <= 1'b0;
+      feature_start <= frame_start;
       record_begin <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (ready) begin
-            state <= FILTER;
-            count <= 10'd0;
-            feature_start <= 1'b1;
+      if (frame_start) begin
+        state <= FILTER;
+        count <= 10'd0;
+      end else begin
+        case (state)
+          FILTER: begin
+            if (feature_done) begin
+              state <= GRU_WAIT;
+            end
           end
-        end
-        FILTER: begin
-          if (feature_done) begin
-            state <= GRU_WAIT;
+          GRU_WAIT: begin
+            if (hidden_loaded && gmem_idle) begin
+              state <= GRU_RUN;
+              gru_start <= 1'b1;
+            end
           end
-        end
-        GRU_WAIT: begin
-          if (hidden_loaded && gmem_idle) begin
-            state <= GRU_RUN;
-            gru_start <= 1'b1;
+          GRU_RUN: begin
+            if (gru_done) begin
+              state <= UPDATE;
+              count <= 10'd0;
+              record_begin <= 1'b1;
+            end
           end
-        end
-        GRU_RUN: begin
-          if (gru_done) begin
-            state <= UPDATE;
-            count <= 10'd0;
-            record_begin <= 1'b1;
+          default: begin
+            if (frame_end) begin
+              state <= IDLE;
+            end
           end
-        end
-        default: begin
-          if (last_read) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+        endcase
+      end
     end
   end
 
-  assign compute_busy = state != IDLE;
+  assign compute_busy = state != IDLE && !frame_end;
   assign gru_hold = state == GRU_WAIT || state == GRU_RUN;
   assign update_active = state == UPDATE;
   assign feature_enable = state == FILTER;
@@ -132,7 +135,7 @@ module aec_seq #(
   assign bin_count = count - 10'(HEAD);
   assign row_window = (state == FILTER || (state == UPDATE && count >= 10'(HEAD + LEAD))) && row_count < 10'(ROW_CYCLES);
   assign bin_window = state == UPDATE && count >= 10'(HEAD) && bin_count < 10'(ROW_CYCLES);
-  assign last_read = row_count == 10'(ROW_CYCLES - PHASES);
+  assign frame_end = state == UPDATE && row_count == 10'(ROW_CYCLES - 1);
   assign stream_port = state == UPDATE && count < 10'(HEAD);
 
   // rows in bin-major order: for each group of four bins, partitions 0 to 7
@@ -208,7 +211,7 @@ module aec_seq #(
       if (weight_write) begin
         write_count <= write_count + 8'd1;
       end
-      if (state == UPDATE && last_read) begin
+      if (frame_end) begin
         tail <= 1'b1;
       end else if (drain_start) begin
         tail <= 1'b0;
@@ -244,7 +247,7 @@ module aec_seq #(
         alloc_weight <= alloc_weight == 2'd2 ? 2'd0 : alloc_weight + 2'd1;
         alloc_bank <= !alloc_bank;
       end
-      ready <= record_done || (ready && state != IDLE);
+      ready <= record_done || (ready && !frame_start);
       weights_used <= weights_used + 2'(record_done) - 2'(drain_done);
       banks_used <= banks_used + 2'(record_done) - 2'(drain_start);
     end
@@ -259,7 +262,7 @@ module aec_seq #(
       ready_weight <= fill_weight;
       ready_bank <= fill_bank;
     end
-    if (state == IDLE) begin
+    if (frame_start) begin
       compute_weight <= ready_weight;
       compute_bank <= ready_bank;
     end
