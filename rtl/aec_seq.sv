@@ -64,7 +64,7 @@ module aec_seq #(
   } state_t;
 
   state_t state;
-  logic [9:0] count;
+  logic [10:0] count;
   logic       ready;
   logic       hidden_loaded;
   logic       copying;
@@ -78,18 +78,18 @@ module aec_seq #(
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      count <= 10'd0;
+      count <= 11'd0;
       gru_start <= 1'b0;
       feature_start <= 1'b0;
       record_begin <= 1'b0;
     end else begin
-      count <= count + 10'd1;
+      count <= count + 11'd1;
       gru_start <= 1'b0;
       feature_start <= frame_start;
       record_begin <= 1'b0;
       if (frame_start) begin
         state <= FILTER;
-        count <= 10'd0;
+        count <= 11'd0;
       end else begin
         case (state)
           FILTER: begin
@@ -106,7 +106,7 @@ module aec_seq #(
           GRU_RUN: begin
             if (gru_done) begin
               state <= UPDATE;
-              count <= 10'd0;
+              count <= 11'd0;
               record_begin <= 1'b1;
             end
           end
@@ -126,17 +126,17 @@ module aec_seq #(
   assign feature_enable = state == FILTER;
 
   // read timeline: the filter reads rows from the first cycle, the update after its head and lead
-  logic [9:0] row_count;
-  logic [9:0] bin_count;
+  logic [10:0] row_count;
+  logic [10:0] bin_count;
   logic       row_window;
   logic       bin_window;
 
-  assign row_count = state == UPDATE ? count - 10'(HEAD + LEAD) : count;
-  assign bin_count = count - 10'(HEAD);
-  assign row_window = (state == FILTER || (state == UPDATE && count >= 10'(HEAD + LEAD))) && row_count < 10'(ROW_CYCLES);
-  assign bin_window = state == UPDATE && count >= 10'(HEAD) && bin_count < 10'(ROW_CYCLES);
-  assign frame_end = state == UPDATE && row_count == 10'(ROW_CYCLES - 1);
-  assign stream_port = state == UPDATE && count < 10'(HEAD);
+  assign row_count = state == UPDATE ? count - 11'(HEAD + LEAD) : count;
+  assign bin_count = count - 11'(HEAD);
+  assign row_window = (state == FILTER || (state == UPDATE && count >= 11'(HEAD + LEAD))) && row_count < 11'(ROW_CYCLES);
+  assign bin_window = state == UPDATE && count >= 11'(HEAD) && bin_count < 11'(ROW_CYCLES);
+  assign frame_end = state == UPDATE && row_count == 11'(ROW_CYCLES - 1);
+  assign stream_port = state == UPDATE && count < 11'(HEAD);
 
   // rows in bin-major order: for each group of four bins, partitions 0 to 7
   logic [PB-1:0] row_phase;
