@@ -1,0 +1,234 @@
+module aec_ahb (
+  input  logic        fab_clk,
+  input  logic        fab_reset,
+  input  logic        core_clk,
+  input  logic        core_reset,
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  ahb_htrans,
+  input  logic [2:0]  ahb_hburst,
+  input  logic [3:0]  ahb_hprot,
+  input  logic        ahb_hmastlock,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ahb_hready,
+  input  logic [31:0] ahb_hwdata,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic        request,
+  output logic [15:0] request_addr,
+  output logic        request_write,
+  output logic [31:0] request_wdata,
+  input  logic        reply,
+  input  logic [31:0] reply_rdata,
+  input  logic        reply_error
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    BUSY,
+    DONE,
+    ERROR_FIRST,
+    ERROR_SECOND
+  } bus_state_t;
+
+  bus_state_t  state;
+  bus_state_t  state_next;
+  logic        data_phase;
+  logic        address_taken;
+  logic        transfer_legal;
+  logic [1:0]  settle;
+  logic        raise;
+  logic        request_level;
+  logic        ack_synced;
+  logic        ready_synced;
+  logic [15:0] cross_addr;
+  logic        cross_write;
+  logic [31:0] cross_wdata;
+  logic [31:0] read_data;
+
+  logic        request_synced;
+  logic        core_ready;
+  logic        serving;
+  logic        dropped;
+  logic        ack_level;
+  logic        serve_start;
+  logic        reply_accept;
+  logic [31:0] reply_data_held;
+  logic        reply_error_held;
+
+  // fab side
+
+  // htrans[0] only tells SEQ from NONSEQ, and bursts are served beat by beat
+  assign address_taken = ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign transfer_legal = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
+
+  // No reset, so that an address phase taken while the fab domain is in reset is still
+  // answered after the release. The if-else form clears an unknown power-up value in
+  // RTL simulation, where an interconnect would clear it through ahb_hready.
+  always_ff @(posedge fab_clk) begin
+    if (address_taken || (data_phase && !ahb_hready)) begin
+      data_phase <= 1'b1;
+    end else begin
+      data_phase <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (address_taken) begin
+      cross_addr <= ahb_haddr;
+      cross_write <= ahb_hwrite;
+    end
+  end
+
+  // A request cut by a fab reset can still be acknowledged for a few core cycles, and that
+  // acknowledge needs up to three fab cycles to pass the synchronizer. New requests wait
+  // three cycles after the release, so that such a late acknowledge is seen low first.
+  always_ff @(posedge fab_clk) begin
+    if (fab_reset) begin
+      settle <= 2'd0;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign raise = state == BUSY && ready_synced && !request_level && !ack_synced && settle == 2'd3;
+
+  always_comb begin
+    state_next = state;
+    unique case (state)
+      IDLE: begin
+        if (data_phase) begin
+          state_next = ERROR_FIRST;
+        end else if (address_taken) begin
+          state_next = transfer_legal ? BUSY : ERROR_FIRST;
+        end
+      end
+      DONE, ERROR_SECOND: begin
+        if (address_taken) begin
+          state_next = transfer_legal ? BUSY : ERROR_FIRST;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      BUSY: begin
+        if (!ready_synced) begin
+          state_next = ERROR_FIRST;
+        end else if (request_level && ack_synced) begin
+          state_next = reply_error_held ? ERROR_FIRST : DONE;
+        end
+      end
+      ERROR_FIRST: begin
+        state_next = ERROR_SECOND;
+      end
+    endcase
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_reset) begin
+      state <= IDLE;
+      request_level <= 1'b0;
+    end else begin
+      state <= state_next;
+      request_level <= state_next == BUSY && (request_level || raise);
+    end
+  end
+
+  // write data is valid from the first data-phase cycle on
+  always_ff @(posedge fab_clk) begin
+    if (raise) begin
+      cross_wdata <= ahb_hwdata;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_reset) begin
+      read_data <= 32'd0;
+    end else if (state == BUSY && request_level && ack_synced) begin
+      read_data <= reply_data_held;
+    end
+  end
+
+  assign ahb_hreadyout = state == IDLE ? !data_phase : state == DONE || state == ERROR_SECOND;
+  assign ahb_hresp = state == ERROR_FIRST || state == ERROR_SECOND;
+  assign ahb_hrdata = read_data;
+
+  aec_sync u_sync_ack (
+    .clk (fab_clk),
+    .d   (ack_level),
+    .q   (ack_synced)
+  );
+
+  aec_sync u_sync_ready (
+    .clk (fab_clk),
+    .d   (core_ready),
+    .q   (ready_synced)
+  );
+
+  // core side
+
+  aec_sync u_sync_request (
+    .clk (core_clk),
+    .d   (request_level),
+    .q   (request_synced)
+  );
+
+  assign serve_start = core_ready && request_synced && !ack_level && !serving;
+  assign reply_accept = reply && request_synced && !dropped;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      core_ready <= 1'b0;
+    end else if (!request_synced) begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      request <= 1'b0;
+      serving <= 1'b0;
+      ack_level <= 1'b0;
+    end else begin
+      request <= serve_start;
+      if (serve_start) begin
+        serving <= 1'b1;
+      end else if (reply) begin
+        serving <= 1'b0;
+      end
+      if (reply_accept) begin
+        ack_level <= 1'b1;
+      end else if (!request_synced) begin
+        ack_level <= 1'b0;
+      end
+    end
+  end
+
+  // a request that falls before its reply is served but not acknowledged
+  always_ff @(posedge core_clk) begin
+    if (serve_start) begin
+      dropped <= 1'b0;
+    end else if (!request_synced) begin
+      dropped <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (serve_start) begin
+      request_addr <= cross_addr;
+      request_write <= cross_write;
+      request_wdata <= cross_wdata;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reply_accept) begin
+      reply_data_held <= reply_rdata;
+      reply_error_held <= reply_error;
+    end
+  end
+
+endmodule
