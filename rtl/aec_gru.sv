@@ -1,0 +1,268 @@
+module aec_gru (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         start,
+  input  logic [4:0]   gate_shift,
+  input  logic [4:0]   dense_shift,
+  output logic [4:0]   rf_read_addr_a,
+  input  logic [63:0]  rf_read_data_a,
+  output logic [4:0]   rf_read_addr_b,
+  input  logic [63:0]  rf_read_data_b,
+  output logic         rf_write_en,
+  output logic [4:0]   rf_write_addr,
+  output logic [63:0]  rf_write_data,
+  output logic         gmem_en,
+  output logic [7:0]   gmem_addr,
+  input  logic [255:0] gmem_rdata,
+  output logic         busy,
+  output logic         combine_done,
+  output logic         done
+);
+
+  // 12 gate blocks of 64 inputs, then 4 dense blocks of 32 inputs
+  localparam logic [9:0] LAST_STEP = 10'd895;
+
+  // row fetch
+  logic       fetching;
+  logic [9:0] fetch;
+  logic       weight_fetch;
+  logic       bias_fetch;
+  logic [7:0] bias_row;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fetching <= 1'b0;
+    else if (start)
+      fetching <= 1'b1;
+    else if (fetch == LAST_STEP)
+      fetching <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      fetch <= 10'd0;
+    else if (fetching)
+      fetch <= fetch + 10'd1;
+  end
+
+  // a bias row is read two cycles after a weight row, once the lanes have taken that row,
+  // and reaches rdata in time for the first accumulate of the row
+  assign weight_fetch = fetching & (fetch[1:0] == 2'd0);
+  assign bias_fetch = fetching & (fetch[4:0] == 5'd2);
+  assign bias_row = (fetch[9:8] == 2'b11) ? {6'b111110, fetch[6:5]} : ((fetch[5] ? 8'd236 : 8'd224) + {4'd0, fetch[9:6]});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gmem_en <= 1'b0;
+      gmem_addr <= 8'd0;
+    end else begin
+      gmem_en <= weight_fetch | bias_fetch;
+      if (weight_fetch)
+        gmem_addr <= fetch[9:2];
+      else if (bias_fetch)
+        gmem_addr <= bias_row;
+    end
+  end
+
+  // operand issue, three cycles behind the fetch
+  logic       issuing;
+  logic [9:0] issue;
+  logic       dense_issue;
+  logic       candidate_issue;
+  logic       block_last;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      issuing <= 1'b0;
+    else if (fetching && fetch == 10'd2)
+      issuing <= 1'b1;
+    else if (issue == LAST_STEP)
+      issuing <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (fetching && fetch == 10'd2))
+      issue <= 10'd0;
+    else if (issuing)
+      issue <= issue + 10'd1;
+  end
+
+  assign dense_issue = issue[9] & issue[8];
+  assign candidate_issue = issue[9] & ~issue[8];
+  assign block_last = dense_issue ? (&issue[4:0]) : (&issue[5:0]);
+
+  // register file read and lane strobes
+  logic [2:0] operand_byte;
+  logic [7:0] operand;
+  logic       weight_load;
+  logic [1:0] select_next;
+  logic [1:0] weight_select;
+  logic [1:0] clear_next;
+  logic [1:0] save_next;
+  logic [1:0] bias_next;
+  logic       sum_clear;
+  logic       input_sum_save;
+  logic       bias_add;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      rf_read_addr_a <= 5'd0;
+    else
+      rf_read_addr_a <= dense_issue ? {3'b010, issue[4:3]} : {2'b00, issue[5:3]};
+  end
+
+  always_ff @(posedge clk) begin
+    operand_byte <= issue[2:0];
+    operand <= rf_read_data_a[8*operand_byte +: 8];
+    weight_load <= (issue[1:0] == 2'd0);
+    select_next <= issue[1:0];
+    weight_select <= select_next;
+    clear_next <= {clear_next[0], (issue[4:0] == 5'd0) & (issue[9] | ~issue[5])};
+    save_next <= {save_next[0], candidate_issue & (issue[5:0] == 6'd32)};
+    bias_next <= {bias_next[0], issue[4:0] == 5'd0};
+    sum_clear <= clear_next[1];
+    input_sum_save <= save_next[1];
+    bias_add <= bias_next[1];
+  end
+
+  // result steps, counted from the issue of a block's last input
+  logic [4:0] post_step;
+  logic [3:0] block;
+  logic       reset_block;
+  logic       update_block;
+  logic       candidate_block;
+  logic       dense_block;
+  logic       last_block;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      post_step <= 5'd31;
+    else if (issuing && block_last)
+      post_step <= 5'd0;
+    else if (post_step != 5'd31)
+      post_step <= post_step + 5'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (issuing && block_last)
+      block <= dense_issue ? {2'b11, issue[6:5]} : issue[9:6];
+
+  assign reset_block = (block[3:2] == 2'b00);
+  assign update_block = (block[3:2] == 2'b01);
+  assign candidate_block = (block[3:2] == 2'b10);
+  assign dense_block = (block[3:2] == 2'b11);
+  assign last_block = (block[1:0] == 2'b11);
+
+  logic [1:0] slot;
+  logic [4:0] shift;
+  logic       quantize_candidate;
+  logic       tanh_select;
+  logic       multiply_high;
+  logic       multiply_combine;
+  logic       candidate_store;
+  logic       reset_gate_store;
+  logic       update_gate_store;
+
+  always_ff @(posedge clk) begin
+    slot <= block[1:0];
+    shift <= dense_block ? dense_shift : gate_shift;
+    quantize_candidate <= candidate_block;
+    tanh_select <= candidate_block;
+    multiply_high <= candidate_block & (post_step == 5'd3);
+    candidate_store <= candidate_block & (post_step == 5'd13);
+    multiply_combine <= candidate_block & (post_step == 5'd14);
+    reset_gate_store <= reset_block & (post_step == 5'd8);
+    update_gate_store <= update_block & (post_step == 5'd8);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      rf_read_addr_b <= 5'd4;
+    else if (candidate_block && post_step == 5'd2)
+      rf_read_addr_b <= {3'b001, block[1:0]};
+  end
+
+  // lanes
+  logic        lane_clk;
+  logic [63:0] hidden_new;
+  logic [7:0][15:0] activation;
+
+  aec_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    aec_gru_lane u_lane (
+      .clk                (lane_clk),
+      .operand            (operand),
+      .weight_row         ({gmem_rdata[8*(24+lane) +: 8], gmem_rdata[8*(16+lane) +: 8], gmem_rdata[8*(8+lane) +: 8], gmem_rdata[8*lane +: 8]}),
+      .weight_load        (weight_load),
+      .weight_select      (weight_select),
+      .bias               (gmem_rdata[32*lane +: 32]),
+      .bias_add           (bias_add),
+      .sum_clear          (sum_clear),
+      .input_sum_save     (input_sum_save),
+      .slot               (slot),
+      .multiply_high      (multiply_high),
+      .multiply_combine   (multiply_combine),
+      .quantize_candidate (quantize_candidate),
+      .shift              (shift),
+      .tanh_select        (tanh_select),
+      .reset_gate_store   (reset_gate_store),
+      .update_gate_store  (update_gate_store),
+      .candidate_store    (candidate_store),
+      .hidden             (rf_read_data_b[8*lane +: 8]),
+      .hidden_new         (hidden_new[8*lane +: 8]),
+      .activation         (activation[lane])
+    );
+  end
+
+  // register file writes
+  // dense outputs of lanes 4 to 7 wait here for one cycle while lanes 0 to 3 are written
+  logic [63:0] upper_outputs;
+
+  always_ff @(posedge clk)
+    upper_outputs <= {activation[7], activation[6], activation[5], activation[4]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rf_write_en <= 1'b0;
+      rf_write_addr <= 5'd0;
+    end else begin
+      rf_write_en <= (candidate_block && post_step == 5'd18) || (dense_block && (post_step == 5'd9 || post_step == 5'd10));
+      if (candidate_block && post_step == 5'd18)
+        rf_write_addr <= {3'b010, block[1:0]};
+      else if (dense_block && post_step == 5'd9)
+        rf_write_addr <= 5'd12 + {2'd0, block[1:0], 1'b0};
+      else if (dense_block && post_step == 5'd10)
+        rf_write_addr <= 5'd13 + {2'd0, block[1:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_block && post_step == 5'd18)
+      rf_write_data <= hidden_new;
+    else if (dense_block && post_step == 5'd9)
+      rf_write_data <= {activation[3], activation[2], activation[1], activation[0]};
+    else
+      rf_write_data <= upper_outputs;
+  end
+
+  // phase status
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      combine_done <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      busy <= start | (busy & ~done);
+      combine_done <= candidate_block & last_block & (post_step == 5'd19);
+      done <= dense_block & last_block & (post_step == 5'd11);
+    end
+  end
+
+endmodule
