@@ -81,7 +81,7 @@ module aec_activation (
   end
 
   // round and apply the sign
-  // The offset is subtracted for a negative input as base + ~offset + !round, so one adder serves both signs.
+  // a negative input subtracts the offset as base + ~offset + !round, so one adder serves both signs
   logic [12:0] offset;
   logic        round_up;
 

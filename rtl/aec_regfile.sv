@@ -16,7 +16,7 @@ module aec_regfile (
 
   localparam int ENTRIES = 20;
 
-  // Kept as a packed array so that synthesis leaves plain flops and infers no memory.
+  // packed rather than unpacked, so synthesis keeps plain flops and infers no memory
   logic [ENTRIES-1:0][63:0] entry;
 
   // write ports, a over b
