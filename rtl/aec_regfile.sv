@@ -29,8 +29,16 @@ module aec_regfile (
     end
   end
 
-  assign read_data_a = entry[read_addr_a];
-  assign read_data_b = entry[read_addr_b];
-  assign read_data_c = entry[read_addr_c];
+  // read ports as one-hot and-or trees
+  always_comb begin
+    read_data_a = 64'd0;
+    read_data_b = 64'd0;
+    read_data_c = 64'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_data_a = read_data_a | (entry[e] & {64{read_addr_a == 5'(e)}});
+      read_data_b = read_data_b | (entry[e] & {64{read_addr_b == 5'(e)}});
+      read_data_c = read_data_c | (entry[e] & {64{read_addr_c == 5'(e)}});
+    end
+  end
 
 endmodule
