@@ -23,9 +23,11 @@ module aec_stream_out (
   logic [63:0]    hidden_low;
   logic           hidden_beat;
 
-  logic [2:0][31:0] bin_words;
+  logic [3:0][31:0] bin_words;
   logic [6:0]     bin_count;
+  logic           bin_group_end;
   logic           bin_beat;
+  logic           bin_last_beat;
   logic           bins_complete;
 
   logic           drain_pending;
@@ -65,7 +67,11 @@ module aec_stream_out (
 
   // enhanced bins, four to a beat
 
-  assign bin_beat = bin_valid && bin_count[1:0] == 2'd3;
+  // Beat 33 is held back until the cycle before the first weight row, so that the
+  // output runs without a gap from beat 33 to beat 289.
+  assign bin_group_end = bin_valid && bin_count[1:0] == 2'd3;
+  assign bin_beat = bin_group_end && bin_count[6:2] != 5'd31;
+  assign bin_last_beat = fetch_valid[1] && !fetch_valid[2];
 
   always_ff @(posedge clk) begin
     if (bin_valid && !bin_beat) begin
@@ -83,8 +89,6 @@ module aec_stream_out (
 
   // weight drain
 
-  // The drain waits for the last bin beat as well as for drain_start, so that beat 33
-  // always leaves before the first weight row.
   assign drain_begin = drain_pending && bins_complete;
 
   always_ff @(posedge clk) begin
@@ -102,7 +106,7 @@ module aec_stream_out (
       end else if (drain_begin) begin
         drain_pending <= 1'b0;
       end
-      if (bin_beat && bin_count[6:2] == 5'd31) begin
+      if (bin_group_end && bin_count[6:2] == 5'd31) begin
         bins_complete <= 1'b1;
       end else if (drain_begin) begin
         bins_complete <= 1'b0;
@@ -130,7 +134,7 @@ module aec_stream_out (
     if (rst) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= hidden_beat || bin_beat || fetch_valid[2];
+      beat_valid <= hidden_beat || bin_beat || bin_last_beat || fetch_valid[2];
     end
   end
 
@@ -140,7 +144,11 @@ module aec_stream_out (
       beat_first <= !hidden_entry[1];
       beat_last <= 1'b0;
     end else if (bin_beat) begin
-      beat_data <= {bin_data, bin_words};
+      beat_data <= {bin_data, bin_words[2:0]};
+      beat_first <= 1'b0;
+      beat_last <= 1'b0;
+    end else if (bin_last_beat) begin
+      beat_data <= bin_words;
       beat_first <= 1'b0;
       beat_last <= 1'b0;
     end else if (fetch_valid[2]) begin
