@@ -37,7 +37,7 @@ module aec_ahb (
 
   bus_state_t  state;
   bus_state_t  state_next;
-  logic        data_phase;
+  logic        taken_in_reset;
   logic        address_taken;
   logic        transfer_legal;
   logic [1:0]  settle;
@@ -66,14 +66,15 @@ module aec_ahb (
   assign address_taken = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign transfer_legal = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
 
-  // No reset, so that an address phase taken while the fab domain is in reset is still
-  // answered after the release. The if-else form clears an unknown power-up value in
-  // RTL simulation, where an interconnect would clear it through ahb_hready.
+  // No reset, so that an address phase taken while the fab domain is in reset is held
+  // and answered with ERROR after the release. A transfer already under way when the
+  // reset asserts is dropped. The if-else form clears an unknown power-up value in RTL
+  // simulation, where an interconnect would clear it through ahb_hready.
   always_ff @(posedge fab_clk) begin
-    if (address_taken || (data_phase && !ahb_hready)) begin
-      data_phase <= 1'b1;
+    if ((fab_reset && address_taken) || (taken_in_reset && !ahb_hready)) begin
+      taken_in_reset <= 1'b1;
     end else begin
-      data_phase <= 1'b0;
+      taken_in_reset <= 1'b0;
     end
   end
 
@@ -101,7 +102,7 @@ module aec_ahb (
     state_next = state;
     unique case (state)
       IDLE: begin
-        if (data_phase) begin
+        if (taken_in_reset) begin
           state_next = ERROR_FIRST;
         end else if (address_taken) begin
           state_next = transfer_legal ? BUSY : ERROR_FIRST;
@@ -152,7 +153,7 @@ module aec_ahb (
     end
   end
 
-  assign ahb_hreadyout = state == IDLE ? !data_phase : state == DONE || state == ERROR_SECOND;
+  assign ahb_hreadyout = state == IDLE ? !taken_in_reset : state == DONE || state == ERROR_SECOND;
   assign ahb_hresp = state == ERROR_FIRST || state == ERROR_SECOND;
   assign ahb_hrdata = read_data;
 
