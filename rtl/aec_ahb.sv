@@ -100,17 +100,21 @@ module aec_ahb (
 
   always_comb begin
     state_next = state;
-    unique case (state)
+    case (state)
       IDLE: begin
         if (taken_in_reset) begin
           state_next = ERROR_FIRST;
+        end else if (address_taken && transfer_legal) begin
+          state_next = BUSY;
         end else if (address_taken) begin
-          state_next = transfer_legal ? BUSY : ERROR_FIRST;
+          state_next = ERROR_FIRST;
         end
       end
       DONE, ERROR_SECOND: begin
-        if (address_taken) begin
-          state_next = transfer_legal ? BUSY : ERROR_FIRST;
+        if (address_taken && transfer_legal) begin
+          state_next = BUSY;
+        end else if (address_taken) begin
+          state_next = ERROR_FIRST;
         end else begin
           state_next = IDLE;
         end
@@ -118,11 +122,13 @@ module aec_ahb (
       BUSY: begin
         if (!ready_synced) begin
           state_next = ERROR_FIRST;
+        end else if (request_level && ack_synced && reply_error_held) begin
+          state_next = ERROR_FIRST;
         end else if (request_level && ack_synced) begin
-          state_next = reply_error_held ? ERROR_FIRST : DONE;
+          state_next = DONE;
         end
       end
-      ERROR_FIRST: begin
+      default: begin
         state_next = ERROR_SECOND;
       end
     endcase

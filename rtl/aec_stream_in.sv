@@ -57,7 +57,7 @@ module aec_stream_in (
   // record position
 
   always_comb begin
-    unique case (section)
+    case (section)
       HIDDEN: section_end = position[0];
       BINS: section_end = position[5:0] == 6'd63;
       REFERENCE, WEIGHTS: section_end = position == 8'd255;
