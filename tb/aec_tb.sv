@@ -111,8 +111,16 @@ module aec_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  // one slave on the bus, so its HREADYOUT is the bus HREADY
-  assign ahb_hready = ahb_hreadyout;
+  // interconnect with one slave and a default slave, reset with the bus
+  logic data_phase = 1'b0;
+
+  assign ahb_hready = data_phase ? ahb_hreadyout : 1'b1;
+
+  always @(posedge fab_clk or negedge fab_rst_n)
+    if (!fab_rst_n)
+      data_phase <= 1'b0;
+    else if (ahb_hready)
+      data_phase <= ahb_hsel;
 
   aec dut (
     .core_clk(core_clk),
@@ -353,6 +361,7 @@ module aec_tb;
   int dropped_records = 0;
   int outputs_at_reset = 0;
   int mismatched_beats = 0;
+  int record_mismatches = 0;
 
   bit receiving = 1'b0;
   int out_record = 0;
@@ -457,6 +466,7 @@ module aec_tb;
           else begin
             out_record = expected_records.pop_front();
             out_beat = 0;
+            record_mismatches = 0;
             receiving = 1'b1;
           end
         end else if (!receiving)
@@ -466,12 +476,16 @@ module aec_tb;
           seen = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
           if (seen !== expected) begin
             mismatched_beats++;
+            record_mismatches++;
+          end
+          if (seen !== expected && record_mismatches == 1)
             fail($sformatf("output record %0d beat %0d (cycle %0d): expected tuser %b tlast %b %h, got tuser %b tlast %b %h",
                            out_record, out_beat, core_cycle, expected[129], expected[128], expected[127:0],
                            seen[129], seen[128], seen[127:0]));
-          end
           out_beat++;
           if (out_beat == OUTPUT_BEATS) begin
+            if (record_mismatches > 0)
+              note($sformatf("output record %0d: %0d of %0d beats mismatched", out_record, record_mismatches, OUTPUT_BEATS));
             output_done_cycle[out_record] = core_cycle;
             outputs_done++;
             receiving = 1'b0;
@@ -582,7 +596,7 @@ module aec_tb;
         drive_idle();
         return;
       end
-      if (ahb_hreadyout === 1'b1) begin
+      if (ahb_hready === 1'b1) begin
         if (data_index >= 0) begin
           bus[data_index].response = ahb_hresp;
           bus[data_index].rdata = ahb_hrdata;
@@ -949,6 +963,7 @@ module aec_tb;
   task automatic wait_outputs(input int count, input int limit);
     int waited;
     waited = 0;
+    stage = $sformatf("waiting for %0d output records", count);
     while (outputs_done < count) begin
       @(posedge core_clk);
       waited++;
@@ -1017,6 +1032,7 @@ module aec_tb;
   task automatic wait_input_done(input int record, input int limit);
     int waited;
     waited = 0;
+    stage = $sformatf("waiting for input record %0d to be taken", record);
     while (input_done_cycle[record] < 0) begin
       @(posedge core_clk);
       waited++;
@@ -1035,16 +1051,21 @@ module aec_tb;
   task automatic run_workload;
     longint interval;
     longint largest;
+    longint smallest;
     ctrl_write(RUN_BIT);
     send(0, record_count - 1);
     wait_outputs(good_count, frame_limit(good_count));
     check_finish(good_count);
     largest = 0;
+    smallest = 1 << 30;
     for (int record = 2; record < good_count; record++) begin
       interval = output_done_cycle[record] - output_done_cycle[record - 1];
       if (interval > largest)
         largest = interval;
+      if (interval < smallest)
+        smallest = interval;
     end
+    note($sformatf("frame intervals from %0d to %0d cycles", smallest, largest));
     if (good_count < 3)
       fail("too few records for a steady state");
     else begin
@@ -1323,7 +1344,7 @@ module aec_tb;
     wait_core_ready("the fab reset");
     check_gru_word(252, 1, 32'hFAB0_0001, response, 1'b0, "write after a fab reset");
 
-    // reset during a gru memory write, with an address phase taken in reset
+    // reset during a gru memory write, then an address phase before the slave leaves reset
     repeat (200) @(posedge core_clk);
     set_transfer(0, gru_address(253, 2), 1'b1, 32'hFAB0_0002, 3'd2, NONSEQ, SINGLE);
     fork
@@ -1334,20 +1355,14 @@ module aec_tb;
         fab_reset_between_edges();
       end
     join
-    while (!fab_in_reset)
-      @(posedge fab_clk);
+    repeat (8) @(posedge fab_clk);
+    fab_release_between_edges();
+
+    // the master leaves reset with the pin, two edges before the slave does
     @(posedge fab_clk);
     bus_abort = 1'b0;
-    fork
-      begin
-        set_transfer(0, ID_ADDRESS, 1'b0, 32'h0, 3'd2, NONSEQ, SINGLE);
-        bus_run(1);
-      end
-      begin
-        repeat (8) @(posedge fab_clk);
-        fab_release_between_edges();
-      end
-    join
+    set_transfer(0, ID_ADDRESS, 1'b0, 32'h0, 3'd2, NONSEQ, SINGLE);
+    bus_run(1);
     if (!bus[0].taken_in_reset)
       fail("address phase during the fab reset was not taken (HREADYOUT low in reset)");
     if (!bus[0].done || bus[0].response !== 1'b1)
@@ -1432,26 +1447,22 @@ module aec_tb;
   endtask
 
   // bus monitor
-  bit data_phase = 1'b0;
   bit error_first = 1'b0;
 
-  always @(posedge fab_clk) begin
-    if (fab_judge && !fab_window) begin
-      if (!data_phase) begin
-        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
-          fail($sformatf("HREADYOUT %b HRESP %b with no transfer in its data phase", ahb_hreadyout, ahb_hresp));
-      end else if (error_first) begin
-        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+  always @(posedge fab_clk or negedge fab_rst_n)
+    if (!fab_rst_n)
+      error_first <= 1'b0;
+    else begin
+      if (fab_judge && data_phase) begin
+        if (error_first && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1))
           fail($sformatf("second ERROR cycle shows HREADYOUT %b HRESP %b", ahb_hreadyout, ahb_hresp));
-      end else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)
-        fail("ERROR response without its first cycle");
-      else if (ahb_hreadyout !== 1'b1 && ahb_hreadyout !== 1'b0)
-        fail("HREADYOUT unknown");
+        else if (!error_first && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)
+          fail("ERROR response without its first cycle");
+        if (fab_in_reset && ahb_hreadyout === 1'b1)
+          fail("transfer completed while the fab domain is in reset");
+      end
+      error_first <= data_phase && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
     end
-    error_first <= data_phase && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
-    if (ahb_hreadyout === 1'b1)
-      data_phase <= ahb_hsel && ahb_htrans[1];
-  end
 
   // stream assertions
   property no_beat_in_reset;

@@ -21,6 +21,7 @@ $(TB_OBJ)/$(TB_TOP): $(TB_SOURCES) $(TB_MODELS) design.json
 # A run passes on exit code 0 with BENCH PASS as its last line before the simulator's own
 # lines (which start with "- "), and no BENCH FAIL, %Error or failed assertion anywhere.
 bench: $(TB_OBJ)/$(TB_TOP)
+	@mkdir -p $(TB_DIR)
 	@if [ -n "$(TB_PLUSARGS)" ]; then \
 	  echo "$(TB_PLUSARGS)" | tr ';' '\n' > $(TB_DIR)/runs.txt; \
 	else \
