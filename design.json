@@ -11,6 +11,7 @@
     "rtl/aec_activation.sv",
     "rtl/aec_gru_lane.sv",
     "rtl/aec_gru.sv",
+    "rtl/aec_multiply.sv",
     "rtl/aec_cmac_lane.sv",
     "rtl/aec_recip.sv",
     "rtl/aec_step.sv",

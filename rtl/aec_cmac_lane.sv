@@ -52,21 +52,64 @@ module aec_cmac_lane #(
     op_weight <= weight;
   end
 
-  // partial products, b split into a signed high and an unsigned low byte
+  // partial products compressed to two vectors a product
+  logic [32:0] rr_sum;
+  logic [32:0] rr_carry;
+  logic [32:0] ii_sum;
+  logic [32:0] ii_carry;
+  logic [32:0] ri_sum;
+  logic [32:0] ri_carry;
+  logic [32:0] ir_sum;
+  logic [32:0] ir_carry;
+
+  aec_multiply #(
+    .A_WIDTH (17),
+    .B_WIDTH (16)
+  ) u_rr (
+    .a     (17'(a_re)),
+    .b     (b_re),
+    .sum   (rr_sum),
+    .carry (rr_carry)
+  );
+
+  aec_multiply #(
+    .A_WIDTH (17),
+    .B_WIDTH (16)
+  ) u_ii (
+    .a     (17'(a_im)),
+    .b     (b_im),
+    .sum   (ii_sum),
+    .carry (ii_carry)
+  );
+
+  aec_multiply #(
+    .A_WIDTH (17),
+    .B_WIDTH (16)
+  ) u_ri (
+    .a     (17'(a_re)),
+    .b     (b_im),
+    .sum   (ri_sum),
+    .carry (ri_carry)
+  );
+
+  aec_multiply #(
+    .A_WIDTH (17),
+    .B_WIDTH (16)
+  ) u_ir (
+    .a     (17'(a_im)),
+    .b     (b_re),
+    .sum   (ir_sum),
+    .carry (ir_carry)
+  );
+
   logic                pp_valid;
   logic                pp_update;
   logic                pp_first;
   logic                pp_last;
   logic [PB-1:0]       pp_phase;
   logic [31:0]         pp_weight;
-  logic signed [23:0]  rr_high;
-  logic signed [23:0]  rr_low;
-  logic signed [23:0]  ii_high;
-  logic signed [23:0]  ii_low;
-  logic signed [23:0]  ri_high;
-  logic signed [23:0]  ri_low;
-  logic signed [23:0]  ir_high;
-  logic signed [23:0]  ir_low;
+  logic [3:0][32:0]    pp_sum;
+  logic [3:0][32:0]    pp_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -82,26 +125,16 @@ module aec_cmac_lane #(
     pp_last <= op_last;
     pp_phase <= op_phase;
     pp_weight <= op_weight;
-    rr_high <= 24'(a_re * $signed(b_re[15:8]));
-    rr_low <= 24'(a_re * $signed({1'b0, b_re[7:0]}));
-    ii_high <= 24'(a_im * $signed(b_im[15:8]));
-    ii_low <= 24'(a_im * $signed({1'b0, b_im[7:0]}));
-    ri_high <= 24'(a_re * $signed(b_im[15:8]));
-    ri_low <= 24'(a_re * $signed({1'b0, b_im[7:0]}));
-    ir_high <= 24'(a_im * $signed(b_re[15:8]));
-    ir_low <= 24'(a_im * $signed({1'b0, b_re[7:0]}));
+    pp_sum <= {ir_sum, ri_sum, ii_sum, rr_sum};
+    pp_carry <= {ir_carry, ri_carry, ii_carry, rr_carry};
   end
 
-  // complex sums: a x b for the filter, a x conj(b) for the update
-  logic signed [32:0] rr;
-  logic signed [32:0] ii;
-  logic signed [32:0] ri;
-  logic signed [32:0] ir;
+  // complex sums: a x b for the filter, a x conj(b) for the update, by exchanging the signs of ii and ri
+  logic [32:0] ii_sign;
+  logic [32:0] ri_sign;
 
-  assign rr = (33'(rr_high) <<< 8) + 33'(rr_low);
-  assign ii = (33'(ii_high) <<< 8) + 33'(ii_low);
-  assign ri = (33'(ri_high) <<< 8) + 33'(ri_low);
-  assign ir = (33'(ir_high) <<< 8) + 33'(ir_low);
+  assign ii_sign = {33{!pp_update}};
+  assign ri_sign = {33{pp_update}};
 
   logic                sum_valid;
   logic                sum_update;
@@ -126,13 +159,8 @@ module aec_cmac_lane #(
     sum_last <= pp_last;
     sum_phase <= pp_phase;
     sum_weight <= pp_weight;
-    if (pp_update) begin
-      sum_re <= rr + ii;
-      sum_im <= ir - ri;
-    end else begin
-      sum_re <= rr - ii;
-      sum_im <= ir + ri;
-    end
+    sum_re <= pp_sum[0] + pp_carry[0] + (pp_sum[1] ^ ii_sign) + (pp_carry[1] ^ ii_sign) + {31'd0, !pp_update, 1'b0};
+    sum_im <= pp_sum[3] + pp_carry[3] + (pp_sum[2] ^ ri_sign) + (pp_carry[2] ^ ri_sign) + {31'd0, pp_update, 1'b0};
   end
 
   // filter: accumulate one sum per bin and phase

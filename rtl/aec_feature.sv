@@ -111,14 +111,36 @@ module aec_feature #(
     .band       (bin_band)
   );
 
-  logic               square_valid;
-  logic               square_last;
-  logic [3:0]         square_band;
-  logic [31:0]        square_power;
-  logic signed [23:0] re_high;
-  logic signed [23:0] re_low;
-  logic signed [23:0] im_high;
-  logic signed [23:0] im_low;
+  logic [31:0] re_sum;
+  logic [31:0] re_carry;
+  logic [31:0] im_sum;
+  logic [31:0] im_carry;
+
+  aec_multiply #(
+    .A_WIDTH (16),
+    .B_WIDTH (16)
+  ) u_re (
+    .a     (residual[15:0]),
+    .b     (residual[15:0]),
+    .sum   (re_sum),
+    .carry (re_carry)
+  );
+
+  aec_multiply #(
+    .A_WIDTH (16),
+    .B_WIDTH (16)
+  ) u_im (
+    .a     (residual[31:16]),
+    .b     (residual[31:16]),
+    .sum   (im_sum),
+    .carry (im_carry)
+  );
+
+  logic             square_valid;
+  logic             square_last;
+  logic [3:0]       square_band;
+  logic [31:0]      square_power;
+  logic [3:0][31:0] square_vectors;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -132,10 +154,7 @@ module aec_feature #(
     square_last <= residual_bin == 7'd127;
     square_band <= bin_band;
     square_power <= walk_power;
-    re_high <= 24'($signed(residual[15:0]) * $signed(residual[15:8]));
-    re_low <= 24'($signed(residual[15:0]) * $signed({1'b0, residual[7:0]}));
-    im_high <= 24'($signed(residual[31:16]) * $signed(residual[31:24]));
-    im_low <= 24'($signed(residual[31:16]) * $signed({1'b0, residual[23:16]}));
+    square_vectors <= {im_carry, im_sum, re_carry, re_sum};
   end
 
   logic        energy_valid;
@@ -156,7 +175,7 @@ module aec_feature #(
     energy_last <= square_valid && square_last;
     energy_band <= square_band;
     energy_power <= square_power;
-    energy <= 32'((33'(re_high) <<< 8) + 33'(re_low) + (33'(im_high) <<< 8) + 33'(im_low));
+    energy <= square_vectors[0] + square_vectors[1] + square_vectors[2] + square_vectors[3];
   end
 
   // band sums, handed to the logarithm when the band changes and after bin 127

@@ -79,13 +79,38 @@ module aec_step (
     scale <= 15'(scale_quotient + 17'(scale_round_up));
   end
 
-  // t x E, t split into high and low bytes
-  logic               pp_valid;
-  logic [4:0]         pp_shift;
-  logic signed [23:0] re_high;
-  logic signed [23:0] re_low;
-  logic signed [23:0] im_high;
-  logic signed [23:0] im_low;
+  // t x E as carry-save vectors
+  logic [31:0] re_sum;
+  logic [31:0] re_carry;
+  logic [31:0] im_sum;
+  logic [31:0] im_carry;
+
+  aec_multiply #(
+    .A_WIDTH (16),
+    .B_WIDTH (16)
+  ) u_re (
+    .a     (scale_residual[15:0]),
+    .b     ({1'b0, scale}),
+    .sum   (re_sum),
+    .carry (re_carry)
+  );
+
+  aec_multiply #(
+    .A_WIDTH (16),
+    .B_WIDTH (16)
+  ) u_im (
+    .a     (scale_residual[31:16]),
+    .b     ({1'b0, scale}),
+    .sum   (im_sum),
+    .carry (im_carry)
+  );
+
+  logic        pp_valid;
+  logic [4:0]  pp_shift;
+  logic [31:0] pp_re_sum;
+  logic [31:0] pp_re_carry;
+  logic [31:0] pp_im_sum;
+  logic [31:0] pp_im_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -97,10 +122,10 @@ module aec_step (
 
   always_ff @(posedge clk) begin
     pp_shift <= scale_shift;
-    re_high <= 24'($signed(scale_residual[15:0]) * $signed({1'b0, scale[14:8]}));
-    re_low <= 24'($signed(scale_residual[15:0]) * $signed({1'b0, scale[7:0]}));
-    im_high <= 24'($signed(scale_residual[31:16]) * $signed({1'b0, scale[14:8]}));
-    im_low <= 24'($signed(scale_residual[31:16]) * $signed({1'b0, scale[7:0]}));
+    pp_re_sum <= re_sum;
+    pp_re_carry <= re_carry;
+    pp_im_sum <= im_sum;
+    pp_im_carry <= im_carry;
   end
 
   logic               product_valid;
@@ -118,8 +143,8 @@ module aec_step (
 
   always_ff @(posedge clk) begin
     product_shift <= pp_shift;
-    product_re <= (32'(re_high) <<< 8) + 32'(re_low);
-    product_im <= (32'(im_high) <<< 8) + 32'(im_low);
+    product_re <= pp_re_sum + pp_re_carry;
+    product_im <= pp_im_sum + pp_im_carry;
   end
 
   // apply 2^n, keeping the low 32 bits and whether the value left the 32-bit range
