@@ -38,44 +38,51 @@ module aec_activation (
   assign segment = tanh_select ? magnitude[13:10] : magnitude[14:11];
   assign tanh_limit = tanh_select & magnitude[14];
 
-  logic [14:0] base;
+  logic [3:0]  segment_1;
   logic [12:0] slope;
   logic [10:0] fraction;
+  logic        limit_1;
   logic        negative_1;
   logic        tanh_1;
 
   always_ff @(posedge clk) begin
-    base <= tanh_limit ? TANH_LIMIT : (tanh_select ? TANH_BASE[15*segment +: 15] : SIGMOID_BASE[15*segment +: 15]);
+    segment_1 <= segment;
     slope <= tanh_limit ? 13'd0 : (tanh_select ? TANH_SLOPE[13*segment +: 13] : SIGMOID_SLOPE[13*segment +: 13]);
     fraction <= tanh_select ? {1'b0, magnitude[9:0]} : magnitude[10:0];
+    limit_1 <= tanh_limit;
     negative_1 <= value[15];
     tanh_1 <= tanh_select;
   end
 
-  // partial products and mirrored base
+  // partial products
   logic [18:0] partial_low;
   logic [16:0] partial_high;
-  logic [15:0] signed_base;
+  logic [3:0]  segment_2;
+  logic        limit_2;
   logic        negative_2;
   logic        tanh_2;
 
   always_ff @(posedge clk) begin
     partial_low <= slope * fraction[5:0];
     partial_high <= slope * fraction[10:6];
-    signed_base <= negative_1 ? (tanh_1 ? -{1'b0, base} : 16'd32768 - {1'b0, base}) : {1'b0, base};
+    segment_2 <= segment_1;
+    limit_2 <= limit_1;
     negative_2 <= negative_1;
     tanh_2 <= tanh_1;
   end
 
-  // interpolation product
+  // interpolation product and mirrored base
+  logic [14:0] base;
   logic [22:0] product;
-  logic [15:0] signed_base_3;
+  logic [15:0] signed_base;
   logic        negative_3;
   logic        tanh_3;
 
+  assign base = limit_2 ? TANH_LIMIT : (tanh_2 ? TANH_BASE[15*segment_2 +: 15] : SIGMOID_BASE[15*segment_2 +: 15]);
+
   always_ff @(posedge clk) begin
     product <= {partial_high, 6'd0} + 23'(partial_low);
-    signed_base_3 <= signed_base;
+    signed_base <= negative_2 ? (tanh_2 ? -{1'b0, base} : 16'd32768 - {1'b0, base}) : {1'b0, base};
     negative_3 <= negative_2;
     tanh_3 <= tanh_2;
   end
@@ -89,6 +96,6 @@ module aec_activation (
   assign round_up = tanh_3 ? product[9] & (|product[8:0] | product[10]) : product[10] & (|product[9:0] | product[11]);
 
   always_ff @(posedge clk)
-    result <= signed_base_3 + ({3'd0, offset} ^ {16{negative_3}}) + 16'(negative_3 ^ round_up);
+    result <= signed_base + ({3'd0, offset} ^ {16{negative_3}}) + 16'(negative_3 ^ round_up);
 
 endmodule

@@ -69,7 +69,6 @@ module aec_gru (
   logic       issuing;
   logic [9:0] issue;
   logic       dense_issue;
-  logic       candidate_issue;
   logic       block_last;
 
   always_ff @(posedge clk) begin
@@ -89,21 +88,16 @@ module aec_gru (
   end
 
   assign dense_issue = issue[9] & issue[8];
-  assign candidate_issue = issue[9] & ~issue[8];
   assign block_last = dense_issue ? (&issue[4:0]) : (&issue[5:0]);
 
   // register file read and lane strobes
   logic [2:0] operand_byte;
   logic [7:0] operand;
   logic       weight_load;
-  logic [1:0] select_next;
-  logic [1:0] weight_select;
-  logic [1:0] clear_next;
+  logic [1:0] start_next;
   logic [1:0] save_next;
-  logic [1:0] bias_next;
-  logic       sum_clear;
+  logic       sum_start;
   logic       input_sum_save;
-  logic       bias_add;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -116,14 +110,10 @@ module aec_gru (
     operand_byte <= issue[2:0];
     operand <= rf_read_data_a[8*operand_byte +: 8];
     weight_load <= (issue[1:0] == 2'd0);
-    select_next <= issue[1:0];
-    weight_select <= select_next;
-    clear_next <= {clear_next[0], (issue[4:0] == 5'd0) & (issue[9] | ~issue[5])};
-    save_next <= {save_next[0], candidate_issue & (issue[5:0] == 6'd32)};
-    bias_next <= {bias_next[0], issue[4:0] == 5'd0};
-    sum_clear <= clear_next[1];
+    start_next <= {start_next[0], issue[4:0] == 5'd0};
+    save_next <= {save_next[0], ~dense_issue & (issue[5:0] == 6'd32)};
+    sum_start <= start_next[1];
     input_sum_save <= save_next[1];
-    bias_add <= bias_next[1];
   end
 
   // result steps, counted from the issue of a block's last input
@@ -156,24 +146,24 @@ module aec_gru (
 
   logic [1:0] slot;
   logic [4:0] shift;
-  logic       quantize_candidate;
-  logic       tanh_select;
-  logic       multiply_high;
-  logic       multiply_combine;
-  logic       candidate_store;
+  logic       candidate_select;
+  logic       dense_select;
+  logic       factor_high;
+  logic       merge_high;
+  logic       combine_load;
   logic       reset_gate_store;
   logic       update_gate_store;
 
   always_ff @(posedge clk) begin
     slot <= block[1:0];
     shift <= dense_block ? dense_shift : gate_shift;
-    quantize_candidate <= candidate_block;
-    tanh_select <= candidate_block;
-    multiply_high <= candidate_block & (post_step == 5'd3);
-    candidate_store <= candidate_block & (post_step == 5'd13);
-    multiply_combine <= candidate_block & (post_step == 5'd14);
-    reset_gate_store <= reset_block & (post_step == 5'd8);
-    update_gate_store <= update_block & (post_step == 5'd8);
+    candidate_select <= candidate_block;
+    dense_select <= dense_block;
+    factor_high <= candidate_block & (post_step == 5'd3);
+    merge_high <= candidate_block & (post_step == 5'd5);
+    combine_load <= candidate_block & (post_step == 5'd13);
+    reset_gate_store <= reset_block & (post_step == 5'd9);
+    update_gate_store <= update_block & (post_step == 5'd9);
   end
 
   always_ff @(posedge clk) begin
@@ -201,20 +191,18 @@ module aec_gru (
       .operand            (operand),
       .weight_row         ({gmem_rdata[8*(24+lane) +: 8], gmem_rdata[8*(16+lane) +: 8], gmem_rdata[8*(8+lane) +: 8], gmem_rdata[8*lane +: 8]}),
       .weight_load        (weight_load),
-      .weight_select      (weight_select),
       .bias               (gmem_rdata[32*lane +: 32]),
-      .bias_add           (bias_add),
-      .sum_clear          (sum_clear),
+      .sum_start          (sum_start),
       .input_sum_save     (input_sum_save),
       .slot               (slot),
-      .multiply_high      (multiply_high),
-      .multiply_combine   (multiply_combine),
-      .quantize_candidate (quantize_candidate),
+      .candidate_select   (candidate_select),
+      .dense_select       (dense_select),
       .shift              (shift),
-      .tanh_select        (tanh_select),
+      .factor_high        (factor_high),
+      .merge_high         (merge_high),
+      .combine_load       (combine_load),
       .reset_gate_store   (reset_gate_store),
       .update_gate_store  (update_gate_store),
-      .candidate_store    (candidate_store),
       .hidden             (rf_read_data_b[8*lane +: 8]),
       .hidden_new         (hidden_new[8*lane +: 8]),
       .activation         (activation[lane])
@@ -233,12 +221,12 @@ module aec_gru (
       rf_write_en <= 1'b0;
       rf_write_addr <= 5'd0;
     end else begin
-      rf_write_en <= (candidate_block && post_step == 5'd18) || (dense_block && (post_step == 5'd9 || post_step == 5'd10));
+      rf_write_en <= (candidate_block && post_step == 5'd18) || (dense_block && (post_step == 5'd10 || post_step == 5'd11));
       if (candidate_block && post_step == 5'd18)
         rf_write_addr <= {3'b010, block[1:0]};
-      else if (dense_block && post_step == 5'd9)
-        rf_write_addr <= 5'd12 + {2'd0, block[1:0], 1'b0};
       else if (dense_block && post_step == 5'd10)
+        rf_write_addr <= 5'd12 + {2'd0, block[1:0], 1'b0};
+      else if (dense_block && post_step == 5'd11)
         rf_write_addr <= 5'd13 + {2'd0, block[1:0], 1'b0};
     end
   end
@@ -246,7 +234,7 @@ module aec_gru (
   always_ff @(posedge clk) begin
     if (candidate_block && post_step == 5'd18)
       rf_write_data <= hidden_new;
-    else if (dense_block && post_step == 5'd9)
+    else if (dense_block && post_step == 5'd10)
       rf_write_data <= {activation[3], activation[2], activation[1], activation[0]};
     else
       rf_write_data <= upper_outputs;
@@ -261,7 +249,7 @@ module aec_gru (
     end else begin
       busy <= start | (busy & ~done);
       combine_done <= candidate_block & last_block & (post_step == 5'd19);
-      done <= dense_block & last_block & (post_step == 5'd11);
+      done <= dense_block & last_block & (post_step == 5'd12);
     end
   end
 
