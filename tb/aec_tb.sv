@@ -356,7 +356,6 @@ module aec_tb;
   longint core_cycle = 0;
   longint input_done_cycle [0:MAX_RECORDS-1];
   longint output_done_cycle [0:MAX_RECORDS-1];
-  int records_sent = 0;
   int outputs_done = 0;
   int dropped_records = 0;
   int outputs_at_reset = 0;
@@ -415,7 +414,6 @@ module aec_tb;
           input_done_cycle[send_record] = core_cycle;
           if (good_index[send_record] >= 0)
             expected_records.push_back(good_index[send_record]);
-          records_sent++;
           sending = 1'b0;
         end else
           send_beat++;
@@ -1254,22 +1252,27 @@ module aec_tb;
   endtask
 
   task automatic run_core_reset_in;
-    logic response;
-    logic [31:0] data;
-
-    // staged values that the reset must clear
-    write_check(GRU_SHIFT_ADDRESS, 32'h0000_0A0B, "GRU_SHIFT");
-    write_check(LOG_OFFSET_ADDRESS, 32'h0123_4567, "LOG_OFFSET");
-    write_check(BAND_START_ADDRESS + 16'h4, 32'h3A30_2820, "BAND_START1");
     restart_on_reset = 1'b1;
     ctrl_write(RUN_BIT);
     send(0, record_count - 1);
 
-    // reset in the weights of the last record, between edges, with a beat on offer and taken
+    // A set that the reset must clear, committed while record 1 computes. Only records 2 and 3
+    // start with it, and the reset discards both.
+    wait_outputs(1, frame_limit(1));
+    write_check(GRU_SHIFT_ADDRESS, 32'h0000_0A0B, "GRU_SHIFT");
+    write_check(LOG_OFFSET_ADDRESS, 32'h0123_4567, "LOG_OFFSET");
+    write_check(BAND_START_ADDRESS + 16'h4, 32'h3A30_2820, "BAND_START1");
+    ctrl_write(RUN_BIT | COMMIT_BIT);
+    status_wait(COMMIT_BIT, 32'h0, 2000, "COMMIT_PENDING clear");
+
     wait_input_done(record_count - 2, frame_limit(record_count));
     stage = "waiting for beat 300 of the last input record";
     while (!(sending && send_record == record_count - 1 && send_beat >= 300))
       @(posedge core_clk);
+    if (output_done_cycle[2] >= 0)
+      fail("output record 2 left before the core reset");
+
+    // reset in the weights of the last record, between edges, with a beat on offer and taken
     do begin
       @(posedge core_clk);
       #(core_period * 0.41);
