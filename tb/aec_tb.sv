@@ -357,6 +357,7 @@ module aec_tb;
   longint input_done_cycle [0:MAX_RECORDS-1];
   longint output_done_cycle [0:MAX_RECORDS-1];
   int outputs_done = 0;
+  real last_output_time = 0.0;
   int dropped_records = 0;
   int outputs_at_reset = 0;
   int mismatched_beats = 0;
@@ -485,6 +486,7 @@ module aec_tb;
             if (record_mismatches > 0)
               note($sformatf("output record %0d: %0d of %0d beats mismatched", out_record, record_mismatches, OUTPUT_BEATS));
             output_done_cycle[out_record] = core_cycle;
+            last_output_time = $realtime;
             outputs_done++;
             receiving = 1'b0;
           end
@@ -1051,8 +1053,10 @@ module aec_tb;
     longint largest;
     longint smallest;
     ctrl_write(RUN_BIT);
+    $display("FIGURE stream_start_ns %0d", longint'($realtime));
     send(0, record_count - 1);
     wait_outputs(good_count, frame_limit(good_count));
+    $display("FIGURE stream_end_ns %0d", longint'(last_output_time));
     check_finish(good_count);
     largest = 0;
     smallest = 1 << 30;
