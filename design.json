@@ -62,7 +62,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=stalls +seed=3",
+      "+test=errors",
+      "+test=ahb",
+      "+test=config",
+      "+test=core_reset_in",
+      "+test=core_reset_out",
+      "+test=fab_reset",
+      "+test=core_reset_ahb",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",
