@@ -61,8 +61,11 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_output_delay {*}$fab_outside -max 1100 [get_ports {scan_out[15]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[15]}]
 
-# scan_en is held low in function, so the scan pins carry no data here and are timed in shift
-set_false_path -from [get_ports scan_in[*]]
+# scan_en is held low in function, so nothing on scan_in is captured. Two cycles keep the first SI pins of the chains constrained at the port budget.
+set_multicycle_path -setup 2 -from [get_ports scan_in[*]]
+set_multicycle_path -hold 1 -from [get_ports scan_in[*]]
+
+# the scan outputs carry no data in function and are timed in shift
 set_false_path -to [get_ports scan_out[*]]
 
 # resets assert asynchronously and reach only the reset synchronizers, so the wire to them is bounded instead of a budget

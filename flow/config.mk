@@ -33,6 +33,7 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_HDL_FRONTEND = slang
 
 # floorplan
 export AEC_UTILIZATION = 53

@@ -29,7 +29,7 @@ proc kind_of {pin} {
 # worst slack and total negative slack of each group
 set classes [dict create]
 foreach group [sta::path_group_names] {
-  set ends [find_timing_paths -path_delay max -path_group $group -group_path_count 1000000 \
+  set ends [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1000000 \
     -endpoint_path_count 1 -corner slow]
   if {![llength $ends]} continue
   set wns 1.0
