@@ -1376,17 +1376,18 @@ module aec_tb;
     // the master leaves reset with the pin, two edges before the slave does
     @(posedge fab_clk);
     bus_abort = 1'b0;
-    set_transfer(0, ID_ADDRESS, 1'b0, 32'h0, 3'd2, NONSEQ, SINGLE);
+    set_transfer(0, GRU_SHIFT_ADDRESS, 1'b1, 32'h0000_0707, 3'd2, NONSEQ, SINGLE);
     bus_run(1);
     if (!bus[0].taken_in_reset)
       fail("address phase during the fab reset was not taken (HREADYOUT low in reset)");
     if (!bus[0].done || bus[0].response !== 1'b1)
-      fail("address phase taken in the fab reset did not end with ERROR");
+      fail("write taken in the fab reset did not end with ERROR");
     if (bus[0].done && bus[0].done_in_reset)
-      fail("transfer taken in the fab reset ended before the release");
+      fail("write taken in the fab reset ended before the release");
     ahb_read(FRAME_COUNT_ADDRESS, data, response);
     note($sformatf("first access after the fab reset answered %s", response_name(response)));
     wait_core_ready("the second fab reset");
+    read_check(GRU_SHIFT_ADDRESS, 32'h0000_0404, "GRU_SHIFT after a write taken in the fab reset");
     check_gru_word(253, 2, 32'hFAB0_0002, 1'b1, 1'b1, "write cut by a fab reset");
     read_check(CTRL_ADDRESS, RUN_BIT, "CTRL after fab resets");
 
