@@ -408,8 +408,8 @@ module aec_tb;
       // input side
       if (s_axis_tready && core_in_reset)
         fail("s_axis_tready high while the core domain is in reset");
-      else if (s_axis_tready && !run_allowed)
-        fail("s_axis_tready high before RUN was set");
+      else if (s_axis_tready && !run_allowed && !(sending && send_beat > 0))
+        fail("s_axis_tready high with RUN clear and no record in progress");
       if (handshake && sending) begin
         if (send_beat == record_length[send_record] - 1) begin
           input_done_cycle[send_record] = core_cycle;
@@ -850,6 +850,8 @@ module aec_tb;
     if (data[0])
       run_allowed = 1'b1;
     write_check(CTRL_ADDRESS, data, "CTRL");
+    if (!data[0])
+      run_allowed = 1'b0;
   endtask
 
   task automatic status_wait(input logic [31:0] mask, input logic [31:0] value, input int tries, input string what);
@@ -1222,6 +1224,22 @@ module aec_tb;
     read_check(GRU_SHIFT_ADDRESS, 32'h0000_0303, "GRU_SHIFT after the commit");
     wait_outputs(1, frame_limit(1));
     check_finish(1);
+
+    // RUN cleared in the middle of a record, which still comes out, while the next one waits
+    send(1, 1);
+    stage = "waiting for beat 200 of input record 1";
+    while (!(sending && send_record == 1 && send_beat >= 200))
+      @(posedge core_clk);
+    ctrl_write(32'h0);
+    send(2, 2);
+    wait_outputs(2, frame_limit(1));
+    repeat (1000) @(posedge core_clk);
+    if (input_done_cycle[2] >= 0)
+      fail("input record 2 taken with RUN clear");
+    read_check(STATUS_ADDRESS, 32'h0, "STATUS with RUN clear");
+    ctrl_write(RUN_BIT);
+    wait_outputs(3, frame_limit(1));
+    check_finish(3);
   endtask
 
   task automatic run_config;
