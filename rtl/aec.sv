@@ -519,10 +519,10 @@ module aec #(
   end
 
   // updated row, written once its last phase is in
-  always_ff @(posedge core_clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (lane_weight_valid[0]) begin
-        weight_row[32 * (l * PHASES + int'(lane_weight_phase[0])) +: 32] <= lane_weight[l];
+  for (genvar slot = 0; slot < 4; slot++) begin : weight_slots
+    always_ff @(posedge core_clk) begin
+      if (lane_weight_valid[0] && lane_weight_phase[0] == PB'(slot % PHASES)) begin
+        weight_row[32*slot +: 32] <= lane_weight[slot / PHASES];
       end
     end
   end

@@ -447,12 +447,14 @@ module aec_feature #(
 
   logic [255:0] features;
 
-  always_ff @(posedge clk) begin
-    if (offset_valid) begin
-      for (int band = 0; band < 16; band++) begin
-        if (offset_fill || offset_band == 4'(band)) begin
-          features[8 * (16 * int'(offset_kind) + band) +: 8] <= feature;
-        end
+  for (genvar index = 0; index < 32; index++) begin : feature_bytes
+    logic selected;
+
+    assign selected = offset_kind == 1'(index / 16) && (offset_fill || offset_band == 4'(index % 16));
+
+    always_ff @(posedge clk) begin
+      if (offset_valid && selected) begin
+        features[8*index +: 8] <= feature;
       end
     end
   end
