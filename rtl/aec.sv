@@ -474,7 +474,7 @@ module aec #(
     .gated_clk   (feature_clk)
   );
 
-  // complex lanes: lane l takes bins l x PHASES + phase of each row
+  // lane l takes bins l x PHASES + phase of each row
   logic [3:0][31:0]          step_bins [2];
   logic [LANES*32-1:0]       estimate;
   logic [LANES-1:0][31:0]    lane_weight;
@@ -562,7 +562,7 @@ module aec #(
     .done           (feature_done)
   );
 
-  // update: band lookup, step size and gain from the register file, then {n, m, E} from the bin buffer
+  // update operands, with the band's step size and gain read one cycle after the bin index
   logic [3:0]  update_band;
   logic [4:0]  step_addr;
   logic [4:0]  gain_addr;
@@ -677,7 +677,7 @@ module aec #(
     .drain_done     (drain_done)
   );
 
-  // register file: port b is the gru's until its phase ends and the update's after; port c is the output unit's at the update start
+  // port b serves the gru in its phase and the update after it, and port c serves the output unit at the update start
   logic [4:0]  rf_read_addr_a;
   logic [63:0] rf_read_data_a;
   logic [4:0]  gru_rf_read_addr_b;

@@ -129,7 +129,7 @@ module aec_cmac_lane #(
     pp_carry <= {ir_carry, ri_carry, ii_carry, rr_carry};
   end
 
-  // complex sums: a x b for the filter, a x conj(b) for the update, by exchanging the signs of ii and ri
+  // a x b for the filter and a x conj(b) for the update, by exchanging the signs of ii and ri
   logic [32:0] ii_sign;
   logic [32:0] ri_sign;
 
@@ -163,7 +163,7 @@ module aec_cmac_lane #(
     sum_im <= pp_sum[3] + pp_carry[3] + (pp_sum[2] ^ ri_sign) + (pp_carry[2] ^ ri_sign) + {31'd0, pp_update, 1'b0};
   end
 
-  // filter: accumulate one sum per bin and phase
+  // one filter sum per bin and phase
   logic signed [35:0] acc_re [PHASES];
   logic signed [35:0] acc_im [PHASES];
   logic               acc_done;
@@ -224,7 +224,7 @@ module aec_cmac_lane #(
     estimate <= {round_estimate(acc_im[acc_phase]), round_estimate(acc_re[acc_phase])};
   end
 
-  // update: W' = sat16(rne(2^16 W + U, 16)), so only the bits above 16 need an adder
+  // W' = sat16(rne(2^16 W + U, 16)) needs an adder only above bit 16
   function automatic logic [15:0] round_weight(input logic signed [15:0] old_weight, input logic signed [32:0] step);
     logic [15:0]        remainder;
     logic               odd;

@@ -10,7 +10,8 @@ module aec_multiply #(
 );
 
   // signed a x signed b as two vectors whose sum modulo 2^WIDTH is the product
-  localparam int ROWS = B_WIDTH + 1;
+  localparam int DIGITS = (B_WIDTH + 1) / 2;
+  localparam int ROWS = DIGITS + 2;
 
   function automatic int rows_after(input int levels);
     int count;
@@ -33,22 +34,46 @@ module aec_multiply #(
   localparam int LEVELS = depth();
 
   // sign bits of the rows are inverted, and the constant row takes back what that added
-  localparam logic [WIDTH-1:0] CORRECTION = (WIDTH'(1) << (B_WIDTH - 1)) - ((WIDTH'(1) << (A_WIDTH - 1)) * ((WIDTH'(1) << B_WIDTH) - WIDTH'(1)));
+  function automatic logic [WIDTH-1:0] correction();
+    logic [WIDTH-1:0] value;
+    value = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      value = value - (WIDTH'(1) << (A_WIDTH + 2 * digit));
+    end
+    return value;
+  endfunction
+
+  logic [2*DIGITS:0] recoded;
+  logic [WIDTH-1:0]  negate_row;
+
+  assign recoded = {{(2 * DIGITS - B_WIDTH){b[B_WIDTH-1]}}, b, 1'b0};
 
   for (genvar level = 0; level <= LEVELS; level++) begin : tree
     localparam int COUNT = rows_after(level);
     logic [WIDTH-1:0] rows [COUNT];
 
     if (level == 0) begin : products
-      for (genvar j = 0; j < B_WIDTH; j++) begin : row
-        logic [A_WIDTH-1:0] selected;
-        logic [A_WIDTH-1:0] term;
+      // radix-4 booth digits -2 to 2, a negative digit as the inverted row plus one
+      for (genvar digit = 0; digit < DIGITS; digit++) begin : row
+        logic [2:0]       bits;
+        logic             one;
+        logic             two;
+        logic             negative;
+        logic [A_WIDTH:0] magnitude;
+        logic [A_WIDTH:0] term;
 
-        assign selected = b[j] ? a : '0;
-        assign term = j == B_WIDTH - 1 ? ~selected : selected;
-        assign rows[j] = WIDTH'({~term[A_WIDTH-1], term[A_WIDTH-2:0]}) << j;
+        assign bits = recoded[2*digit +: 3];
+        assign one = bits[1] ^ bits[0];
+        assign two = (bits == 3'b100) || (bits == 3'b011);
+        assign negative = bits[2] && !(bits[1] && bits[0]);
+        assign magnitude = ({(A_WIDTH + 1){one}} & {a[A_WIDTH-1], a}) | ({(A_WIDTH + 1){two}} & {a, 1'b0});
+        assign term = negative ? ~magnitude : magnitude;
+        assign rows[digit] = WIDTH'({~term[A_WIDTH], term[A_WIDTH-1:0]}) << (2 * digit);
+        assign negate_row[2*digit] = negative;
+        assign negate_row[2*digit+1] = 1'b0;
       end
-      assign rows[B_WIDTH] = CORRECTION;
+      assign rows[DIGITS] = negate_row;
+      assign rows[DIGITS+1] = correction();
     end else begin : compress
       localparam int PREVIOUS = rows_after(level - 1);
       localparam int GROUPS = PREVIOUS / 3;
@@ -71,6 +96,7 @@ module aec_multiply #(
     end
   end
 
+  assign negate_row[WIDTH-1:2*DIGITS] = '0;
   assign sum = tree[LEVELS].rows[0];
   assign carry = tree[LEVELS].rows[1];
 

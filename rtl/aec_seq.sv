@@ -138,7 +138,7 @@ module aec_seq #(
   assign frame_end = state == UPDATE && row_count == 11'(ROW_CYCLES - 1);
   assign stream_port = state == UPDATE && count < 11'(HEAD);
 
-  // rows in bin-major order: for each group of four bins, partitions 0 to 7
+  // rows in bin-major order, partitions 0 to 7 of each group of four bins
   logic [PB-1:0] row_phase;
   logic [2:0]    row_partition;
   logic [4:0]    row_group;
@@ -149,7 +149,7 @@ module aec_seq #(
   assign row_read = row_window && row_phase == '0;
   assign row_addr = {row_partition, row_group};
 
-  // filter: bins of the group read in the second half of its rows; update: four reads every two cycles per group
+  // bin reads in the second half of each filter group, and four reads two cycles apart per update group
   always_comb begin
     if (state == UPDATE) begin
       bin_read = bin_window && bin_count[PB+2:3] == '0 && !bin_count[0];
@@ -227,7 +227,7 @@ module aec_seq #(
   assign drain_busy = tail || draining;
   assign lane_enable = state == FILTER || state == UPDATE || tail;
 
-  // buffer rotation: records take weight buffers in turn and the two banks of reference and bin buffers alternately
+  // records take the weight buffers in turn and the two banks of reference and bin buffers alternately
   logic [1:0] alloc_weight;
   logic       alloc_bank;
   logic [1:0] ready_weight;
