@@ -91,13 +91,10 @@ module aec_gru (
   assign block_last = dense_issue ? (&issue[4:0]) : (&issue[5:0]);
 
   // register file read and lane strobes
+  // the lanes register the operand byte and their strobes themselves
   logic [2:0] operand_byte;
-  logic [7:0] operand;
-  logic       weight_load;
   logic [1:0] start_next;
   logic [1:0] save_next;
-  logic       sum_start;
-  logic       input_sum_save;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -108,12 +105,8 @@ module aec_gru (
 
   always_ff @(posedge clk) begin
     operand_byte <= issue[2:0];
-    operand <= rf_read_data_a[8*operand_byte +: 8];
-    weight_load <= (issue[1:0] == 2'd0);
     start_next <= {start_next[0], issue[4:0] == 5'd0};
     save_next <= {save_next[0], ~dense_issue & (issue[5:0] == 6'd32)};
-    sum_start <= start_next[1];
-    input_sum_save <= save_next[1];
   end
 
   // result steps, counted from the issue of a block's last input
@@ -144,28 +137,6 @@ module aec_gru (
   assign dense_block = (block[3:2] == 2'b11);
   assign last_block = (block[1:0] == 2'b11);
 
-  logic [1:0] slot;
-  logic [4:0] shift;
-  logic       candidate_select;
-  logic       dense_select;
-  logic       factor_high;
-  logic       merge_high;
-  logic       combine_load;
-  logic       reset_gate_store;
-  logic       update_gate_store;
-
-  always_ff @(posedge clk) begin
-    slot <= block[1:0];
-    shift <= dense_block ? dense_shift : gate_shift;
-    candidate_select <= candidate_block;
-    dense_select <= dense_block;
-    factor_high <= candidate_block & (post_step == 5'd3);
-    merge_high <= candidate_block & (post_step == 5'd5);
-    combine_load <= candidate_block & (post_step == 5'd13);
-    reset_gate_store <= reset_block & (post_step == 5'd9);
-    update_gate_store <= update_block & (post_step == 5'd9);
-  end
-
   always_ff @(posedge clk) begin
     if (rst)
       rf_read_addr_b <= 5'd4;
@@ -187,25 +158,25 @@ module aec_gru (
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     aec_gru_lane u_lane (
-      .clk                (lane_clk),
-      .operand            (operand),
-      .weight_row         ({gmem_rdata[8*(24+lane) +: 8], gmem_rdata[8*(16+lane) +: 8], gmem_rdata[8*(8+lane) +: 8], gmem_rdata[8*lane +: 8]}),
-      .weight_load        (weight_load),
-      .bias               (gmem_rdata[32*lane +: 32]),
-      .sum_start          (sum_start),
-      .input_sum_save     (input_sum_save),
-      .slot               (slot),
-      .candidate_select   (candidate_select),
-      .dense_select       (dense_select),
-      .shift              (shift),
-      .factor_high        (factor_high),
-      .merge_high         (merge_high),
-      .combine_load       (combine_load),
-      .reset_gate_store   (reset_gate_store),
-      .update_gate_store  (update_gate_store),
-      .hidden             (rf_read_data_b[8*lane +: 8]),
-      .hidden_new         (hidden_new[8*lane +: 8]),
-      .activation         (activation[lane])
+      .clk                    (lane_clk),
+      .operand_next           (rf_read_data_a[8*operand_byte +: 8]),
+      .weight_load_next       (issue[1:0] == 2'd0),
+      .sum_start_next         (start_next[1]),
+      .input_sum_save_next    (save_next[1]),
+      .slot_next              (block[1:0]),
+      .candidate_select_next  (candidate_block),
+      .dense_select_next      (dense_block),
+      .shift_next             (dense_block ? dense_shift : gate_shift),
+      .factor_high_next       (candidate_block && post_step == 5'd3),
+      .merge_high_next        (candidate_block && post_step == 5'd5),
+      .combine_load_next      (candidate_block && post_step == 5'd13),
+      .reset_gate_store_next  (reset_block && post_step == 5'd9),
+      .update_gate_store_next (update_block && post_step == 5'd9),
+      .weight_row             ({gmem_rdata[8*(24+lane) +: 8], gmem_rdata[8*(16+lane) +: 8], gmem_rdata[8*(8+lane) +: 8], gmem_rdata[8*lane +: 8]}),
+      .bias                   (gmem_rdata[32*lane +: 32]),
+      .hidden                 (rf_read_data_b[8*lane +: 8]),
+      .hidden_new             (hidden_new[8*lane +: 8]),
+      .activation             (activation[lane])
     );
   end
 
