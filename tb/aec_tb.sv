@@ -734,7 +734,7 @@ module aec_tb;
         ERROR_CHECK: begin
           ahb_transfer(op_address, op_write, 32'hFFFF_FFFF, op_size, data, response);
           if (response !== 1'b1)
-            fail($sformatf("%s %s at %h size %0d answered OKAY, expected ERROR", op_write ? "write" : "read",
+            fail($sformatf("%s %s at %h size %0d answered OKAY, expected ERROR", direction_name(op_write),
                            op_what, op_address, op_size));
         end
 
@@ -1025,6 +1025,12 @@ module aec_tb;
     read_check(STATUS_ADDRESS, RUN_BIT, "STATUS after the last record");
   endtask
 
+  function automatic string direction_name(input logic write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
   function automatic string response_name(input logic response);
     if (response === 1'b0)
       return "OKAY";
@@ -1083,6 +1089,14 @@ module aec_tb;
     longint latency;
     ctrl_write(RUN_BIT);
     send(0, 0);
+
+    // a frame in drain alone keeps BUSY
+    stage = "waiting for the weight beats of output record 0";
+    while (!(receiving && out_record == 0 && out_beat >= 40))
+      @(posedge core_clk);
+    read_check(STATUS_ADDRESS, RUN_BIT | BUSY_BIT, "STATUS in the drain of record 0");
+    if (!receiving)
+      fail("STATUS read in the drain of record 0 ended after the drain");
     wait_outputs(1, frame_limit(1));
     if (output_done_cycle[0] >= 0) begin
       latency = output_done_cycle[0] - input_done_cycle[0];
@@ -1172,10 +1186,15 @@ module aec_tb;
     error_check(GRU_SHIFT_ADDRESS, 1'b1, 3'd1, "GRU_SHIFT with halfword size");
     error_check(16'h0002, 1'b0, 3'd2, "unaligned");
     error_check(GRU_SHIFT_ADDRESS + 16'h1, 1'b1, 3'd2, "GRU_SHIFT unaligned");
+    error_check(ID_ADDRESS, 1'b0, 3'd6, "with size 6");
     error_check(16'h0030, 1'b0, 3'd2, "unmapped");
     error_check(16'h0030, 1'b1, 3'd2, "unmapped");
+    for (int bit_index = 6; bit_index < 16; bit_index++)
+      if (bit_index != 13)
+        error_check(16'h1 << bit_index, 1'b0, 3'd2, "unmapped");
     error_check(16'h1FFC, 1'b0, 3'd2, "unmapped");
-    error_check(16'h4000, 1'b1, 3'd2, "unmapped");
+    error_check(16'h6000, 1'b1, 3'd2, "unmapped");
+    error_check(16'hA000, 1'b0, 3'd2, "unmapped");
     error_check(16'hFFFC, 1'b0, 3'd2, "unmapped");
     check_reset_values("after ERROR writes");
 
