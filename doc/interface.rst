@@ -187,7 +187,7 @@ Beats 0 to 33 leave while the frame's weight update runs, with gaps between them
 AHB-Lite slave
 --------------
 
-The slave follows AHB-Lite. It supports only 32-bit transfers (``ahb_hsize`` = 2) at word-aligned addresses. Bursts are served as a sequence of single transfers, and ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. Every transfer crosses to ``core_clk`` through a request and acknowledge handshake, so it takes wait states (typically 4 to 6 ``fab_clk`` cycles). An ERROR response takes two cycles, as AHB-Lite requires.
+The slave follows AHB-Lite. It supports only 32-bit transfers (``ahb_hsize`` = 2) at word-aligned addresses. Bursts are served as a sequence of single transfers, and ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored. Every transfer crosses to ``core_clk`` through a request and acknowledge handshake, so its data phase takes several ``fab_clk`` cycles (about 7 for a register access and 9 for a GRU memory write). An ERROR response takes two cycles, as AHB-Lite requires.
 
 A transfer gets ERROR when any of these holds:
 
@@ -315,8 +315,10 @@ Each reset pin is asserted asynchronously into a two-flop synchronizer of its do
    * - Core alone
      - The frame in flight and any record being received or sent are discarded. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the edge at which the domain reset asserts. Configuration and counters return to their reset values, ``RUN`` is cleared, and the SRAM contents (GRU memory included) are kept. AHB transfers get ERROR. After the release, ``s_axis_tready`` stays low until ``RUN`` is set again.
    * - Fabric alone
-     - The slave returns to idle, and no request reaches the core. A transfer whose address phase is taken while the fabric domain is in reset is held with ``ahb_hreadyout`` low and ends with ERROR after the release. Streaming goes on.
+     - The slave returns to idle, and no request reaches the core. A transfer under way when the reset asserts is dropped, and ``ahb_hreadyout`` is high during the reset. A transfer whose address phase is taken while the fabric domain is in reset (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high) is held with ``ahb_hreadyout`` low and ends with ERROR after the release. Streaming goes on.
    * - Both
      - As both rows above.
 
-A core reset during a transfer that waits for the core ends it with ERROR. A write that the core had already performed when the reset arrived stays done.
+A core reset during a transfer that waits for the core ends it with ERROR. A write that the core had already performed when the reset arrived stays done, and a GRU memory row is either the old or the new one, never a mix.
+
+After a core reset is released, the core raises ``core_ready`` once it has seen the request low, and the slave sees it two ``fab_clk`` cycles later. Transfers get ERROR until then, which is within ten ``fab_clk`` cycles of the release.
