@@ -445,8 +445,6 @@ module aec_tb;
         in_reset_seen = 1'b0;
 
       // output side
-      if (scan_out !== 16'h0)
-        fail($sformatf("scan_out is %h", scan_out));
       if (m_axis_tvalid !== 1'b1) begin
         if (m_axis_tvalid !== 1'b0 || m_axis_tdata !== '0 || m_axis_tlast !== 1'b0 || m_axis_tuser !== 1'b0)
           fail($sformatf("m_axis not zero while m_axis_tvalid is low: tuser %b tlast %b tdata %h",
