@@ -111,42 +111,40 @@ module aec_feature #(
     .band       (bin_band)
   );
 
-  logic [31:0] re_sum;
-  logic [31:0] re_carry;
-  logic [31:0] im_sum;
-  logic [31:0] im_carry;
+  // one multiplier, the real part in the cycle after the walk takes a bin and the imaginary part in the next
+  logic        square_second;
+  logic [31:0] part_sum;
+  logic [31:0] part_carry;
+  logic [15:0] part;
+
+  always_ff @(posedge clk) begin
+    part <= walk_take ? residual_slot[walk_count[2:1]][15:0] : residual[31:16];
+  end
 
   aec_multiply #(
     .A_WIDTH (16),
     .B_WIDTH (16)
-  ) u_re (
-    .a     (residual[15:0]),
-    .b     (residual[15:0]),
-    .sum   (re_sum),
-    .carry (re_carry)
-  );
-
-  aec_multiply #(
-    .A_WIDTH (16),
-    .B_WIDTH (16)
-  ) u_im (
-    .a     (residual[31:16]),
-    .b     (residual[31:16]),
-    .sum   (im_sum),
-    .carry (im_carry)
+  ) u_square (
+    .a     (part),
+    .b     (part),
+    .sum   (part_sum),
+    .carry (part_carry)
   );
 
   logic             square_valid;
   logic             square_last;
   logic [3:0]       square_band;
   logic [31:0]      square_power;
-  logic [3:0][31:0] square_vectors;
+  logic [1:0][31:0] real_vectors;
+  logic [1:0][31:0] imag_vectors;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      square_second <= 1'b0;
       square_valid <= 1'b0;
     end else begin
-      square_valid <= residual_valid;
+      square_second <= residual_valid;
+      square_valid <= square_second;
     end
   end
 
@@ -154,7 +152,11 @@ module aec_feature #(
     square_last <= residual_bin == 7'd127;
     square_band <= bin_band;
     square_power <= walk_power;
-    square_vectors <= {im_carry, im_sum, re_carry, re_sum};
+    if (square_second) begin
+      imag_vectors <= {part_carry, part_sum};
+    end else begin
+      real_vectors <= {part_carry, part_sum};
+    end
   end
 
   logic        energy_valid;
@@ -175,7 +177,7 @@ module aec_feature #(
     energy_last <= square_valid && square_last;
     energy_band <= square_band;
     energy_power <= square_power;
-    energy <= square_vectors[0] + square_vectors[1] + square_vectors[2] + square_vectors[3];
+    energy <= real_vectors[0] + real_vectors[1] + imag_vectors[0] + imag_vectors[1];
   end
 
   // band sums, handed to the logarithm when the band changes and after bin 127
@@ -365,19 +367,18 @@ module aec_feature #(
   };
 
   logic [12:0] slope_product;
-  logic        slope_round_up;
-  logic [13:0] log2_value;
+  logic [13:0] log_base;
 
   assign slope_product = LOG_SLOPE[5*normal_segment +: 5] * normal_fraction;
-  assign slope_round_up = slope_product[7:0] > 8'h80 || (slope_product[7:0] == 8'h80 && slope_product[8]);
-  assign log2_value = {normal_exponent, 8'd0} + 14'(LOG_BASE[8*normal_segment +: 8]) + 14'(slope_product[12:8]) + 14'(slope_round_up);
+  assign log_base = {normal_exponent, 8'd0} + 14'(LOG_BASE[8*normal_segment +: 8]);
 
   logic        level_valid;
   logic        level_kind;
   logic        level_fill;
   logic        level_last;
   logic [3:0]  level_band;
-  logic [13:0] level;
+  logic [13:0] level_base;
+  logic [12:0] level_slope;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -392,10 +393,15 @@ module aec_feature #(
     level_fill <= normal_fill;
     level_last <= normal_last;
     level_band <= normal_band;
-    level <= normal_zero ? 14'd0 : log2_value;
+    level_base <= normal_zero ? 14'd0 : log_base;
+    level_slope <= normal_zero ? 13'd0 : slope_product;
   end
 
-  // subtract the offset
+  // add the rounded slope term and subtract the offset
+  logic slope_round_up;
+
+  assign slope_round_up = level_slope[7:0] > 8'h80 || (level_slope[7:0] == 8'h80 && level_slope[8]);
+
   logic               offset_valid;
   logic               offset_kind;
   logic               offset_fill;
@@ -416,7 +422,7 @@ module aec_feature #(
     offset_fill <= level_fill;
     offset_last <= level_last;
     offset_band <= level_band;
-    offset_level <= 17'(level) - 17'(level_kind ? log_offset_x : log_offset_e);
+    offset_level <= 17'(level_base) + 17'(level_slope[12:8]) + 17'(slope_round_up) - 17'(level_kind ? log_offset_x : log_offset_e);
   end
 
   // x = sat8(rne(L - o, s))

@@ -8,31 +8,59 @@ module aec_scaler (
   output logic [31:0] enhanced
 );
 
-  // partial products, gain split into high and low bytes
-  logic               pp_valid;
-  logic signed [23:0] re_high;
-  logic signed [23:0] re_low;
-  logic signed [23:0] im_high;
-  logic signed [23:0] im_low;
+  // E x g on one multiplier, the real part first and the imaginary part in the next cycle
+  logic        second;
+  logic [15:0] held_gain;
+  logic [15:0] held_im;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second <= 1'b0;
+    end else begin
+      second <= valid_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_gain <= gain;
+    held_im <= residual[31:16];
+  end
+
+  logic [31:0] part_sum;
+  logic [31:0] part_carry;
+
+  aec_multiply #(
+    .A_WIDTH (16),
+    .B_WIDTH (16)
+  ) u_part (
+    .a     (second ? held_im : residual[15:0]),
+    .b     (second ? held_gain : gain),
+    .sum   (part_sum),
+    .carry (part_carry)
+  );
+
+  logic        pp_valid;
+  logic        pp_second;
+  logic [31:0] pp_sum;
+  logic [31:0] pp_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pp_valid <= 1'b0;
     end else begin
-      pp_valid <= valid_in;
+      pp_valid <= valid_in || second;
     end
   end
 
   always_ff @(posedge clk) begin
-    re_high <= 24'($signed(residual[15:0]) * $signed({1'b0, gain[15:8]}));
-    re_low <= 24'($signed(residual[15:0]) * $signed({1'b0, gain[7:0]}));
-    im_high <= 24'($signed(residual[31:16]) * $signed({1'b0, gain[15:8]}));
-    im_low <= 24'($signed(residual[31:16]) * $signed({1'b0, gain[7:0]}));
+    pp_second <= second;
+    pp_sum <= part_sum;
+    pp_carry <= part_carry;
   end
 
   logic               product_valid;
-  logic signed [31:0] product_re;
-  logic signed [31:0] product_im;
+  logic               product_second;
+  logic signed [31:0] product;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -43,38 +71,45 @@ module aec_scaler (
   end
 
   always_ff @(posedge clk) begin
-    product_re <= (32'(re_high) <<< 8) + 32'(re_low);
-    product_im <= (32'(im_high) <<< 8) + 32'(im_low);
+    product_second <= pp_second;
+    product <= pp_sum + pp_carry;
   end
 
   // S = sat16(rne(E x g, 15))
-  function automatic logic [15:0] round_bin(input logic signed [31:0] value);
-    logic signed [16:0] quotient;
-    logic [14:0]        remainder;
-    logic               round_up;
-    logic signed [17:0] rounded;
-    quotient = value[31:15];
-    remainder = value[14:0];
-    round_up = remainder > 15'h4000 || (remainder == 15'h4000 && quotient[0]);
-    rounded = 18'(quotient) + 18'(round_up);
-    if (rounded > 18'sd32767) begin
-      return 16'h7fff;
-    end else if (rounded < -18'sd32768) begin
-      return 16'h8000;
+  logic signed [16:0] quotient;
+  logic [14:0]        remainder;
+  logic               round_up;
+  logic signed [17:0] sum;
+  logic [15:0]        rounded;
+
+  assign quotient = product[31:15];
+  assign remainder = product[14:0];
+  assign round_up = remainder > 15'h4000 || (remainder == 15'h4000 && quotient[0]);
+  assign sum = 18'(quotient) + 18'(round_up);
+
+  always_comb begin
+    if (sum > 18'sd32767) begin
+      rounded = 16'h7fff;
+    end else if (sum < -18'sd32768) begin
+      rounded = 16'h8000;
+    end else begin
+      rounded = sum[15:0];
     end
-    return rounded[15:0];
-  endfunction
+  end
+
+  logic [15:0] real_part;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_out <= 1'b0;
     end else begin
-      valid_out <= product_valid;
+      valid_out <= product_valid && product_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    enhanced <= {round_bin(product_im), round_bin(product_re)};
+    real_part <= rounded;
+    enhanced <= {rounded, real_part};
   end
 
 endmodule

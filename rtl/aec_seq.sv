@@ -52,7 +52,7 @@ module aec_seq #(
   // cycles that the output unit holds register-file port c at the update start
   localparam int HEAD = 5;
   // first bin-buffer read to first weight read of the update, enough for the step of bins 0 to 3
-  localparam int LEAD = 14;
+  localparam int LEAD = 15;
   localparam int ROW_CYCLES = 256 * PHASES;
 
   typedef enum logic [2:0] {

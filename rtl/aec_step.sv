@@ -79,59 +79,64 @@ module aec_step (
     scale <= 15'(scale_quotient + 17'(scale_round_up));
   end
 
-  // t x E as carry-save vectors
-  logic [31:0] re_sum;
-  logic [31:0] re_carry;
-  logic [31:0] im_sum;
-  logic [31:0] im_carry;
+  // t x E on one multiplier, the real part first and the imaginary part in the next cycle
+  logic        second;
+  logic [14:0] held_scale;
+  logic [15:0] held_im;
+  logic [4:0]  held_shift;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second <= 1'b0;
+    end else begin
+      second <= scale_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_scale <= scale;
+    held_im <= scale_residual[31:16];
+    held_shift <= scale_shift;
+  end
+
+  logic [31:0] part_sum;
+  logic [31:0] part_carry;
 
   aec_multiply #(
     .A_WIDTH (16),
     .B_WIDTH (16)
-  ) u_re (
-    .a     (scale_residual[15:0]),
-    .b     ({1'b0, scale}),
-    .sum   (re_sum),
-    .carry (re_carry)
-  );
-
-  aec_multiply #(
-    .A_WIDTH (16),
-    .B_WIDTH (16)
-  ) u_im (
-    .a     (scale_residual[31:16]),
-    .b     ({1'b0, scale}),
-    .sum   (im_sum),
-    .carry (im_carry)
+  ) u_part (
+    .a     (second ? held_im : scale_residual[15:0]),
+    .b     ({1'b0, second ? held_scale : scale}),
+    .sum   (part_sum),
+    .carry (part_carry)
   );
 
   logic        pp_valid;
+  logic        pp_second;
   logic [4:0]  pp_shift;
-  logic [31:0] pp_re_sum;
-  logic [31:0] pp_re_carry;
-  logic [31:0] pp_im_sum;
-  logic [31:0] pp_im_carry;
+  logic [31:0] pp_sum;
+  logic [31:0] pp_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pp_valid <= 1'b0;
     end else begin
-      pp_valid <= scale_valid;
+      pp_valid <= scale_valid || second;
     end
   end
 
   always_ff @(posedge clk) begin
-    pp_shift <= scale_shift;
-    pp_re_sum <= re_sum;
-    pp_re_carry <= re_carry;
-    pp_im_sum <= im_sum;
-    pp_im_carry <= im_carry;
+    pp_second <= second;
+    pp_shift <= second ? held_shift : scale_shift;
+    pp_sum <= part_sum;
+    pp_carry <= part_carry;
   end
 
   logic               product_valid;
+  logic               product_second;
   logic [4:0]         product_shift;
-  logic signed [31:0] product_re;
-  logic signed [31:0] product_im;
+  logic signed [31:0] product;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -142,25 +147,21 @@ module aec_step (
   end
 
   always_ff @(posedge clk) begin
+    product_second <= pp_second;
     product_shift <= pp_shift;
-    product_re <= pp_re_sum + pp_re_carry;
-    product_im <= pp_im_sum + pp_im_carry;
+    product <= pp_sum + pp_carry;
   end
 
   // apply 2^n, keeping the low 32 bits and whether the value left the 32-bit range
-  logic signed [62:0] shifted_re;
-  logic signed [62:0] shifted_im;
+  logic signed [62:0] shifted;
 
-  assign shifted_re = 63'(product_re) <<< product_shift;
-  assign shifted_im = 63'(product_im) <<< product_shift;
+  assign shifted = 63'(product) <<< product_shift;
 
   logic        aligned_valid;
-  logic [31:0] aligned_re;
-  logic [31:0] aligned_im;
-  logic        over_re;
-  logic        over_im;
-  logic        sign_re;
-  logic        sign_im;
+  logic        aligned_second;
+  logic [31:0] aligned;
+  logic        over;
+  logic        sign;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -171,40 +172,45 @@ module aec_step (
   end
 
   always_ff @(posedge clk) begin
-    aligned_re <= shifted_re[31:0];
-    aligned_im <= shifted_im[31:0];
-    over_re <= shifted_re[62:31] != {32{shifted_re[62]}};
-    over_im <= shifted_im[62:31] != {32{shifted_im[62]}};
-    sign_re <= shifted_re[62];
-    sign_im <= shifted_im[62];
+    aligned_second <= product_second;
+    aligned <= shifted[31:0];
+    over <= shifted[62:31] != {32{shifted[62]}};
+    sign <= shifted[62];
   end
 
   // G = sat16(rne(t x E x 2^n, 16))
-  function automatic logic [15:0] round_step(input logic [31:0] value, input logic over, input logic sign);
-    logic signed [15:0] quotient;
-    logic [15:0]        remainder;
-    logic               round_up;
-    quotient = value[31:16];
-    remainder = value[15:0];
-    round_up = remainder > 16'h8000 || (remainder == 16'h8000 && quotient[0]);
+  logic signed [15:0] quotient;
+  logic [15:0]        remainder;
+  logic               round_up;
+  logic [15:0]        rounded;
+
+  assign quotient = aligned[31:16];
+  assign remainder = aligned[15:0];
+  assign round_up = remainder > 16'h8000 || (remainder == 16'h8000 && quotient[0]);
+
+  always_comb begin
     if (over) begin
-      return sign ? 16'h8000 : 16'h7fff;
+      rounded = sign ? 16'h8000 : 16'h7fff;
     end else if (round_up && quotient == 16'sh7fff) begin
-      return 16'h7fff;
+      rounded = 16'h7fff;
+    end else begin
+      rounded = quotient + 16'(round_up);
     end
-    return quotient + 16'(round_up);
-  endfunction
+  end
+
+  logic [15:0] real_part;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_out <= 1'b0;
     end else begin
-      valid_out <= aligned_valid;
+      valid_out <= aligned_valid && aligned_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    normalized <= {round_step(aligned_im, over_im, sign_im), round_step(aligned_re, over_re, sign_re)};
+    real_part <= rounded;
+    normalized <= {rounded, real_part};
   end
 
 endmodule
