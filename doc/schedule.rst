@@ -13,7 +13,7 @@ Frame phases
      - Cycles
      - Ends when
    * - Filter pass and features
-     - 543
+     - 544
      - the feature unit has written x to register-file entries 0 to 3
    * - Wait for the GRU
      - 1 or more
@@ -22,10 +22,10 @@ Frame phases
      - 914
      - ``aec_gru`` reports done (gains and step sizes written)
    * - Update
-     - 531
+     - 532
      - the last slot of the last weight row has been issued to the lanes
    * - Sustained frame
-     - 1,989
+     - 1,991
      - against 1,024 + 2,048 / L = 2,048
 
 The GRU phase length is that of ``aec_gru`` as integrated. The wait is one cycle in steady state, because the next record's hidden state is copied during the previous update and software G accesses are short. A G memory access over AHB that is in flight when the features are done delays the GRU start until it completes.
@@ -59,7 +59,7 @@ The filter pass issues one weight and one reference row every two cycles, in bin
 
 The reads of a group fall on even cycles and the write-backs of the previous group on odd cycles, so the single-port bin buffer never sees two requests in one cycle. The held D and P of a group are replaced only after the previous group has used them.
 
-The last row is read in cycle 510 and bin 127 is added to the band sums in cycle 529. The last band is flushed two cycles later, its two logarithms take five stages, and the four register-file writes of x follow, so the GRU wait begins in cycle 543. Band features of empty bands are written at the start of the pass with the value of a zero sum.
+The last row is read in cycle 510 and bin 127 is added to the band sums in cycle 530. The last band is flushed two cycles later, its two logarithms take five stages, and the four register-file writes of x follow, so the GRU wait begins in cycle 544. Band features of empty bands are written at the start of the pass with the value of a zero sum.
 
 GRU phase
 ---------
@@ -69,9 +69,9 @@ The sequencer raises ``gru_hold`` when the features are done, so that the config
 Update
 ------
 
-The update starts with ``record_begin`` to the output unit, which reads h' from entries 8 to 11 through register-file port c in the next four cycles. Port c returns to the scaler in update cycle 5. The bin buffer is then read every two cycles for the first four cycles of each 16-cycle group window, giving E, m and n of bins 4g to 4g + 3. The same read feeds the step unit and the scaler, with the band's step size and gain read from ports b and c one cycle after the bin index is issued.
+The update starts with ``record_begin`` to the output unit, which reads h' from entries 8 to 11 through register-file port c in the next four cycles. Port c returns to the scaler in update cycle 5. The bin buffer is then read four times, two cycles apart, at the start of each 16-cycle group window, giving E, m and n of bins 4g to 4g + 3. The same read feeds the step unit and the scaler, with the band's step size and gain read from ports b and c one cycle after the bin index is issued.
 
-The weight rows start 14 cycles after the first bin read, which covers the 12 cycles from a bin read to its normalized step G and the two cycles by which the last bin of a group trails the first. Steps are kept in two banks by group parity, because the next group's steps arrive while the current group's rows are still in the lanes.
+The weight rows start 15 cycles after the first bin read, which covers the 13 cycles from a bin read to its normalized step G and the two cycles by which the last bin of a group trails the first. Steps are kept in two banks by group parity, because the next group's steps arrive while the current group's rows are still in the lanes.
 
 .. list-table:: Update pipeline, in cycles from the read of a weight row
    :header-rows: 1
@@ -87,7 +87,7 @@ The weight rows start 14 cycles after the first bin read, which covers the 12 cy
    * - 9
      - the row is written back to the same weight buffer
 
-Rows are read on even cycles and written back on odd ones, so the weight buffer port is busy in every cycle. The last row is read in update cycle 529 and the next frame starts in cycle 530, the last slot of that row, which is not counted as compute. Its first row is read in cycle 531, so that it reaches the operand registers after the last update row has left them. The last row is written back in update cycle 538 and ``drain_start`` follows in cycle 539.
+Rows are read on even cycles and written back on odd ones, so the weight buffer port is busy in every cycle. The last row is read in update cycle 530 and the next frame starts in cycle 531, the last slot of that row, which is not counted as compute. Its first row is read in cycle 532, so that it reaches the operand registers after the last update row has left them. The last row is written back in update cycle 539 and ``drain_start`` follows in cycle 540.
 
 Buffer roles
 ------------
@@ -115,7 +115,7 @@ Read data are routed by the buffer that was read three cycles earlier, so the la
 Latency
 -------
 
-A record that finds the block idle begins its filter pass 3 cycles after its last beat is taken, when ``record_done`` follows that beat by one cycle. The frame takes 1,989 cycles to its last update slot and ``drain_start`` comes 9 cycles later. The 256 weight beats of the drain follow the read latency and the output register, about 260 cycles, so the last beat leaves 2,261 cycles after the last input beat, against the bound of 1,376 + 2,048 / L = 2,400.
+A record that finds the block idle begins its filter pass 3 cycles after its last beat is taken, when ``record_done`` follows that beat by one cycle. The frame takes 1,991 cycles to its last update slot and ``drain_start`` comes 9 cycles later. The 256 weight beats of the drain follow the read latency and the output register, about 260 cycles, so the last beat leaves 2,263 cycles after the last input beat, against the bound of 1,376 + 2,048 / L = 2,400.
 
 .. list-table:: Bounds by lane count
    :header-rows: 1
@@ -126,14 +126,14 @@ A record that finds the block idle begins its filter pass 3 cycles after its las
      - Idle latency
      - Bound
    * - 2
-     - 1,989
+     - 1,991
      - 2,048
-     - 2,261
+     - 2,263
      - 2,400
    * - 1
-     - 3,013
+     - 3,015
      - 3,072
-     - about 3,285
+     - about 3,287
      - 3,424
 
 At one lane the filter pass and the update each take 1,024 cycles, because each row then needs four cycles of the single lane.
