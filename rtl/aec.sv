@@ -82,6 +82,7 @@ module aec #(
   logic          compute_busy;
   logic          drain_busy;
   logic          gru_hold;
+  logic          gru_running;
   logic          gru_start;
   logic          hidden_write;
   logic [1:0]    hidden_entry;
@@ -130,6 +131,7 @@ module aec #(
     .compute_busy     (compute_busy),
     .drain_busy       (drain_busy),
     .gru_hold         (gru_hold),
+    .gru_running      (gru_running),
     .gru_start        (gru_start),
     .hidden_write     (hidden_write),
     .hidden_entry     (hidden_entry),
@@ -701,7 +703,7 @@ module aec #(
     .write_data_b (feature_write ? feature_write_data : hidden_hold[64*hidden_entry +: 64])
   );
 
-  // gru and the g memory, which the configuration unit reaches only outside a gru phase
+  // the g memory port passes to the gru only once the configuration unit is idle, because a read-modify-write that began before gru_hold still writes back
   logic         gru_gmem_en;
   logic [7:0]   gru_gmem_addr;
 
@@ -730,9 +732,9 @@ module aec #(
   aec_sram_256x256 u_gmem (
     .clk   (core_clk),
     .rst   (core_reset),
-    .en    (gru_hold ? gru_gmem_en : config_gmem_en),
-    .write (!gru_hold && config_gmem_write),
-    .addr  (gru_hold ? gru_gmem_addr : config_gmem_addr),
+    .en    (gru_running ? gru_gmem_en : config_gmem_en),
+    .write (!gru_running && config_gmem_write),
+    .addr  (gru_running ? gru_gmem_addr : config_gmem_addr),
     .wdata (config_gmem_wdata),
     .rdata (gmem_rdata)
   );

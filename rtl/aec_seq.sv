@@ -24,6 +24,7 @@ module aec_seq #(
   output logic          compute_busy,
   output logic          drain_busy,
   output logic          gru_hold,
+  output logic          gru_running,
   output logic          gru_start,
   output logic          hidden_write,
   output logic [1:0]    hidden_entry,
@@ -122,6 +123,7 @@ module aec_seq #(
 
   assign compute_busy = state != IDLE && !frame_end;
   assign gru_hold = state == GRU_WAIT || state == GRU_RUN;
+  assign gru_running = state == GRU_RUN;
   assign update_active = state == UPDATE;
   assign feature_enable = state == FILTER;
 
