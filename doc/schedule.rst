@@ -64,7 +64,7 @@ The last row is read in cycle 510 and bin 127 is added to the band sums in cycle
 GRU phase
 ---------
 
-The sequencer raises ``gru_hold`` when the features are done, so that the configuration unit starts no new G memory access, and pulses ``start`` once the G memory is idle and the hidden state has been copied. The G memory port belongs to ``aec_gru`` while ``gru_hold`` is high. The hidden state of the next record is copied from the holding register of ``aec_stream_in`` into entries 4 to 7 as soon as ``combine_done`` shows that the GRU no longer reads them, using write port b in four cycles.
+The sequencer raises ``gru_hold`` when the features are done, so that the configuration unit starts no new G memory access, and pulses ``start`` once the G memory is idle and the hidden state has been copied. The G memory port passes to ``aec_gru`` with the start pulse and returns when it reports done. It is not switched at ``gru_hold``, because a read-modify-write that the configuration unit began just before still has its write to issue. The hidden state of the next record is copied from the holding register of ``aec_stream_in`` into entries 4 to 7 as soon as ``combine_done`` shows that the GRU no longer reads them, using write port b in four cycles.
 
 Update
 ------
