@@ -20,16 +20,34 @@ module aec_cmac_lane #(
   output logic [31:0]   weight_out
 );
 
+  // three real products give the complex one: k1 = br (ar + ai), k2 = ar (bi - br), k3 = ai (br + bi), re = k1 - k3, im = k1 + k2
+  // the update negates bi in the sums, which is safe at 18 bits where negating a 16-bit -1.0 would not be
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
+
+  assign a_re = operand_a[15:0];
+  assign a_im = operand_a[31:16];
+  assign b_re = operand_b[15:0];
+  assign b_im = operand_b[31:16];
+
+  logic signed [17:0] sum_a;
+  logic signed [17:0] sum_b;
+  logic signed [17:0] difference_b;
+
+  assign sum_a = 18'(a_re) + 18'(a_im);
+  assign sum_b = 18'(b_re) + 18'(b_im);
+  assign difference_b = 18'(b_re) - 18'(b_im);
+
   // operand registers
   logic                op_valid;
   logic                op_update;
   logic                op_first;
   logic                op_last;
   logic [PB-1:0]       op_phase;
-  logic signed [15:0]  a_re;
-  logic signed [15:0]  a_im;
-  logic signed [15:0]  b_re;
-  logic signed [15:0]  b_im;
+  logic [2:0][17:0]    multiplicand;
+  logic [2:0][15:0]    multiplier;
   logic [31:0]         op_weight;
 
   always_ff @(posedge clk) begin
@@ -45,62 +63,28 @@ module aec_cmac_lane #(
     op_first <= first;
     op_last <= last;
     op_phase <= phase;
-    a_re <= operand_a[15:0];
-    a_im <= operand_a[31:16];
-    b_re <= operand_b[15:0];
-    b_im <= operand_b[31:16];
+    multiplicand[0] <= sum_a;
+    multiplicand[1] <= update ? -sum_b : -difference_b;
+    multiplicand[2] <= update ? difference_b : sum_b;
+    multiplier <= {a_im, a_re, b_re};
     op_weight <= weight;
   end
 
   // partial products compressed to two vectors a product
-  logic [32:0] rr_sum;
-  logic [32:0] rr_carry;
-  logic [32:0] ii_sum;
-  logic [32:0] ii_carry;
-  logic [32:0] ri_sum;
-  logic [32:0] ri_carry;
-  logic [32:0] ir_sum;
-  logic [32:0] ir_carry;
+  logic [2:0][33:0] product_sum;
+  logic [2:0][33:0] product_carry;
 
-  aec_multiply #(
-    .A_WIDTH (17),
-    .B_WIDTH (16)
-  ) u_rr (
-    .a     (17'(a_re)),
-    .b     (b_re),
-    .sum   (rr_sum),
-    .carry (rr_carry)
-  );
-
-  aec_multiply #(
-    .A_WIDTH (17),
-    .B_WIDTH (16)
-  ) u_ii (
-    .a     (17'(a_im)),
-    .b     (b_im),
-    .sum   (ii_sum),
-    .carry (ii_carry)
-  );
-
-  aec_multiply #(
-    .A_WIDTH (17),
-    .B_WIDTH (16)
-  ) u_ri (
-    .a     (17'(a_re)),
-    .b     (b_im),
-    .sum   (ri_sum),
-    .carry (ri_carry)
-  );
-
-  aec_multiply #(
-    .A_WIDTH (17),
-    .B_WIDTH (16)
-  ) u_ir (
-    .a     (17'(a_im)),
-    .b     (b_re),
-    .sum   (ir_sum),
-    .carry (ir_carry)
-  );
+  for (genvar k = 0; k < 3; k++) begin : products
+    aec_multiply #(
+      .A_WIDTH (18),
+      .B_WIDTH (16)
+    ) u_product (
+      .a     (multiplicand[k]),
+      .b     (multiplier[k]),
+      .sum   (product_sum[k]),
+      .carry (product_carry[k])
+    );
+  end
 
   logic                pp_valid;
   logic                pp_update;
@@ -108,8 +92,8 @@ module aec_cmac_lane #(
   logic                pp_last;
   logic [PB-1:0]       pp_phase;
   logic [31:0]         pp_weight;
-  logic [3:0][32:0]    pp_sum;
-  logic [3:0][32:0]    pp_carry;
+  logic [2:0][33:0]    pp_sum;
+  logic [2:0][33:0]    pp_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,17 +109,11 @@ module aec_cmac_lane #(
     pp_last <= op_last;
     pp_phase <= op_phase;
     pp_weight <= op_weight;
-    pp_sum <= {ir_sum, ri_sum, ii_sum, rr_sum};
-    pp_carry <= {ir_carry, ri_carry, ii_carry, rr_carry};
+    pp_sum <= product_sum;
+    pp_carry <= product_carry;
   end
 
-  // a x b for the filter and a x conj(b) for the update, by exchanging the signs of ii and ri
-  logic [32:0] ii_sign;
-  logic [32:0] ri_sign;
-
-  assign ii_sign = {33{!pp_update}};
-  assign ri_sign = {33{pp_update}};
-
+  // the complex result fits 33 bits, so the sums are taken modulo 2^33
   logic                sum_valid;
   logic                sum_update;
   logic                sum_first;
@@ -159,24 +137,28 @@ module aec_cmac_lane #(
     sum_last <= pp_last;
     sum_phase <= pp_phase;
     sum_weight <= pp_weight;
-    sum_re <= pp_sum[0] + pp_carry[0] + (pp_sum[1] ^ ii_sign) + (pp_carry[1] ^ ii_sign) + {31'd0, !pp_update, 1'b0};
-    sum_im <= pp_sum[3] + pp_carry[3] + (pp_sum[2] ^ ri_sign) + (pp_carry[2] ^ ri_sign) + {31'd0, pp_update, 1'b0};
+    sum_re <= 33'(pp_sum[0] + pp_carry[0] - pp_sum[2] - pp_carry[2]);
+    sum_im <= 33'(pp_sum[0] + pp_carry[0] + pp_sum[1] + pp_carry[1]);
   end
 
-  // one filter sum per bin and phase
+  // one filter sum per phase, kept in a ring that turns with the phases, because the filter issues a bin every cycle
   logic signed [35:0] acc_re [PHASES];
   logic signed [35:0] acc_im [PHASES];
   logic               acc_done;
   logic [PB-1:0]      acc_phase;
+  logic signed [35:0] carried_re;
+  logic signed [35:0] carried_im;
+
+  assign carried_re = sum_first ? 36'sd0 : acc_re[PHASES-1];
+  assign carried_im = sum_first ? 36'sd0 : acc_im[PHASES-1];
 
   always_ff @(posedge clk) begin
     if (sum_valid && !sum_update) begin
-      if (sum_first) begin
-        acc_re[sum_phase] <= 36'(sum_re);
-        acc_im[sum_phase] <= 36'(sum_im);
-      end else begin
-        acc_re[sum_phase] <= acc_re[sum_phase] + 36'(sum_re);
-        acc_im[sum_phase] <= acc_im[sum_phase] + 36'(sum_im);
+      acc_re[0] <= carried_re + 36'(sum_re);
+      acc_im[0] <= carried_im + 36'(sum_im);
+      for (int older = 1; older < PHASES; older++) begin
+        acc_re[older] <= acc_re[older-1];
+        acc_im[older] <= acc_im[older-1];
       end
     end
   end
@@ -221,7 +203,7 @@ module aec_cmac_lane #(
 
   always_ff @(posedge clk) begin
     estimate_phase <= acc_phase;
-    estimate <= {round_estimate(acc_im[acc_phase]), round_estimate(acc_re[acc_phase])};
+    estimate <= {round_estimate(acc_im[0]), round_estimate(acc_re[0])};
   end
 
   // W' = sat16(rne(2^16 W + U, 16)) needs an adder only above bit 16
