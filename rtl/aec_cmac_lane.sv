@@ -113,6 +113,26 @@ module aec_cmac_lane #(
     pp_carry <= product_carry;
   end
 
+  // four vectors to two by carry-save adders, with k3 inverted and the two ones that complete its negation in the free low carry bits
+  logic [33:0] re_first_sum;
+  logic [33:0] re_first_carry;
+  logic [33:0] re_sum;
+  logic [33:0] re_carry;
+  logic [33:0] im_first_sum;
+  logic [33:0] im_first_carry;
+  logic [33:0] im_sum;
+  logic [33:0] im_carry;
+
+  assign re_first_sum = pp_sum[0] ^ pp_carry[0] ^ ~pp_sum[2];
+  assign re_first_carry = {(pp_sum[0][32:0] & pp_carry[0][32:0]) | (pp_sum[0][32:0] & ~pp_sum[2][32:0]) | (pp_carry[0][32:0] & ~pp_sum[2][32:0]), 1'b1};
+  assign re_sum = re_first_sum ^ re_first_carry ^ ~pp_carry[2];
+  assign re_carry = {(re_first_sum[32:0] & re_first_carry[32:0]) | (re_first_sum[32:0] & ~pp_carry[2][32:0]) | (re_first_carry[32:0] & ~pp_carry[2][32:0]), 1'b1};
+
+  assign im_first_sum = pp_sum[0] ^ pp_carry[0] ^ pp_sum[1];
+  assign im_first_carry = {(pp_sum[0][32:0] & pp_carry[0][32:0]) | (pp_sum[0][32:0] & pp_sum[1][32:0]) | (pp_carry[0][32:0] & pp_sum[1][32:0]), 1'b0};
+  assign im_sum = im_first_sum ^ im_first_carry ^ pp_carry[1];
+  assign im_carry = {(im_first_sum[32:0] & im_first_carry[32:0]) | (im_first_sum[32:0] & pp_carry[1][32:0]) | (im_first_carry[32:0] & pp_carry[1][32:0]), 1'b0};
+
   // the complex result fits 33 bits, so the sums are taken modulo 2^33
   logic                sum_valid;
   logic                sum_update;
@@ -137,8 +157,8 @@ module aec_cmac_lane #(
     sum_last <= pp_last;
     sum_phase <= pp_phase;
     sum_weight <= pp_weight;
-    sum_re <= 33'(pp_sum[0] + pp_carry[0] - pp_sum[2] - pp_carry[2]);
-    sum_im <= 33'(pp_sum[0] + pp_carry[0] + pp_sum[1] + pp_carry[1]);
+    sum_re <= 33'(re_sum + re_carry);
+    sum_im <= 33'(im_sum + im_carry);
   end
 
   // one filter sum per phase, kept in a ring that turns with the phases, because the filter issues a bin every cycle

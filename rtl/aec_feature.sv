@@ -159,6 +159,16 @@ module aec_feature #(
     end
   end
 
+  logic [31:0] first_sum;
+  logic [31:0] first_carry;
+  logic [31:0] energy_sum;
+  logic [31:0] energy_carry;
+
+  assign first_sum = real_vectors[0] ^ real_vectors[1] ^ imag_vectors[0];
+  assign first_carry = {(real_vectors[0][30:0] & real_vectors[1][30:0]) | (real_vectors[0][30:0] & imag_vectors[0][30:0]) | (real_vectors[1][30:0] & imag_vectors[0][30:0]), 1'b0};
+  assign energy_sum = first_sum ^ first_carry ^ imag_vectors[1];
+  assign energy_carry = {(first_sum[30:0] & first_carry[30:0]) | (first_sum[30:0] & imag_vectors[1][30:0]) | (first_carry[30:0] & imag_vectors[1][30:0]), 1'b0};
+
   logic        energy_valid;
   logic        energy_last;
   logic [3:0]  energy_band;
@@ -177,7 +187,7 @@ module aec_feature #(
     energy_last <= square_valid && square_last;
     energy_band <= square_band;
     energy_power <= square_power;
-    energy <= real_vectors[0] + real_vectors[1] + imag_vectors[0] + imag_vectors[1];
+    energy <= energy_sum + energy_carry;
   end
 
   // band sums, handed to the logarithm when the band changes and after bin 127
@@ -397,10 +407,29 @@ module aec_feature #(
     level_slope <= normal_zero ? 13'd0 : slope_product;
   end
 
-  // add the rounded slope term and subtract the offset
-  logic slope_round_up;
+  // add the rounded slope term and the negated offset, which is registered ahead since the offsets hold during a frame
+  logic               slope_round_up;
+  logic signed [16:0] minus_offset_e;
+  logic signed [16:0] minus_offset_x;
+  logic [16:0]        level_term;
+  logic [16:0]        slope_term;
+  logic [16:0]        base_term;
+  logic [15:0]        majority;
+  logic [16:0]        offset_sum;
+  logic [16:0]        offset_carry;
+
+  always_ff @(posedge clk) begin
+    minus_offset_e <= -17'(log_offset_e);
+    minus_offset_x <= -17'(log_offset_x);
+  end
 
   assign slope_round_up = level_slope[7:0] > 8'h80 || (level_slope[7:0] == 8'h80 && level_slope[8]);
+  assign level_term = level_kind ? minus_offset_x : minus_offset_e;
+  assign base_term = 17'(level_base);
+  assign slope_term = 17'(level_slope[12:8]);
+  assign offset_sum = base_term ^ slope_term ^ level_term;
+  assign majority = (base_term[15:0] & slope_term[15:0]) | (base_term[15:0] & level_term[15:0]) | (slope_term[15:0] & level_term[15:0]);
+  assign offset_carry = {majority, slope_round_up};
 
   logic               offset_valid;
   logic               offset_kind;
@@ -422,7 +451,7 @@ module aec_feature #(
     offset_fill <= level_fill;
     offset_last <= level_last;
     offset_band <= level_band;
-    offset_level <= 17'(level_base) + 17'(level_slope[12:8]) + 17'(slope_round_up) - 17'(level_kind ? log_offset_x : log_offset_e);
+    offset_level <= offset_sum + offset_carry;
   end
 
   // x = sat8(rne(L - o, s))

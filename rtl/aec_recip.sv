@@ -43,7 +43,7 @@ module aec_recip (
     norm_fraction <= normal[5][26:15];
   end
 
-  // segment lookup and slope product
+  // segment lookup and slope product as carry-save vectors
   logic [15:0] base;
   logic [10:0] slope;
 
@@ -60,6 +60,42 @@ module aec_recip (
   assign base = BASE[16*norm_segment +: 16];
   assign slope = SLOPE[11*norm_segment +: 11];
 
+  logic [24:0] slope_sum;
+  logic [24:0] slope_carry;
+
+  aec_multiply #(
+    .A_WIDTH (12),
+    .B_WIDTH (13)
+  ) u_slope (
+    .a     ({1'b0, slope}),
+    .b     ({1'b0, norm_fraction}),
+    .sum   (slope_sum),
+    .carry (slope_carry)
+  );
+
+  logic        pp_valid;
+  logic        pp_zero;
+  logic [4:0]  pp_shift;
+  logic [15:0] pp_base;
+  logic [24:0] pp_sum;
+  logic [24:0] pp_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pp_valid <= 1'b0;
+    end else begin
+      pp_valid <= norm_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pp_zero <= norm_zero;
+    pp_shift <= norm_shift;
+    pp_base <= base;
+    pp_sum <= slope_sum;
+    pp_carry <= slope_carry;
+  end
+
   logic        product_valid;
   logic        product_zero;
   logic [4:0]  product_shift;
@@ -70,15 +106,15 @@ module aec_recip (
     if (rst) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= norm_valid;
+      product_valid <= pp_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_zero <= norm_zero;
-    product_shift <= norm_shift;
-    product_base <= base;
-    product <= slope * norm_fraction;
+    product_zero <= pp_zero;
+    product_shift <= pp_shift;
+    product_base <= pp_base;
+    product <= 23'(pp_sum + pp_carry);
   end
 
   // round to nearest even and subtract

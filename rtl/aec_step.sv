@@ -10,12 +10,25 @@ module aec_step (
   output logic [31:0] normalized
 );
 
-  // t = rne(mu x m, 15)
+  // t = rne(mu x m, 15), with mu below 2^15 passed as a signed operand
+  logic [32:0] scale_sum;
+  logic [32:0] scale_carry;
+
+  aec_multiply #(
+    .A_WIDTH (16),
+    .B_WIDTH (17)
+  ) u_scale (
+    .a     (step),
+    .b     ({1'b0, mantissa}),
+    .sum   (scale_sum),
+    .carry (scale_carry)
+  );
+
   logic        scale_pp_valid;
   logic [4:0]  scale_pp_shift;
   logic [31:0] scale_pp_residual;
-  logic [23:0] scale_high;
-  logic [23:0] scale_low;
+  logic [32:0] scale_pp_sum;
+  logic [32:0] scale_pp_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -28,8 +41,8 @@ module aec_step (
   always_ff @(posedge clk) begin
     scale_pp_shift <= shift;
     scale_pp_residual <= residual;
-    scale_high <= step * mantissa[15:8];
-    scale_low <= step * mantissa[7:0];
+    scale_pp_sum <= scale_sum;
+    scale_pp_carry <= scale_carry;
   end
 
   logic        scale_product_valid;
@@ -48,7 +61,7 @@ module aec_step (
   always_ff @(posedge clk) begin
     scale_product_shift <= scale_pp_shift;
     scale_product_residual <= scale_pp_residual;
-    scale_product <= (32'(scale_high) << 8) + 32'(scale_low);
+    scale_product <= 32'(scale_pp_sum + scale_pp_carry);
   end
 
   logic [16:0] scale_quotient;
@@ -59,7 +72,7 @@ module aec_step (
   assign scale_remainder = scale_product[14:0];
   assign scale_round_up = scale_remainder > 15'h4000 || (scale_remainder == 15'h4000 && scale_quotient[0]);
 
-  // mu and m are below 2^15 and at most 2^15, so t stays within 15 bits
+  // mu x m is at most 32767 x 2^15, so t stays within 15 bits
   logic        scale_valid;
   logic [4:0]  scale_shift;
   logic [31:0] scale_residual;
