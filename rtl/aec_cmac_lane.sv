@@ -20,8 +20,8 @@ module aec_cmac_lane #(
   output logic [31:0]   weight_out
 );
 
-  // three real products give the complex one: k1 = br (ar + ai), k2 = ar (bi - br), k3 = ai (br + bi), re = k1 - k3, im = k1 + k2
-  // the update negates bi in the sums, which is safe at 18 bits where negating a 16-bit -1.0 would not be
+  // three real products give the complex one: k1 = br (ar + ai), k2 = ar (br - bi), k3 = ai (br + bi), re = k1 - k3, im = k1 - k2
+  // the update takes conj(b) by exchanging the two pre-sums of b, so no operand is ever negated
   logic signed [15:0] a_re;
   logic signed [15:0] a_im;
   logic signed [15:0] b_re;
@@ -64,7 +64,7 @@ module aec_cmac_lane #(
     op_last <= last;
     op_phase <= phase;
     multiplicand[0] <= sum_a;
-    multiplicand[1] <= update ? -sum_b : -difference_b;
+    multiplicand[1] <= update ? sum_b : difference_b;
     multiplicand[2] <= update ? difference_b : sum_b;
     multiplier <= {a_im, a_re, b_re};
     op_weight <= weight;
@@ -113,7 +113,7 @@ module aec_cmac_lane #(
     pp_carry <= product_carry;
   end
 
-  // four vectors to two by carry-save adders, with k3 inverted and the two ones that complete its negation in the free low carry bits
+  // four vectors to two by carry-save adders, with the subtracted product inverted and the two ones that complete its negation in the free low carry bits
   logic [33:0] re_first_sum;
   logic [33:0] re_first_carry;
   logic [33:0] re_sum;
@@ -128,10 +128,10 @@ module aec_cmac_lane #(
   assign re_sum = re_first_sum ^ re_first_carry ^ ~pp_carry[2];
   assign re_carry = {(re_first_sum[32:0] & re_first_carry[32:0]) | (re_first_sum[32:0] & ~pp_carry[2][32:0]) | (re_first_carry[32:0] & ~pp_carry[2][32:0]), 1'b1};
 
-  assign im_first_sum = pp_sum[0] ^ pp_carry[0] ^ pp_sum[1];
-  assign im_first_carry = {(pp_sum[0][32:0] & pp_carry[0][32:0]) | (pp_sum[0][32:0] & pp_sum[1][32:0]) | (pp_carry[0][32:0] & pp_sum[1][32:0]), 1'b0};
-  assign im_sum = im_first_sum ^ im_first_carry ^ pp_carry[1];
-  assign im_carry = {(im_first_sum[32:0] & im_first_carry[32:0]) | (im_first_sum[32:0] & pp_carry[1][32:0]) | (im_first_carry[32:0] & pp_carry[1][32:0]), 1'b0};
+  assign im_first_sum = pp_sum[0] ^ pp_carry[0] ^ ~pp_sum[1];
+  assign im_first_carry = {(pp_sum[0][32:0] & pp_carry[0][32:0]) | (pp_sum[0][32:0] & ~pp_sum[1][32:0]) | (pp_carry[0][32:0] & ~pp_sum[1][32:0]), 1'b1};
+  assign im_sum = im_first_sum ^ im_first_carry ^ ~pp_carry[1];
+  assign im_carry = {(im_first_sum[32:0] & im_first_carry[32:0]) | (im_first_sum[32:0] & ~pp_carry[1][32:0]) | (im_first_carry[32:0] & ~pp_carry[1][32:0]), 1'b1};
 
   // the complex result fits 33 bits, so the sums are taken modulo 2^33
   logic                sum_valid;
