@@ -10,6 +10,7 @@ AEC_RTL_LIST = $(shell python3 -c "import json; print(' '.join(json.load(open('$
 export VERILOG_FILES ?= $(addprefix $(AEC_ROOT)/,$(AEC_RTL_LIST))
 export SDC_FILE ?= $(AEC_ROOT)/constraints/func.sdc
 export AEC_SDC = $(SDC_FILE)
+export AEC_GROUPS = $(AEC_ROOT)/constraints/groups.sdc
 
 # memories
 AEC_MACROS = fakeram_256x128 fakeram7_128x64 fakeram7_256x256
@@ -51,8 +52,11 @@ export PDN_TCL = $(AEC_ROOT)/flow/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# the detailed improver moves register file flops out of their region
+export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AEC_ROOT)/flow/scan_stitch.tcl
 export AEC_SCAN_CHAINS = $(AEC_BUILD)/scan_chains.txt
+export POST_RESIZE_TCL = $(AEC_ROOT)/flow/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(AEC_ROOT)/flow/place_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(AEC_ROOT)/flow/place_report.tcl
 export AEC_REPORTS = $(AEC_BUILD)/reports

@@ -28,9 +28,8 @@ flow-place: flow-gp
 	$(ORFS) place
 
 flow-check: flow-place
-	openroad -no_init -no_splash -threads 8 -exit \
-	  -log $(FLOW_LOGS)/check_floorplan.log $(AEC_ROOT)/scripts/check_floorplan.tcl \
-	  $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/scan_chains.txt
+	PLACED_DB=$(FLOW_RESULTS)/3_place.odb SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
+	  openroad -no_init -no_splash -threads 1 -exit -log $(FLOW_LOGS)/check_floorplan.log $(AEC_ROOT)/scripts/check_floorplan.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results/asap7/aec/$(FLOW_VARIANT) $(FLOW_BUILD)/logs/asap7/aec/$(FLOW_VARIANT) \

@@ -6,6 +6,7 @@ set failures {}
 # every name in the committed constraints matches an object
 utl::teeStringBegin
 read_sdc $::env(AEC_SDC)
+read_sdc $::env(AEC_GROUPS)
 set messages [utl::teeStringEnd]
 foreach line [split $messages \n] {
   if {[string match "*not found*" $line]} {

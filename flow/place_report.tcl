@@ -1,4 +1,5 @@
-# slow-corner timing by path group after placement
+# slow-corner timing by path group after placement. The groups stay out of the flow's own constraints, because the scan swap replaces the flops that they name.
+source $::env(AEC_GROUPS)
 file mkdir $::env(AEC_REPORTS)
 set report [open $::env(AEC_REPORTS)/place_timing.txt w]
 puts $report [format "%-14s %10s %12s %10s" group wns_ps tns_ps failing]

@@ -1,15 +1,15 @@
-# usage: openroad -exit scripts/check_floorplan.tcl PLACED.odb SYNTH.odb CHAINS.txt [CONFIG.mk]
-lassign $argv placed_db synth_db chain_file config
-if {$config eq ""} {
-  set config [file join [file dirname [info script]] .. flow config.mk]
-}
+# usage: PLACED_DB=... SYNTH_DB=... SCAN_CHAINS=... openroad -exit scripts/check_floorplan.tcl
+set placed_db $::env(PLACED_DB)
+set synth_db $::env(SYNTH_DB)
+set chain_file $::env(SCAN_CHAINS)
+set config [file join [file dirname [info script]] .. flow config.mk]
 set failures 0
 set checks 0
 
 proc check {condition message} {
   global failures checks
   incr checks
-  if {!$condition} {
+  if {![uplevel 1 [list expr $condition]]} {
     incr failures
     puts "FAIL $message"
   }
@@ -181,8 +181,7 @@ while {[gets $file line] >= 0} {
 close $file
 check {[dict size $chains] == 16} "[dict size $chains] scan chains, not 16"
 
-proc through_buffers {iterm} {
-  set net [$iterm getNet]
+proc through_buffers {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -234,8 +233,8 @@ dict for {chain flops} $chains {
       continue
     }
     check {$flop_clock eq $clock} "chain $chain flop $name is on $flop_clock"
-    check {[through_buffers [$inst findITerm SI]] eq $previous} "chain $chain breaks before $name"
-    check {[through_buffers [$inst findITerm SE]] eq $scan_enable} "flop $name is not on scan_en"
+    check {[through_buffers [[$inst findITerm SI] getNet]] eq $previous} "chain $chain breaks before $name"
+    check {[through_buffers [[$inst findITerm SE] getNet]] eq $scan_enable} "flop $name is not on scan_en"
     set previous [[$inst findITerm QN] getNet]
     incr stitched
   }
@@ -245,13 +244,7 @@ dict for {chain flops} $chains {
       "chain $chain ends on [$last getName], which takes data from $source on the other clock"
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tail $previous
-  foreach iterm [$previous getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set tail [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-  check {[$scan_out getNet] eq $previous || [$scan_out getNet] eq $tail} "chain $chain does not reach scan_out"
+  check {[through_buffers [$scan_out getNet]] eq $previous} "chain $chain does not reach scan_out"
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
