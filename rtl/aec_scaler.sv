@@ -60,7 +60,7 @@ module aec_scaler (
 
   logic               product_valid;
   logic               product_second;
-  logic signed [31:0] product;
+  logic signed [30:0] product;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -72,30 +72,19 @@ module aec_scaler (
 
   always_ff @(posedge clk) begin
     product_second <= pp_second;
-    product <= pp_sum + pp_carry;
+    product <= 31'(pp_sum + pp_carry);
   end
 
-  // S = sat16(rne(E x g, 15))
-  logic signed [16:0] quotient;
+  // S = sat16(rne(E x g, 15)), where g stays below 1.0, so the rounded product always fits 16 bits
+  logic signed [15:0] quotient;
   logic [14:0]        remainder;
   logic               round_up;
-  logic signed [17:0] sum;
   logic [15:0]        rounded;
 
-  assign quotient = product[31:15];
+  assign quotient = product[30:15];
   assign remainder = product[14:0];
   assign round_up = remainder > 15'h4000 || (remainder == 15'h4000 && quotient[0]);
-  assign sum = 18'(quotient) + 18'(round_up);
-
-  always_comb begin
-    if (sum > 18'sd32767) begin
-      rounded = 16'h7fff;
-    end else if (sum < -18'sd32768) begin
-      rounded = 16'h8000;
-    end else begin
-      rounded = sum[15:0];
-    end
-  end
+  assign rounded = quotient + 16'(round_up);
 
   logic [15:0] real_part;
 

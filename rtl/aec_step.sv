@@ -202,10 +202,8 @@ module aec_step (
   assign round_up = remainder > 16'h8000 || (remainder == 16'h8000 && quotient[0]);
 
   always_comb begin
-    if (over) begin
+    if (over || (round_up && quotient == 16'sh7fff)) begin
       rounded = sign ? 16'h8000 : 16'h7fff;
-    end else if (round_up && quotient == 16'sh7fff) begin
-      rounded = 16'h7fff;
     end else begin
       rounded = quotient + 16'(round_up);
     end
