@@ -1,5 +1,4 @@
 AEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-AEC_BUILD ?= $(AEC_ROOT)/build/flow
 
 export DESIGN_NAME = aec
 export DESIGN_NICKNAME = aec
@@ -55,11 +54,12 @@ export PLACE_DENSITY = 0.62
 # the detailed improver moves register file flops out of their region
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AEC_ROOT)/flow/scan_stitch.tcl
-export AEC_SCAN_CHAINS = $(AEC_BUILD)/scan_chains.txt
-export POST_RESIZE_TCL = $(AEC_ROOT)/flow/place_repair.tcl
+export AEC_SCAN_CHAINS = $(RESULTS_DIR)/scan_chains.txt
+AEC_PLACE_REPAIR ?= 1
+export POST_RESIZE_TCL = $(if $(filter 1,$(AEC_PLACE_REPAIR)),$(AEC_ROOT)/flow/place_repair.tcl)
 export POST_GLOBAL_PLACE_TCL = $(AEC_ROOT)/flow/place_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(AEC_ROOT)/flow/place_report.tcl
-export AEC_REPORTS = $(AEC_BUILD)/reports
+export AEC_REPORTS = $(REPORTS_DIR)
 
 # routing
 export MIN_ROUTING_LAYER = M2

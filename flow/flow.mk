@@ -11,9 +11,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(AEC_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
-	AEC_BUILD=$(FLOW_BUILD) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-check flow-clean
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-check flow-ci flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -28,8 +28,12 @@ flow-place: flow-gp
 	$(ORFS) place
 
 flow-check: flow-place
-	PLACED_DB=$(FLOW_RESULTS)/3_place.odb SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
+	PLACED_DB=$(FLOW_RESULTS)/3_place.odb SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
 	  openroad -no_init -no_splash -threads 1 -exit -log $(FLOW_LOGS)/check_floorplan.log $(AEC_ROOT)/scripts/check_floorplan.tcl
+
+# placement without setup repair, which takes a quarter of an hour here, and the floorplan check on it
+flow-ci:
+	$(MAKE) --no-print-directory -f $(AEC_ROOT)/flow/flow.mk flow-check FLOW_VARIANT=ci AEC_PLACE_REPAIR=0
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results/asap7/aec/$(FLOW_VARIANT) $(FLOW_BUILD)/logs/asap7/aec/$(FLOW_VARIANT) \
