@@ -439,7 +439,7 @@ module aec #(
   logic       reciprocal_valid;
   logic [4:0] reciprocal_shift;
   logic [15:0] reciprocal_mantissa;
-  logic [3:0][1:0] reciprocal_slot;
+  logic [4:0][1:0] reciprocal_slot;
 
   aec_recip u_recip (
     .clk       (core_clk),
@@ -452,9 +452,9 @@ module aec #(
   );
 
   always_ff @(posedge core_clk) begin
-    reciprocal_slot <= {reciprocal_slot[2:0], bin_slot_delay[2]};
+    reciprocal_slot <= {reciprocal_slot[3:0], bin_slot_delay[2]};
     if (reciprocal_valid) begin
-      reciprocal[reciprocal_slot[3]] <= {reciprocal_shift, reciprocal_mantissa};
+      reciprocal[reciprocal_slot[4]] <= {reciprocal_shift, reciprocal_mantissa};
     end
   end
 

@@ -8,18 +8,49 @@ module aec_recip (
   output logic [15:0] mantissa
 );
 
-  logic [31:0] normal [6];
-  logic [4:0]  zeros;
+  // leading-zero normalize, shifts of 16 and 8 first
+  logic [31:0] coarse_value [3];
+  logic [1:0]  coarse_zeros;
 
-  // leading-zero normalize
   always_comb begin
-    normal[0] = power;
-    for (int level = 0; level < 5; level++) begin
-      int width;
-      width = 16 >> level;
-      zeros[4-level] = normal[level][31 -: 16] >> (16 - width) == 16'd0;
-      normal[level+1] = zeros[4-level] ? normal[level] << width : normal[level];
+    coarse_value[0] = power;
+    coarse_zeros[1] = coarse_value[0][31:16] == 16'd0;
+    coarse_value[1] = coarse_zeros[1] ? coarse_value[0] << 16 : coarse_value[0];
+    coarse_zeros[0] = coarse_value[1][31:24] == 8'd0;
+    coarse_value[2] = coarse_zeros[0] ? coarse_value[1] << 8 : coarse_value[1];
+  end
+
+  logic        coarse_valid;
+  logic        coarse_zero;
+  logic [1:0]  coarse_shift;
+  logic [31:0] coarse;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coarse_valid <= 1'b0;
+    end else begin
+      coarse_valid <= valid_in;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    coarse_zero <= power == 32'd0;
+    coarse_shift <= coarse_zeros;
+    coarse <= coarse_value[2];
+  end
+
+  // then shifts of 4, 2 and 1
+  logic [31:0] fine_value [4];
+  logic [2:0]  fine_zeros;
+
+  always_comb begin
+    fine_value[0] = coarse;
+    fine_zeros[2] = fine_value[0][31:28] == 4'd0;
+    fine_value[1] = fine_zeros[2] ? fine_value[0] << 4 : fine_value[0];
+    fine_zeros[1] = fine_value[1][31:30] == 2'd0;
+    fine_value[2] = fine_zeros[1] ? fine_value[1] << 2 : fine_value[1];
+    fine_zeros[0] = !fine_value[2][31];
+    fine_value[3] = fine_zeros[0] ? fine_value[2] << 1 : fine_value[2];
   end
 
   logic        norm_valid;
@@ -32,15 +63,15 @@ module aec_recip (
     if (rst) begin
       norm_valid <= 1'b0;
     end else begin
-      norm_valid <= valid_in;
+      norm_valid <= coarse_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    norm_zero <= power == 32'd0;
-    norm_shift <= zeros;
-    norm_segment <= normal[5][30:27];
-    norm_fraction <= normal[5][26:15];
+    norm_zero <= coarse_zero;
+    norm_shift <= {coarse_shift, fine_zeros};
+    norm_segment <= fine_value[3][30:27];
+    norm_fraction <= fine_value[3][26:15];
   end
 
   // segment lookup and slope product as carry-save vectors
