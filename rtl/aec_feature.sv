@@ -169,11 +169,15 @@ module aec_feature #(
   assign energy_sum = first_sum ^ first_carry ^ imag_vectors[1];
   assign energy_carry = {(first_sum[30:0] & first_carry[30:0]) | (first_sum[30:0] & imag_vectors[1][30:0]) | (first_carry[30:0] & imag_vectors[1][30:0]), 1'b0};
 
+  // energy and band sums are added in a lower 20-bit half and, one cycle later, the upper half, which the two-cycle spacing of the bins allows
   logic        energy_valid;
   logic        energy_last;
   logic [3:0]  energy_band;
   logic [31:0] energy_power;
-  logic [31:0] energy;
+  logic [19:0] energy_low;
+  logic        energy_low_carry;
+  logic [11:0] energy_sum_high;
+  logic [11:0] energy_carry_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,18 +191,34 @@ module aec_feature #(
     energy_last <= square_valid && square_last;
     energy_band <= square_band;
     energy_power <= square_power;
-    energy <= energy_sum + energy_carry;
+    {energy_low_carry, energy_low} <= 21'(energy_sum[19:0]) + 21'(energy_carry[19:0]);
+    energy_sum_high <= energy_sum[31:20];
+    energy_carry_high <= energy_carry[31:20];
   end
 
   // band sums, handed to the logarithm when the band changes and after bin 127
   logic        have_band;
   logic [3:0]  current_band;
+  logic        band_change;
+  logic        restart;
+  logic [1:0]  flush;
+  logic [19:0] low_e;
+  logic [19:0] low_x;
+  logic        carry_e;
+  logic        carry_x;
+  logic        upper_valid;
+  logic        upper_restart;
+  logic [11:0] energy_high;
+  logic [11:0] power_high;
+  logic [19:0] high_e;
+  logic [19:0] high_x;
   logic [39:0] sum_e;
   logic [39:0] sum_x;
-  logic        band_change;
-  logic [1:0]  flush;
 
   assign band_change = energy_valid && have_band && energy_band != current_band;
+  assign restart = band_change || !have_band;
+  assign sum_e = {high_e, low_e};
+  assign sum_x = {high_x, low_x};
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -211,15 +231,29 @@ module aec_feature #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      upper_valid <= 1'b0;
+    end else begin
+      upper_valid <= energy_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (energy_valid) begin
       current_band <= energy_band;
-      if (band_change || !have_band) begin
-        sum_e <= 40'(energy);
-        sum_x <= 40'(energy_power);
-      end else begin
-        sum_e <= sum_e + 40'(energy);
-        sum_x <= sum_x + 40'(energy_power);
-      end
+      upper_restart <= restart;
+      {carry_e, low_e} <= (restart ? 21'd0 : 21'(low_e)) + 21'(energy_low);
+      {carry_x, low_x} <= (restart ? 21'd0 : 21'(low_x)) + 21'(energy_power[19:0]);
+      energy_high <= 12'({energy_sum_high, 1'b1} + {energy_carry_high, energy_low_carry} >> 1);
+      power_high <= energy_power[31:20];
+    end
+  end
+
+  // the carry of the lower half enters as the carry into a constant one below the upper half
+  always_ff @(posedge clk) begin
+    if (upper_valid) begin
+      high_e <= 20'({upper_restart ? 20'd0 : high_e, 1'b1} + {8'd0, energy_high, carry_e} >> 1);
+      high_x <= 20'({upper_restart ? 20'd0 : high_x, 1'b1} + {8'd0, power_high, carry_x} >> 1);
     end
   end
 
