@@ -233,9 +233,14 @@ module aec_config (
   assign word = request_addr[4:2];
   assign gmem_word = gmem_rdata[32*word +: 32];
 
+  // one select per word, since the design as yosys reads it simulates a variable part-select write wrongly
   always_comb begin
-    gmem_wdata = gmem_rdata;
-    gmem_wdata[32*word +: 32] = request_wdata;
+    for (int w = 0; w < 8; w++) begin
+      if (word == 3'(w))
+        gmem_wdata[32*w +: 32] = request_wdata;
+      else
+        gmem_wdata[32*w +: 32] = gmem_rdata[32*w +: 32];
+    end
   end
 
   assign gmem_en = gmem_issue || (gmem_pipe[2] && request_write);

@@ -155,8 +155,11 @@ module aec_stream_in (
   end
 
   always_ff @(posedge clk) begin
-    if (hidden_write) begin
-      hidden_hold[128*beat_position[0] +: 128] <= beat_data;
+    if (hidden_write && beat_position[0]) begin
+      hidden_hold[255:128] <= beat_data;
+    end
+    if (hidden_write && !beat_position[0]) begin
+      hidden_hold[127:0] <= beat_data;
     end
   end
 
