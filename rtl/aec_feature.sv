@@ -170,8 +170,12 @@ module aec_feature #(
   assign energy_carry = {(first_sum[30:0] & first_carry[30:0]) | (first_sum[30:0] & imag_vectors[1][30:0]) | (first_carry[30:0] & imag_vectors[1][30:0]), 1'b0};
 
   // energy and band sums are added in a lower 20-bit half and, one cycle later, the upper half, which the two-cycle spacing of the bins allows
+  logic        have_band;
+  logic [3:0]  current_band;
   logic        energy_valid;
   logic        energy_last;
+  logic        energy_change;
+  logic        energy_restart;
   logic [3:0]  energy_band;
   logic [31:0] energy_power;
   logic [19:0] energy_low;
@@ -189,6 +193,8 @@ module aec_feature #(
 
   always_ff @(posedge clk) begin
     energy_last <= square_valid && square_last;
+    energy_change <= have_band && square_band != current_band;
+    energy_restart <= !have_band || square_band != current_band;
     energy_band <= square_band;
     energy_power <= square_power;
     {energy_low_carry, energy_low} <= 21'(energy_sum[19:0]) + 21'(energy_carry[19:0]);
@@ -197,8 +203,6 @@ module aec_feature #(
   end
 
   // band sums, handed to the logarithm when the band changes and after bin 127
-  logic        have_band;
-  logic [3:0]  current_band;
   logic        band_change;
   logic        restart;
   logic [1:0]  flush;
@@ -215,8 +219,9 @@ module aec_feature #(
   logic [39:0] sum_e;
   logic [39:0] sum_x;
 
-  assign band_change = energy_valid && have_band && energy_band != current_band;
-  assign restart = band_change || !have_band;
+  // the previous bin has updated current_band by the time the next one is squared, so the band compare is registered ahead
+  assign band_change = energy_valid && energy_change;
+  assign restart = energy_restart;
   assign sum_e = {high_e, low_e};
   assign sum_x = {high_x, low_x};
 
