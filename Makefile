@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_JOBS ?= 8
+export TMPDIR := /tmp
+
+CI_PLACED = build/flow/results/asap7/aec/ci/3_place.odb
+
+.PHONY: all test ci model-test vectors signoff-ci early clean
+
+all: ci
+
+test: ci
+
+ci: model-test signoff-ci flow-ci early
+
+# reference model and its vectors
+model-test:
+	$(PYTHON) -m pytest -q model
+
+vectors:
+	$(PYTHON) model/gen_cases.py
+
+# function checks on the sources
+signoff-ci:
+	signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+# constraints and taps on the placed database, every mode and corner
+early: flow-ci
+	signoff run signoff/aec.toml --early $(CI_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+include tb/bench.mk
+include flow/flow.mk
+
+clean:
+	rm -rf build/*
