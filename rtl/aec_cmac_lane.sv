@@ -86,14 +86,25 @@ module aec_cmac_lane #(
     );
   end
 
+  // the first carry-save level of the complex sums goes with the products, with each subtracted product inverted and the two ones that complete its negation in the free low carry bits
+  logic [33:0] re_first_sum;
+  logic [33:0] re_first_carry;
+  logic [33:0] im_first_sum;
+  logic [33:0] im_first_carry;
+
+  assign re_first_sum = product_sum[0] ^ product_carry[0] ^ ~product_sum[2];
+  assign re_first_carry = {(product_sum[0][32:0] & product_carry[0][32:0]) | (product_sum[0][32:0] & ~product_sum[2][32:0]) | (product_carry[0][32:0] & ~product_sum[2][32:0]), 1'b1};
+  assign im_first_sum = product_sum[0] ^ product_carry[0] ^ ~product_sum[1];
+  assign im_first_carry = {(product_sum[0][32:0] & product_carry[0][32:0]) | (product_sum[0][32:0] & ~product_sum[1][32:0]) | (product_carry[0][32:0] & ~product_sum[1][32:0]), 1'b1};
+
   logic                pp_valid;
   logic                pp_update;
   logic                pp_first;
   logic                pp_last;
   logic [PB-1:0]       pp_phase;
   logic [31:0]         pp_weight;
-  logic [2:0][33:0]    pp_sum;
-  logic [2:0][33:0]    pp_carry;
+  logic [2:0][33:0]    pp_re;
+  logic [2:0][33:0]    pp_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,29 +120,20 @@ module aec_cmac_lane #(
     pp_last <= op_last;
     pp_phase <= op_phase;
     pp_weight <= op_weight;
-    pp_sum <= product_sum;
-    pp_carry <= product_carry;
+    pp_re <= {~product_carry[2], re_first_carry, re_first_sum};
+    pp_im <= {~product_carry[1], im_first_carry, im_first_sum};
   end
 
-  // four vectors to two by carry-save adders, with the subtracted product inverted and the two ones that complete its negation in the free low carry bits
-  logic [33:0] re_first_sum;
-  logic [33:0] re_first_carry;
+  // second carry-save level
   logic [33:0] re_sum;
   logic [33:0] re_carry;
-  logic [33:0] im_first_sum;
-  logic [33:0] im_first_carry;
   logic [33:0] im_sum;
   logic [33:0] im_carry;
 
-  assign re_first_sum = pp_sum[0] ^ pp_carry[0] ^ ~pp_sum[2];
-  assign re_first_carry = {(pp_sum[0][32:0] & pp_carry[0][32:0]) | (pp_sum[0][32:0] & ~pp_sum[2][32:0]) | (pp_carry[0][32:0] & ~pp_sum[2][32:0]), 1'b1};
-  assign re_sum = re_first_sum ^ re_first_carry ^ ~pp_carry[2];
-  assign re_carry = {(re_first_sum[32:0] & re_first_carry[32:0]) | (re_first_sum[32:0] & ~pp_carry[2][32:0]) | (re_first_carry[32:0] & ~pp_carry[2][32:0]), 1'b1};
-
-  assign im_first_sum = pp_sum[0] ^ pp_carry[0] ^ ~pp_sum[1];
-  assign im_first_carry = {(pp_sum[0][32:0] & pp_carry[0][32:0]) | (pp_sum[0][32:0] & ~pp_sum[1][32:0]) | (pp_carry[0][32:0] & ~pp_sum[1][32:0]), 1'b1};
-  assign im_sum = im_first_sum ^ im_first_carry ^ ~pp_carry[1];
-  assign im_carry = {(im_first_sum[32:0] & im_first_carry[32:0]) | (im_first_sum[32:0] & ~pp_carry[1][32:0]) | (im_first_carry[32:0] & ~pp_carry[1][32:0]), 1'b1};
+  assign re_sum = pp_re[0] ^ pp_re[1] ^ pp_re[2];
+  assign re_carry = {(pp_re[0][32:0] & pp_re[1][32:0]) | (pp_re[0][32:0] & pp_re[2][32:0]) | (pp_re[1][32:0] & pp_re[2][32:0]), 1'b1};
+  assign im_sum = pp_im[0] ^ pp_im[1] ^ pp_im[2];
+  assign im_carry = {(pp_im[0][32:0] & pp_im[1][32:0]) | (pp_im[0][32:0] & pp_im[2][32:0]) | (pp_im[1][32:0] & pp_im[2][32:0]), 1'b1};
 
   // the complex result fits 33 bits, so the sums are taken modulo 2^33
   logic                sum_valid;
