@@ -86,7 +86,7 @@ module aec_cmac_lane #(
     );
   end
 
-  // the first carry-save level of the complex sums goes with the products, with each subtracted product inverted and the two ones that complete its negation in the free low carry bits
+  // first carry-save level of the complex sums, with the subtracted product inverted and the ones that complete its negation in the free low carry bits
   logic [33:0] re_first_sum;
   logic [33:0] re_first_carry;
   logic [33:0] im_first_sum;

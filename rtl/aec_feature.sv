@@ -102,7 +102,7 @@ module aec_feature #(
     walk_power <= power[walk_count[2:1]];
   end
 
-  // residual energy |E|^2
+  // band of each bin
   logic [3:0] bin_band;
 
   aec_band u_band (
@@ -111,7 +111,7 @@ module aec_feature #(
     .band       (bin_band)
   );
 
-  // one multiplier, the real part in the cycle after the walk takes a bin and the imaginary part in the next
+  // |E|^2 on one multiplier, the real part in the cycle after the walk takes a bin and the imaginary part in the next
   logic        square_second;
   logic [31:0] part_sum;
   logic [31:0] part_carry;
