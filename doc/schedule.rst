@@ -13,7 +13,7 @@ Frame phases
      - Cycles
      - Ends when
    * - Filter pass and features
-     - 544
+     - 545
      - the feature unit has written x to register-file entries 0 to 3
    * - Wait for the GRU
      - 1 or more
@@ -25,7 +25,7 @@ Frame phases
      - 532
      - the last slot of the last weight row has been issued to the lanes
    * - Sustained frame
-     - 1,991
+     - 1,992
      - against 1,024 + 2,048 / L = 2,048
 
 The GRU phase length is that of ``aec_gru`` as integrated. The wait is one cycle in steady state, because the next record's hidden state is copied during the previous update and software G accesses are short. A G memory access over AHB that is in flight when the features are done delays the GRU start until it completes.
@@ -59,7 +59,7 @@ The filter pass issues one weight and one reference row every two cycles, in bin
 
 The reads of a group fall on even cycles and the write-backs of the previous group on odd cycles, so the single-port bin buffer never sees two requests in one cycle. The held D and P of a group are replaced only after the previous group has used them.
 
-The last row is read in cycle 510 and bin 127 is added to the band sums in cycle 530. The last band is flushed two cycles later, its two logarithms take five stages, and the four register-file writes of x follow, so the GRU wait begins in cycle 544. Band features of empty bands are written at the start of the pass with the value of a zero sum.
+The last row is read in cycle 510 and bin 127 is added to the band sums in cycle 530. The last band is flushed two cycles later, its two logarithms take six stages, and the four register-file writes of x follow, so the GRU wait begins in cycle 545. Band features of empty bands are written at the start of the pass with the value of a zero sum.
 
 GRU phase
 ---------
@@ -115,7 +115,7 @@ Read data are routed by the buffer that was read three cycles earlier, so the la
 Latency
 -------
 
-A record that finds the block idle begins its filter pass 3 cycles after its last beat is taken, when ``record_done`` follows that beat by one cycle. The frame takes 1,991 cycles to its last update slot and ``drain_start`` comes 9 cycles later. The 256 weight beats of the drain follow the read latency and the output register, about 260 cycles, so the last beat leaves 2,263 cycles after the last input beat, against the bound of 1,376 + 2,048 / L = 2,400.
+A record that finds the block idle begins its filter pass 3 cycles after its last beat is taken, when ``record_done`` follows that beat by one cycle. The frame takes 1,992 cycles to its last update slot and ``drain_start`` comes 9 cycles later. The 256 weight beats of the drain follow the read latency and the output register, about 260 cycles, so the last beat leaves 2,264 cycles after the last input beat, against the bound of 1,376 + 2,048 / L = 2,400.
 
 .. list-table:: Bounds by lane count
    :header-rows: 1
@@ -126,14 +126,14 @@ A record that finds the block idle begins its filter pass 3 cycles after its las
      - Idle latency
      - Bound
    * - 2
-     - 1,991
+     - 1,992
      - 2,048
-     - 2,263
+     - 2,264
      - 2,400
    * - 1
-     - 3,015
+     - 3,016
      - 3,072
-     - about 3,287
+     - about 3,288
      - 3,424
 
 At one lane the filter pass and the update each take 1,024 cycles, because each row then needs four cycles of the single lane.

@@ -493,21 +493,50 @@ module aec_feature #(
     offset_level <= offset_sum + offset_carry;
   end
 
-  // x = sat8(rne(L - o, s))
+  // rne(L - o, s), the shift chosen a stage ahead
   logic [3:0]         shift;
   logic signed [16:0] quotient;
   logic [16:0]        remainder;
   logic [16:0]        half;
-  logic               round_up;
-  logic signed [17:0] rounded;
-  logic [7:0]         feature;
 
-  assign shift = offset_kind ? log_shift_x : log_shift_e;
+  always_ff @(posedge clk) begin
+    shift <= level_kind ? log_shift_x : log_shift_e;
+  end
+
   assign quotient = offset_level >>> shift;
   assign remainder = 17'(offset_level) & ((17'd1 << shift) - 17'd1);
   assign half = (17'd1 << shift) >> 1;
-  assign round_up = shift != 4'd0 && (remainder > half || (remainder == half && quotient[0]));
-  assign rounded = 18'(quotient) + 18'(round_up);
+
+  logic               round_valid;
+  logic               round_kind;
+  logic               round_fill;
+  logic               round_last;
+  logic [3:0]         round_band;
+  logic signed [16:0] round_quotient;
+  logic               round_up;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= offset_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_kind <= offset_kind;
+    round_fill <= offset_fill;
+    round_last <= offset_last;
+    round_band <= offset_band;
+    round_quotient <= quotient;
+    round_up <= shift != 4'd0 && (remainder > half || (remainder == half && quotient[0]));
+  end
+
+  // x = sat8 of the rounded value
+  logic signed [17:0] rounded;
+  logic [7:0]         feature;
+
+  assign rounded = 18'(round_quotient) + 18'(round_up);
 
   always_comb begin
     if (rounded > 18'sd127) begin
@@ -524,10 +553,10 @@ module aec_feature #(
   for (genvar index = 0; index < 32; index++) begin : feature_bytes
     logic selected;
 
-    assign selected = offset_kind == 1'(index / 16) && (offset_fill || offset_band == 4'(index % 16));
+    assign selected = round_kind == 1'(index / 16) && (round_fill || round_band == 4'(index % 16));
 
     always_ff @(posedge clk) begin
-      if (offset_valid && selected) begin
+      if (round_valid && selected) begin
         features[8*index +: 8] <= feature;
       end
     end
@@ -544,7 +573,7 @@ module aec_feature #(
       done <= 1'b0;
     end else begin
       done <= writing && write_entry == 2'd3;
-      if (offset_valid && offset_last) begin
+      if (round_valid && round_last) begin
         writing <= 1'b1;
       end else if (writing) begin
         write_entry <= write_entry + 2'd1;
