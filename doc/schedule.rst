@@ -59,7 +59,7 @@ The filter pass issues one weight and one reference row every two cycles, in bin
 
 The reads of a group fall on even cycles and the write-backs of the previous group on odd cycles, so the single-port bin buffer never sees two requests in one cycle. The held D and P of a group are replaced only after the previous group has used them.
 
-The last row is read in cycle 510 and bin 127 is added to the band sums in cycle 530. The last band is flushed two cycles later, its two logarithms take six stages, and the four register-file writes of x follow, so the GRU wait begins in cycle 545. Band features of empty bands are written at the start of the pass with the value of a zero sum.
+The last row is read in cycle 510 and bin 127 reaches the lower halves of the band sums in cycle 530 and the upper halves in cycle 531. The last band is flushed two cycles later, its two logarithms take six stages, and the four register-file writes of x follow, so the GRU wait begins in cycle 545. Band features of empty bands are written at the start of the pass with the value of a zero sum.
 
 GRU phase
 ---------
