@@ -44,22 +44,22 @@ export POST_FLOORPLAN_TCL = $(AEC_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(AEC_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(AEC_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(AEC_ROOT)/flow/regions.tcl
-export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(AEC_ROOT)/flow/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-# the detailed improver moves register file flops out of their region
-export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AEC_ROOT)/flow/scan_stitch.tcl
 export AEC_SCAN_CHAINS = $(RESULTS_DIR)/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(AEC_ROOT)/flow/place_checks.tcl
 AEC_PLACE_REPAIR ?= 1
 export POST_RESIZE_TCL = $(if $(filter 1,$(AEC_PLACE_REPAIR)),$(AEC_ROOT)/flow/place_repair.tcl)
-export POST_GLOBAL_PLACE_TCL = $(AEC_ROOT)/flow/place_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(AEC_ROOT)/flow/place_report.tcl
 export AEC_REPORTS = $(REPORTS_DIR)
+
+# the detailed improver moves register file flops out of their region
+export ENABLE_DPO = 0
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -14,6 +14,13 @@ proc unit_of {name} {
   return [join [lrange $parts 0 end-1] .]
 }
 
+proc register_of {name} {
+  regsub -all {\\} $name {} name
+  regsub {\$.*$} $name {} name
+  regsub -all {\[[0-9]+\]} $name {[*]} name
+  return $name
+}
+
 proc kind_of {pin} {
   if {[sta::Pin_is_top_level_port $pin]} {
     return port
@@ -29,6 +36,7 @@ proc kind_of {pin} {
 
 # worst slack and total negative slack of each group
 set classes [dict create]
+set registers [dict create]
 foreach group [sta::path_group_names] {
   set ends [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1000000 \
     -endpoint_path_count 1 -corner slow]
@@ -52,6 +60,15 @@ foreach group [sta::path_group_names] {
     if {[sta::Pin_is_top_level_port $finish]} {
       lset key 2 [get_full_name $finish]
     }
+    set pair [list [register_of [get_full_name [sta::Pin_instance $start]]] [register_of [get_full_name [sta::Pin_instance $finish]]]]
+    if {[sta::Pin_is_top_level_port $start]} {
+      lset pair 0 [get_full_name $start]
+    }
+    if {[sta::Pin_is_top_level_port $finish]} {
+      lset pair 1 [get_full_name $finish]
+    }
+    dict set registers $pair count [expr {[dict exists $registers $pair count] ? [dict get $registers $pair count] + 1 : 1}]
+    dict set registers $pair wns [expr {[dict exists $registers $pair wns] ? min([dict get $registers $pair wns], $slack) : $slack}]
     dict set classes $key count [expr {[dict exists $classes $key count] ? [dict get $classes $key count] + 1 : 1}]
     dict set classes $key tns [expr {([dict exists $classes $key tns] ? [dict get $classes $key tns] : 0.0) + $slack}]
     dict set classes $key wns [expr {[dict exists $classes $key wns] ? min([dict get $classes $key wns], $slack) : $slack}]
@@ -69,6 +86,18 @@ dict for {key value} $classes {
 foreach row [lrange [lsort -real -index 6 $rows] 0 39] {
   lassign $row from from_kind to to_kind count wns tns
   puts $report [format "%-40s %-6s %-40s %-6s %8d %10.1f %12.1f" $from $from_kind $to $to_kind $count [expr {$wns * 1e12}] [expr {$tns * 1e12}]]
+}
+
+# failing endpoints by start and end register
+puts $report ""
+puts $report [format "%-56s %-56s %8s %10s" from to count wns_ps]
+set rows {}
+dict for {pair value} $registers {
+  lappend rows [list {*}$pair [dict get $value count] [dict get $value wns]]
+}
+foreach row [lrange [lsort -real -index 3 $rows] 0 39] {
+  lassign $row from to count wns
+  puts $report [format "%-56s %-56s %8d %10.1f" $from $to $count [expr {$wns * 1e12}]]
 }
 
 # threshold voltage mix

@@ -129,7 +129,7 @@ proc snake {strip} {
     set x [lindex $unit 0]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
   }
-  return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
 # core chains in strips of equal size from west to east

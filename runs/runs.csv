@@ -1,3 +1,4 @@
 run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,slvt_pct,note
 place-1,working tree 2026-12-21 23:45,detailed placement,-389.9,-175307,not run,not run,not run,133268,16722,59.0,5.2,no setup repair after placement
 place-2,working tree 2026-12-21 23:45,detailed placement,-243.2,-107696,not run,not run,not run,133717,16791,59.2,8.4,setup repair after placement (916 s)
+place-3,86cddaa,detailed placement,-336.6,-146659,not run,not run,not run,126668,16049,59.3,8.5,setup repair after placement (805 s)
