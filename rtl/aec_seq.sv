@@ -137,7 +137,15 @@ module aec_seq #(
   assign bin_count = count - 11'(HEAD);
   assign row_window = (state == FILTER || (state == UPDATE && count >= 11'(HEAD + LEAD))) && row_count < 11'(ROW_CYCLES);
   assign bin_window = state == UPDATE && count >= 11'(HEAD) && bin_count < 11'(ROW_CYCLES);
-  assign frame_end = state == UPDATE && row_count == 11'(ROW_CYCLES - 1);
+
+  // the last slot is flagged from the cycle before, so that compute_busy, which enables the configuration copy, comes from flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_end <= 1'b0;
+    end else begin
+      frame_end <= state == UPDATE && row_count == 11'(ROW_CYCLES - 2);
+    end
+  end
   assign stream_port = state == UPDATE && count < 11'(HEAD);
 
   // rows in bin-major order, partitions 0 to 7 of each group of four bins
