@@ -1,0 +1,87 @@
+Shipki-AEC floorplan and clocking
+=================================
+
+The block is a rectangle 1.6 times as wide, west to east, as it is high. The data enter at the west edge, pass through the SRAM buffers along the south edge, and leave at the east edge, so the floorplan follows that order. The scripts named below find every object by query, so they hold for each synthesis of the RTL.
+
+Outline
+-------
+
+The outline is sized at the floorplan from the synthesized netlist (``flow/outline.tcl``). With A_c the standard-cell area and A_m the macro area, the core area is (A_c + A_m) / 0.53. The core height h solves w h = (A_c + A_m) / 0.53 with (w + 2m) = 1.6 (h + 2m), where m = 1.08 um is the margin between die and core, and h is rounded to a whole number of 0.27 um rows. The outline is fixed at RTL freeze, and until then it follows each synthesis.
+
+.. list-table:: Outline of the placement of commit 86cddaa (run place-3)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells at synthesis
+     - 13,232 um2
+   * - Macros
+     - 10,538 um2
+   * - Core
+     - 268.3 x 167.1 um
+   * - Die
+     - 270.5 x 169.3 um (aspect 1.598)
+
+Macro row
+---------
+
+The eight macros stand in one row along the south core edge (``flow/macros.tcl``), west to east R0, R1, W0, W1, W2, then B0 above B1, then G. Their pins are on one vertical edge, so neighbours are mirrored to face a shared channel of 10 um that holds their wrapper registers: R0 (MY) faces R1 (R0), W0 (MY) faces W1 (R0), and W2 (MY) faces B0 and B1 (R0). G (R0) has the next channel, east of the bin buffers, to itself. Sides without a channel keep a 2 um halo. Only R0 and MY are used, because a rotated macro would put its M4 pins across the routing direction. The row is centred, which leaves 43 um at each end for the stream units in run place-3.
+
+Register-file region
+--------------------
+
+The flops of ``u_regfile`` are placed in an inclusive region over W2 and its channel, between the complex lanes to the west and the GRU lanes to the east (``flow/regions.tcl``). The region spans W2 and its channel (26.7 um) and is as tall as twice the flop area at 55% density needs, since the read and write multiplexers are about as large as the flops. In run place-3 it is 26.7 x 63.5 um for 1,280 flops of 467 um2. The register file's paths are reported as the path group ``regfile`` (``constraints/groups.sdc``).
+
+Pins
+----
+
+The input stream pins (``s_axis_*``) are on the west edge and the output stream pins (``m_axis_*``) on the east edge. Clocks, resets, AHB-Lite and scan pins are on the north edge (``flow/pins.tcl``).
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS (``flow/pdn.tcl``). Signals use M1 to M7, and M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - followpins on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps
+     - 0.12
+     - 10.8
+   * - M6
+     - straps
+     - 0.288
+     - 10.8
+   * - M7
+     - straps
+     - 0.544
+     - 21.6
+   * - M8, M9
+     - mesh, block supply pins on M9
+     - 1.6
+     - 21.6
+   * - M5 over macros
+     - straps over the macros' M4 supply rails
+     - 0.12
+     - 5.4
+
+The vias between M6 and M7 and between M8 and M9 use a cut pitch of 0.078 and 0.114 um, because the default via arrays break the spacing rules of the deck. The static drop has not been analysed yet.
+
+Scan
+----
+
+Flops are swapped for muxed-D scan flops after the floorplan (``flow/scan_swap.tcl``) and stitched by location after global placement (``flow/scan_stitch.tcl``) into 16 chains: chains 0 to 14 on ``core_clk`` and chain 15 on ``fab_clk``. The reset synchronizers keep their asynchronously cleared flops, which have no scan twin, and are left out of the chains. No chain ends on a synchronizer's first stage. The chain order is written next to the placed database for the scan shift simulation.
+
+Clocks
+------
+
+``core_clk`` clocks everything but the AHB slave, which runs on ``fab_clk``. Clock gates stop the complex lanes, the feature unit and the GRU lanes outside their phases. The clock tree has not been built yet. The plan for it is to hang the SRAM clock pins on the register tree after clock tree synthesis, so that the macros are clocked with the flops around them, to estimate clock wires on the layers that they will use, and to keep the port registers near the mean clock arrival, against which the port budgets count.
