@@ -2,3 +2,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization
 place-1,working tree 2026-12-21 23:45,detailed placement,-389.9,-175307,not run,not run,not run,133268,16722,59.0,5.2,no setup repair after placement
 place-2,working tree 2026-12-21 23:45,detailed placement,-243.2,-107696,not run,not run,not run,133717,16791,59.2,8.4,setup repair after placement (916 s)
 place-3,86cddaa,detailed placement,-336.6,-146659,not run,not run,not run,126668,16049,59.3,8.5,setup repair after placement (805 s)
+ci-4,86cddaa,detailed placement,-262.4,-81546,not run,not run,not run,117306,15192,57.4,6.4,scan strips ordered in bands; no setup repair after placement
+place-5,86cddaa,detailed placement,-218.4,-22193,not run,not run,not run,117749,15256,57.5,9.3,ci-4 with setup repair after placement (739 s)
