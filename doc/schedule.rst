@@ -69,7 +69,7 @@ The sequencer raises ``gru_hold`` when the features are done, so that the config
 Update
 ------
 
-The update starts with ``record_begin`` to the output unit, which reads h' from entries 8 to 11 through register-file port c in the next four cycles. Port c returns to the scaler in update cycle 5. The bin buffer is then read four times, two cycles apart, at the start of each 16-cycle group window, giving E, m and n of bins 4g to 4g + 3. The same read feeds the step unit and the scaler, with the band's step size and gain read from ports b and c one cycle after the bin index is issued.
+The update starts with ``record_begin`` to the output unit, which reads h' from entries 8 to 11 through register-file port c in the next four cycles. Port c returns to the scaler in update cycle 5. The bin buffer is then read four times, two cycles apart, at the start of each 16-cycle group window, giving E, m and n of bins 4g to 4g + 3. The same read feeds the step unit and the scaler, with the band's step size and gain read from ports b and c two cycles after the bin index is issued, because the index is registered before the band lookup.
 
 The weight rows start 15 cycles after the first bin read, which covers the 13 cycles from a bin read to its normalized step G and the two cycles by which the last bin of a group trails the first. Steps are kept in two banks by group parity, because the next group's steps arrive while the current group's rows are still in the lanes.
 

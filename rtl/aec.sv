@@ -93,11 +93,11 @@ module aec #(
   logic          bin_update;
   logic [6:0]    bin_addr;
   logic          lane_issue;
-  logic          lane_update;
   logic          lane_first;
   logic          lane_last;
-  logic          lane_parity;
-  logic [PB-1:0] lane_phase;
+  logic [LANES-1:0]         lane_update;
+  logic [LANES-1:0]         lane_parity;
+  logic [LANES-1:0][PB-1:0] lane_phase;
   logic          update_active;
   logic          stream_port;
   logic          feature_start;
@@ -402,15 +402,17 @@ module aec #(
   );
 
   // read data follow the buffer that was read three cycles earlier
-  logic [2:0][1:0] weight_select;
-  logic [2:0]      bank_select;
+  logic [1:0][1:0] weight_select;
+  logic [1:0]      bank_select;
+  logic            power_bank;
+  logic            bin_bank;
   logic [2:0]      bin_valid_delay;
   logic [2:0]      bin_update_delay;
   logic [2:0][1:0] bin_slot_delay;
 
   always_ff @(posedge core_clk) begin
-    weight_select <= {weight_select[1:0], compute_weight};
-    bank_select <= {bank_select[1:0], compute_bank};
+    weight_select <= {weight_select[0], compute_weight};
+    bank_select <= {bank_select[0], compute_bank};
     bin_update_delay <= {bin_update_delay[1:0], bin_update};
     bin_slot_delay <= {bin_slot_delay[1:0], bin_addr[1:0]};
   end
@@ -423,15 +425,22 @@ module aec #(
     end
   end
 
-  logic [127:0] compute_weight_rdata;
-  logic [127:0] compute_reference_rdata;
+  // the reciprocal and the lanes take their own copies of the last select stage, which synthesis must not merge
+  (* keep *)
+  always_ff @(posedge core_clk)
+    power_bank <= bank_select[1];
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    bin_bank <= bank_select[1];
+
   logic [63:0]  compute_bin_rdata;
+  logic [31:0]  compute_power;
   logic         filter_bin;
   logic         update_bin;
 
-  assign compute_weight_rdata = weight_rdata[weight_select[2]];
-  assign compute_reference_rdata = reference_rdata[bank_select[2]];
-  assign compute_bin_rdata = bin_rdata[bank_select[2]];
+  assign compute_bin_rdata = bin_rdata[bin_bank];
+  assign compute_power = bin_rdata[power_bank][63:32];
   assign filter_bin = bin_valid_delay[2] && !bin_update_delay[2];
   assign update_bin = bin_valid_delay[2] && bin_update_delay[2];
 
@@ -445,7 +454,7 @@ module aec #(
     .clk       (core_clk),
     .rst       (core_reset),
     .valid_in  (filter_bin),
-    .power     (compute_bin_rdata[63:32]),
+    .power     (compute_power),
     .valid_out (reciprocal_valid),
     .shift     (reciprocal_shift),
     .mantissa  (reciprocal_mantissa)
@@ -490,13 +499,21 @@ module aec #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
+    logic [1:0]  weight_buffer;
+    logic        reference_bank;
     logic [1:0]  slot;
     logic [31:0] weight_bin;
     logic [31:0] reference_bin;
 
-    assign slot = 2'(l * PHASES) + 2'(lane_phase);
-    assign weight_bin = compute_weight_rdata[32*slot +: 32];
-    assign reference_bin = compute_reference_rdata[32*slot +: 32];
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      weight_buffer <= weight_select[1];
+      reference_bank <= bank_select[1];
+    end
+
+    assign slot = 2'(l * PHASES) + 2'(lane_phase[l]);
+    assign weight_bin = weight_rdata[weight_buffer][32*slot +: 32];
+    assign reference_bin = reference_rdata[reference_bank][32*slot +: 32];
 
     aec_cmac_lane #(
       .PHASES (PHASES)
@@ -504,11 +521,11 @@ module aec #(
       .clk            (lane_clk),
       .rst            (core_reset),
       .issue          (lane_issue),
-      .update         (lane_update),
+      .update         (lane_update[l]),
       .first          (lane_first),
       .last           (lane_last),
-      .phase          (lane_phase),
-      .operand_a      (lane_update ? step_bins[lane_parity][slot] : weight_bin),
+      .phase          (lane_phase[l]),
+      .operand_a      (lane_update[l] ? step_bins[lane_parity[l]][slot] : weight_bin),
       .operand_b      (reference_bin),
       .weight         (weight_bin),
       .estimate_valid (estimate_valid[l]),
@@ -564,18 +581,23 @@ module aec #(
     .done           (feature_done)
   );
 
-  // update operands, with the band's step size and gain read one cycle after the bin index
+  // update operands, with the band's step size and gain read two cycles after the bin index
+  // the bin index is registered before the band lookup, because the sequencer forms it from its count
+  logic [6:0]  update_bin_index;
   logic [3:0]  update_band;
   logic [4:0]  step_addr;
   logic [4:0]  gain_addr;
   logic [1:0]  band_column;
   logic [63:0] rf_read_data_b;
   logic [63:0] rf_read_data_c;
-  logic [1:0][15:0] step_delay;
-  logic [1:0][15:0] gain_delay;
+  logic [15:0] step_read;
+  logic [15:0] gain_read;
+
+  always_ff @(posedge core_clk)
+    update_bin_index <= bin_addr;
 
   aec_band u_update_band (
-    .bin        (bin_addr),
+    .bin        (update_bin_index),
     .band_start (band_start),
     .band       (update_band)
   );
@@ -584,8 +606,8 @@ module aec #(
     step_addr <= {3'b100, update_band[3:2]};
     gain_addr <= {3'b011, update_band[3:2]};
     band_column <= update_band[1:0];
-    step_delay <= {step_delay[0], rf_read_data_b[16*band_column +: 16]};
-    gain_delay <= {gain_delay[0], rf_read_data_c[16*band_column +: 16]};
+    step_read <= rf_read_data_b[16*band_column +: 16];
+    gain_read <= rf_read_data_c[16*band_column +: 16];
   end
 
   logic        operand_valid;
@@ -604,8 +626,8 @@ module aec #(
   end
 
   always_ff @(posedge core_clk) begin
-    operand_step <= step_delay[1];
-    operand_gain <= gain_delay[1];
+    operand_step <= step_read;
+    operand_gain <= gain_read;
     operand_shift <= compute_bin_rdata[52:48];
     operand_mantissa <= compute_bin_rdata[47:32];
     operand_residual <= compute_bin_rdata[31:0];

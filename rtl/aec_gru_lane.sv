@@ -21,7 +21,8 @@ module aec_gru_lane (
 );
 
   // local copies of the broadcast controls
-  // each lane registers its own copy, to keep the fan-out to eight lanes out of the adder paths
+  // every lane registers its own copy, to keep the fan-out to eight lanes out of the adder paths.
+  // the copies are kept, because synthesis otherwise merges the eight equal flops into one.
   logic [7:0] operand;
   logic       weight_load;
   logic       sum_start;
@@ -36,6 +37,7 @@ module aec_gru_lane (
   logic       reset_gate_store;
   logic       update_gate_store;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     operand <= operand_next;
     weight_load <= weight_load_next;

@@ -35,11 +35,11 @@ module aec_seq #(
   output logic          bin_update,
   output logic [6:0]    bin_addr,
   output logic          lane_issue,
-  output logic          lane_update,
   output logic          lane_first,
   output logic          lane_last,
-  output logic          lane_parity,
-  output logic [PB-1:0] lane_phase,
+  output logic [LANES-1:0]         lane_update,
+  output logic [LANES-1:0]         lane_parity,
+  output logic [LANES-1:0][PB-1:0] lane_phase,
   output logic          update_active,
   output logic          stream_port,
   output logic          feature_start,
@@ -174,11 +174,11 @@ module aec_seq #(
 
   // lane controls follow the reads by the memory latency of three cycles
   logic [2:0]          slot_issue;
-  logic [2:0]          slot_update;
+  logic [1:0]          slot_update;
   logic [2:0]          slot_first;
   logic [2:0]          slot_last;
-  logic [2:0]          slot_parity;
-  logic [2:0][PB-1:0]  slot_phase;
+  logic [1:0]          slot_parity;
+  logic [1:0][PB-1:0]  slot_phase;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -189,19 +189,34 @@ module aec_seq #(
   end
 
   always_ff @(posedge clk) begin
-    slot_update <= {slot_update[1:0], state == UPDATE};
+    slot_update <= {slot_update[0], state == UPDATE};
     slot_first <= {slot_first[1:0], row_partition == 3'd0};
     slot_last <= {slot_last[1:0], row_partition == 3'd7};
-    slot_parity <= {slot_parity[1:0], row_group[0]};
-    slot_phase <= {slot_phase[1:0], row_phase};
+    slot_parity <= {slot_parity[0], row_group[0]};
+    slot_phase <= {slot_phase[0], row_phase};
   end
 
   assign lane_issue = slot_issue[2];
-  assign lane_update = slot_update[2];
   assign lane_first = slot_first[2];
   assign lane_last = slot_last[2];
-  assign lane_parity = slot_parity[2];
-  assign lane_phase = slot_phase[2];
+
+  // the operand selects of each lane come from flops of its own, kept apart so that synthesis does not merge them
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_copies
+    logic          update_copy;
+    logic          parity_copy;
+    logic [PB-1:0] phase_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      update_copy <= slot_update[1];
+      parity_copy <= slot_parity[1];
+      phase_copy <= slot_phase[1];
+    end
+
+    assign lane_update[lane] = update_copy;
+    assign lane_parity[lane] = parity_copy;
+    assign lane_phase[lane] = phase_copy;
+  end
 
   // update write-back rows and the hand-over to the drain
   logic [7:0] write_count;
