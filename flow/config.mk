@@ -31,7 +31,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+# the platform's area script maps arithmetic for delay, which the speed script does not: placed WNS -80 ps against -305
+export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_HDL_FRONTEND = slang
 
