@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 CI_PLACED = build/flow/results/asap7/aec/ci/3_place.odb
 
-.PHONY: all test ci model-test vectors signoff-ci early clean
+.PHONY: all test ci model-test vectors signoff-ci early picture clean
 
 all: ci
 
@@ -27,6 +27,13 @@ signoff-ci:
 # constraints and taps on the placed database, every mode and corner
 early: flow-ci
 	signoff run signoff/aec.toml --early $(CI_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# layout picture of the placed database, units coloured by their flops
+PICTURE_DB ?= build/flow/results/asap7/aec/base/3_place.odb
+picture:
+	mkdir -p build/picture
+	PICTURE_DB=$(PICTURE_DB) PICTURE_DEF=build/picture/place.def openroad -no_init -no_splash -exit scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=build/picture/place.def -rd png=runs/place.png
 
 include tb/bench.mk
 include flow/flow.mk
