@@ -86,16 +86,24 @@ module aec_cmac_lane #(
     );
   end
 
-  // first carry-save level of the complex sums, with the subtracted product inverted and the ones that complete its negation in the free low carry bits
+  // both carry-save levels of the complex sums, with the subtracted product inverted and the ones that complete its negation in the free low carry bits
   logic [33:0] re_first_sum;
   logic [33:0] re_first_carry;
   logic [33:0] im_first_sum;
   logic [33:0] im_first_carry;
+  logic [33:0] re_sum;
+  logic [33:0] re_carry;
+  logic [33:0] im_sum;
+  logic [33:0] im_carry;
 
   assign re_first_sum = product_sum[0] ^ product_carry[0] ^ ~product_sum[2];
   assign re_first_carry = {(product_sum[0][32:0] & product_carry[0][32:0]) | (product_sum[0][32:0] & ~product_sum[2][32:0]) | (product_carry[0][32:0] & ~product_sum[2][32:0]), 1'b1};
   assign im_first_sum = product_sum[0] ^ product_carry[0] ^ ~product_sum[1];
   assign im_first_carry = {(product_sum[0][32:0] & product_carry[0][32:0]) | (product_sum[0][32:0] & ~product_sum[1][32:0]) | (product_carry[0][32:0] & ~product_sum[1][32:0]), 1'b1};
+  assign re_sum = re_first_sum ^ re_first_carry ^ ~product_carry[2];
+  assign re_carry = {(re_first_sum[32:0] & re_first_carry[32:0]) | (re_first_sum[32:0] & ~product_carry[2][32:0]) | (re_first_carry[32:0] & ~product_carry[2][32:0]), 1'b1};
+  assign im_sum = im_first_sum ^ im_first_carry ^ ~product_carry[1];
+  assign im_carry = {(im_first_sum[32:0] & im_first_carry[32:0]) | (im_first_sum[32:0] & ~product_carry[1][32:0]) | (im_first_carry[32:0] & ~product_carry[1][32:0]), 1'b1};
 
   logic                pp_valid;
   logic                pp_update;
@@ -103,8 +111,8 @@ module aec_cmac_lane #(
   logic                pp_last;
   logic [PB-1:0]       pp_phase;
   logic [31:0]         pp_weight;
-  logic [2:0][33:0]    pp_re;
-  logic [2:0][33:0]    pp_im;
+  logic [1:0][33:0]    pp_re;
+  logic [1:0][33:0]    pp_im;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,20 +128,9 @@ module aec_cmac_lane #(
     pp_last <= op_last;
     pp_phase <= op_phase;
     pp_weight <= op_weight;
-    pp_re <= {~product_carry[2], re_first_carry, re_first_sum};
-    pp_im <= {~product_carry[1], im_first_carry, im_first_sum};
+    pp_re <= {re_carry, re_sum};
+    pp_im <= {im_carry, im_sum};
   end
-
-  // second carry-save level
-  logic [33:0] re_sum;
-  logic [33:0] re_carry;
-  logic [33:0] im_sum;
-  logic [33:0] im_carry;
-
-  assign re_sum = pp_re[0] ^ pp_re[1] ^ pp_re[2];
-  assign re_carry = {(pp_re[0][32:0] & pp_re[1][32:0]) | (pp_re[0][32:0] & pp_re[2][32:0]) | (pp_re[1][32:0] & pp_re[2][32:0]), 1'b1};
-  assign im_sum = pp_im[0] ^ pp_im[1] ^ pp_im[2];
-  assign im_carry = {(pp_im[0][32:0] & pp_im[1][32:0]) | (pp_im[0][32:0] & pp_im[2][32:0]) | (pp_im[1][32:0] & pp_im[2][32:0]), 1'b1};
 
   // the complex result fits 33 bits, so the sums are taken modulo 2^33
   logic                sum_valid;
@@ -145,6 +142,8 @@ module aec_cmac_lane #(
   logic signed [32:0]  sum_re;
   logic signed [32:0]  sum_im;
 
+  // the controls of this stage drive the accumulators of the lane, so every lane keeps its own flops
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
@@ -153,14 +152,18 @@ module aec_cmac_lane #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     sum_update <= pp_update;
     sum_first <= pp_first;
+  end
+
+  always_ff @(posedge clk) begin
     sum_last <= pp_last;
     sum_phase <= pp_phase;
     sum_weight <= pp_weight;
-    sum_re <= 33'(re_sum + re_carry);
-    sum_im <= 33'(im_sum + im_carry);
+    sum_re <= 33'(pp_re[0] + pp_re[1]);
+    sum_im <= 33'(pp_im[0] + pp_im[1]);
   end
 
   // one filter sum per phase, kept in a ring that turns with the phases, because the filter issues a bin every cycle

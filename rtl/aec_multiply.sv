@@ -11,7 +11,7 @@ module aec_multiply #(
 
   // signed a x signed b as two vectors whose sum modulo 2^WIDTH is the product
   localparam int DIGITS = (B_WIDTH + 1) / 2;
-  localparam int ROWS = DIGITS + 2;
+  localparam int ROWS = DIGITS + 1;
 
   function automatic int rows_after(input int levels);
     int count;
@@ -43,8 +43,12 @@ module aec_multiply #(
     return value;
   endfunction
 
+  // the plus one of a negative digit goes into the free low bits of the next row, and that of the last digit into the constant row
+  localparam logic [WIDTH-1:0] CONSTANT = correction();
+  localparam logic [WIDTH-1:0] CONSTANT_LAST = correction() + (WIDTH'(1) << (2 * DIGITS - 2));
+
   logic [2*DIGITS:0] recoded;
-  logic [WIDTH-1:0]  negate_row;
+  logic [DIGITS-1:0] negative_digit;
 
   assign recoded = {{(2 * DIGITS - B_WIDTH){b[B_WIDTH-1]}}, b, 1'b0};
 
@@ -68,12 +72,15 @@ module aec_multiply #(
         assign negative = bits[2] && !(bits[1] && bits[0]);
         assign magnitude = ({(A_WIDTH + 1){one}} & {a[A_WIDTH-1], a}) | ({(A_WIDTH + 1){two}} & {a, 1'b0});
         assign term = negative ? ~magnitude : magnitude;
-        assign rows[digit] = WIDTH'({~term[A_WIDTH], term[A_WIDTH-1:0]}) << (2 * digit);
-        assign negate_row[2*digit] = negative;
-        assign negate_row[2*digit+1] = 1'b0;
+        assign negative_digit[digit] = negative;
+
+        if (digit == 0) begin : first
+          assign rows[digit] = WIDTH'({~term[A_WIDTH], term[A_WIDTH-1:0]});
+        end else begin : next
+          assign rows[digit] = (WIDTH'({~term[A_WIDTH], term[A_WIDTH-1:0]}) << (2 * digit)) | (WIDTH'(negative_digit[digit-1]) << (2 * digit - 2));
+        end
       end
-      assign rows[DIGITS] = negate_row;
-      assign rows[DIGITS+1] = correction();
+      assign rows[DIGITS] = negative_digit[DIGITS-1] ? CONSTANT_LAST : CONSTANT;
     end else begin : compress
       localparam int PREVIOUS = rows_after(level - 1);
       localparam int GROUPS = PREVIOUS / 3;
@@ -96,7 +103,6 @@ module aec_multiply #(
     end
   end
 
-  assign negate_row[WIDTH-1:2*DIGITS] = '0;
   assign sum = tree[LEVELS].rows[0];
   assign carry = tree[LEVELS].rows[1];
 
