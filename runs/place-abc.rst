@@ -1,37 +1,36 @@
 ABC script at synthesis
 =======================
 
-Placements without setup repair of the RTL of commit 0ad67a9 (variant ci) and fc564f9 showed the worst paths inside adders: a 20-bit band sum came out as about 28 levels of logic (-305 ps), and the GRU and complex lanes failed on their carry-propagate adds. The platform's speed script for ABC rebuilds adders as near-ripple chains wherever it sees slack against the bare clock period, which leaves out flop delays, uncertainty, derates and wires. Its area script maps for delay instead.
+Placements without setup repair showed the worst paths inside adders: a 20-bit band sum came out as about 28 levels of logic (-305 ps at commit 0ad67a9, variant ci), and the GRU and complex lanes failed on their carry-propagate adds. The platform's speed script for ABC maps against the bare clock period, which leaves out flop delays, uncertainty, derates and wires, so it rebuilds adders as slow chains wherever it sees slack. Its area script maps for delay instead.
 
-Two placements of the same RTL (commit fc564f9), without setup repair, differ only in ``ABC_AREA``::
+Two placements of the same RTL (the working tree of 01:32 on the second day, commit fc564f9 with the first duplicated control flops of the lanes), without setup repair, differ only in ``ABC_AREA`` (variants abc0 and abc1)::
 
-    ABC_AREA = 0:  variant abc0
-    ABC_AREA = 1:  variant abc1
-    core_clk  -80.4 ps  TNS -690.4 ps  17 failing endpoints   (abc1)
+    abc0  core_clk WNS -138.6 ps  TNS  -9123.4 ps  181 failing
+    abc1  core_clk WNS  -80.4 ps  TNS   -690.4 ps   17 failing
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ABC_AREA = 0 (ci, commit 0ad67a9)
-     - ABC_AREA = 1 (abc1, commit fc564f9)
+     - ABC_AREA = 0 (abc0)
+     - ABC_AREA = 1 (abc1)
    * - core_clk WNS (ps)
-     - -305.3
+     - -138.6
      - -80.4
    * - core_clk TNS (ps)
-     - -73,855
+     - -9,123
      - -690
    * - Failing endpoints
-     - 988
+     - 181
      - 17
-   * - Cells at synthesis
-     - 104,640
-     - 105,538
-   * - Cell area with macros (um2)
-     - 23,742
+   * - Cell area at synthesis, with macros (um2)
+     - 23,811
      - 23,412
+   * - Cells after placement
+     - 113,894
+     - 118,993
    * - SLVT share after placement
-     - 7.5%
+     - 7.3%
      - 18.9%
 
-The RTL differs between the two columns by the pipelining of commits 0ad67a9 to fc564f9, so part of the gain is the RTL's. The abc0 placement of fc564f9 had not finished when this was written. The remaining failures of abc1 are ten lane operand registers fed from the weight read data (-72 ps), five output ports driven from ``u_stream_out.beat_data`` (-80 ps) and one band lookup (-25 ps). The SLVT share stays under the 25% limit, with 6 points left for repair. ``ABC_AREA = 1`` is now the flow's setting.
+The area script gives 4% more cells, 2% less area and a much shorter tail of failing paths, at the cost of a higher SLVT share, which still leaves 6 points under the 25% limit for repair. The remaining failures of abc1 are ten lane operand registers fed from the weight read data (-72 ps), five ``m_axis_tdata`` outputs driven from ``u_stream_out.beat_data`` (-80 ps), whose flops are placed near the drain buffer rather than at the east edge, and one band lookup (-25 ps). ``ABC_AREA = 1`` is now the flow's setting.
