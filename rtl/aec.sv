@@ -95,9 +95,9 @@ module aec #(
   logic          lane_issue;
   logic          lane_first;
   logic          lane_last;
-  logic [LANES-1:0]         lane_update;
-  logic [LANES-1:0]         lane_parity;
-  logic [LANES-1:0][PB-1:0] lane_phase;
+  logic          lane_update_next;
+  logic          lane_parity_next;
+  logic [PB-1:0] lane_phase_next;
   logic          update_active;
   logic          stream_port;
   logic          feature_start;
@@ -142,11 +142,11 @@ module aec #(
     .bin_update       (bin_update),
     .bin_addr         (bin_addr),
     .lane_issue       (lane_issue),
-    .lane_update      (lane_update),
+    .lane_update_next (lane_update_next),
     .lane_first       (lane_first),
     .lane_last        (lane_last),
-    .lane_parity      (lane_parity),
-    .lane_phase       (lane_phase),
+    .lane_parity_next (lane_parity_next),
+    .lane_phase_next  (lane_phase_next),
     .update_active    (update_active),
     .stream_port      (stream_port),
     .feature_start    (feature_start),
@@ -499,21 +499,53 @@ module aec #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar l = 0; l < LANES; l++) begin : lanes
-    logic [1:0]  weight_buffer;
-    logic        reference_bank;
-    logic [1:0]  slot;
-    logic [31:0] weight_bin;
-    logic [31:0] reference_bin;
+    logic                   update;
+    logic [PB-1:0]          phase;
+    logic [2:0][PHASES-1:0] weight_pick;
+    logic [2:0][PHASES-1:0] filter_pick;
+    logic [1:0][PHASES-1:0] step_pick;
+    logic [1:0][PHASES-1:0] reference_pick;
+    logic [31:0]            weight_bin;
+    logic [31:0]            operand_bin;
+    logic [31:0]            reference_bin;
 
+    // operand picks, one-hot over buffer and slot and registered in the lane, so that only an and-or tree lies
+    // between the read data and the pre-sums. the flops are kept, because synthesis would merge those of the lanes.
     (* keep *)
     always_ff @(posedge core_clk) begin
-      weight_buffer <= weight_select[1];
-      reference_bank <= bank_select[1];
+      update <= lane_update_next;
+      phase <= lane_phase_next;
+      for (int p = 0; p < PHASES; p++) begin
+        for (int b = 0; b < 3; b++) begin
+          weight_pick[b][p] <= weight_select[1] == 2'(b) && lane_phase_next == PB'(p);
+          filter_pick[b][p] <= weight_select[1] == 2'(b) && lane_phase_next == PB'(p) && !lane_update_next;
+        end
+        for (int parity = 0; parity < 2; parity++) begin
+          step_pick[parity][p] <= lane_parity_next == 1'(parity) && lane_phase_next == PB'(p) && lane_update_next;
+        end
+        for (int bank = 0; bank < 2; bank++) begin
+          reference_pick[bank][p] <= bank_select[1] == 1'(bank) && lane_phase_next == PB'(p);
+        end
+      end
     end
 
-    assign slot = 2'(l * PHASES) + 2'(lane_phase[l]);
-    assign weight_bin = weight_rdata[weight_buffer][32*slot +: 32];
-    assign reference_bin = reference_rdata[reference_bank][32*slot +: 32];
+    always_comb begin
+      weight_bin = '0;
+      operand_bin = '0;
+      reference_bin = '0;
+      for (int p = 0; p < PHASES; p++) begin
+        for (int b = 0; b < 3; b++) begin
+          weight_bin = weight_bin | (weight_rdata[b][32*(l*PHASES+p) +: 32] & {32{weight_pick[b][p]}});
+          operand_bin = operand_bin | (weight_rdata[b][32*(l*PHASES+p) +: 32] & {32{filter_pick[b][p]}});
+        end
+        for (int parity = 0; parity < 2; parity++) begin
+          operand_bin = operand_bin | (step_bins[parity][l*PHASES+p] & {32{step_pick[parity][p]}});
+        end
+        for (int bank = 0; bank < 2; bank++) begin
+          reference_bin = reference_bin | (reference_rdata[bank][32*(l*PHASES+p) +: 32] & {32{reference_pick[bank][p]}});
+        end
+      end
+    end
 
     aec_cmac_lane #(
       .PHASES (PHASES)
@@ -521,11 +553,11 @@ module aec #(
       .clk            (lane_clk),
       .rst            (core_reset),
       .issue          (lane_issue),
-      .update         (lane_update[l]),
+      .update         (update),
       .first          (lane_first),
       .last           (lane_last),
-      .phase          (lane_phase[l]),
-      .operand_a      (lane_update[l] ? step_bins[lane_parity[l]][slot] : weight_bin),
+      .phase          (phase),
+      .operand_a      (operand_bin),
       .operand_b      (reference_bin),
       .weight         (weight_bin),
       .estimate_valid (estimate_valid[l]),

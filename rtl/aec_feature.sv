@@ -49,16 +49,19 @@ module aec_feature #(
     return difference[15:0];
   endfunction
 
+  // the residual is formed for every slot that a lane can deliver and picked by the phase afterwards, because the phase arrives late from the lanes
   logic [31:0] residual_slot [4];
 
-  always_ff @(posedge clk) begin
-    if (estimate_valid) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        logic [1:0] slot;
-        slot = 2'(lane * PHASES) + 2'(estimate_phase);
-        residual_slot[slot] <= {subtract(mic[slot][31:16], estimate[32*lane+16 +: 16]), subtract(mic[slot][15:0], estimate[32*lane +: 16])};
-      end
-    end
+  for (genvar slot = 0; slot < 4; slot++) begin : slots
+    localparam int LANE = slot / PHASES;
+
+    logic [31:0] difference;
+
+    assign difference = {subtract(mic[slot][31:16], estimate[32*LANE+16 +: 16]), subtract(mic[slot][15:0], estimate[32*LANE +: 16])};
+
+    always_ff @(posedge clk)
+      if (estimate_valid && estimate_phase == PB'(slot % PHASES))
+        residual_slot[slot] <= difference;
   end
 
   // walk the group's four bins in order, one every two cycles

@@ -37,9 +37,9 @@ module aec_seq #(
   output logic          lane_issue,
   output logic          lane_first,
   output logic          lane_last,
-  output logic [LANES-1:0]         lane_update,
-  output logic [LANES-1:0]         lane_parity,
-  output logic [LANES-1:0][PB-1:0] lane_phase,
+  output logic          lane_update_next,
+  output logic          lane_parity_next,
+  output logic [PB-1:0] lane_phase_next,
   output logic          update_active,
   output logic          stream_port,
   output logic          feature_start,
@@ -200,23 +200,10 @@ module aec_seq #(
   assign lane_first = slot_first[2];
   assign lane_last = slot_last[2];
 
-  // the operand selects of each lane come from flops of its own, kept apart so that synthesis does not merge them
-  for (genvar lane = 0; lane < LANES; lane++) begin : lane_copies
-    logic          update_copy;
-    logic          parity_copy;
-    logic [PB-1:0] phase_copy;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      update_copy <= slot_update[1];
-      parity_copy <= slot_parity[1];
-      phase_copy <= slot_phase[1];
-    end
-
-    assign lane_update[lane] = update_copy;
-    assign lane_parity[lane] = parity_copy;
-    assign lane_phase[lane] = phase_copy;
-  end
+  // the operand selects are registered in each lane, so they leave here one cycle early
+  assign lane_update_next = slot_update[1];
+  assign lane_parity_next = slot_parity[1];
+  assign lane_phase_next = slot_phase[1];
 
   // update write-back rows and the hand-over to the drain
   logic [7:0] write_count;
