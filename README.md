@@ -5,24 +5,31 @@ Shipki-AEC is the acoustic echo canceller of a conferencing media processor: a f
 
 ![placed layout](runs/place.png)
 
+The placed block of run lead1: the macro row along the south edge, the register-file region (black) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey.
+
 Status
 ------
 
-The design is not signed off. The RTL, its bench and the flow through placement stand at full size (`LANES` = 2); clock tree, routing, GDS and the whole sign-off run are not built yet. The figures below come from commit 6c23157 unless a row says otherwise.
+The design is not signed off. The RTL, its bench and the flow through placement stand at full size (`LANES` = 2), and placed setup timing at the slow corner is within 5% of the period. Clock tree, routing, GDS, hold and the whole sign-off run are not built yet. Function figures come from commit 5a8344e, placement figures from run lead1 (the working tree of 02:06 on 2026-12-22, close to commit 2edeef3), both recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained frame | at most 2,048 cycles | 1,991 cycles | bench `workload`, `signoff run --only bench,goals` |
-| Idle latency | at most 2,400 cycles | 2,263 cycles | bench `idle`, `signoff run --only bench,goals` |
+| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload` in `signoff run --only bench,goals` |
+| Idle latency | at most 2,400 cycles | 2,264 cycles | bench `idle` in `signoff run --only bench,goals` |
 | Bench runs | all pass | 11 of 11 | `signoff run --only bench` |
 | Line and branch coverage | at least 90% | passes | `signoff run --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | passes, 4 survivors | `signoff run --only mutants` |
-| core_clk at SS, placed | 943 ps, WNS within 5% (-47 ps) | open | see `runs/` |
-| Cells | about 54,000 (estimate) | open | see `runs/` |
-| Outline | 1.6:1, 53% at first synthesis | open | see `runs/` |
-| SLVT share | at most 25% of cells | open | see `runs/` |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20, 4 survivors | `signoff run --only mutants` |
+| core_clk at SS, placed, with scan | 943 ps | WNS -1.5 ps, TNS -2.4 ps (2 endpoints) | lead1, `runs/place-6.rst` |
+| Register-file group | own path group, one cycle | WNS +213.5 ps | lead1 |
+| Cells | about 54,000 (estimate) | 112,404 at synthesis (92,788 without buffers and ties) | lead1; `runs/synth-1.rst` |
+| Outline | 1.6:1, 53% at first synthesis | die 273.6 x 171.2 um (1.598), 53.0% | lead1 |
+| SLVT share | at most 25% of cells | 17.5% | lead1 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | set in the flow and checked | floorplan check |
+| Hold, fast corner, clock tree | met | not run | |
 | Static IR drop | 3% per rail | not run | |
 | Sign-off | SIGNOFF PASS | not run | |
+
+The cell count is about twice the estimate at either lane count (`runs/synth-1.rst`). `LANES` stays at 2, because one lane misses the sustained bound.
 
 Documents
 ---------
@@ -31,6 +38,7 @@ Documents
 | --- | --- |
 | `doc/specification.rst` | arithmetic, memories, GRU memory layout, register-file map |
 | `doc/schedule.rst` | frame schedule and cycle budget, from the RTL's pipeline depths |
+| `doc/floorplan.rst` | outline, macro row, register-file region, pins, power grid, scan and clock plan |
 | `doc/interface.rst` | ports, records, register map, reset behaviour, and the outcome wherever requests meet |
 | `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
 | `runs/` | the table of runs and a record of each run that decided something |
