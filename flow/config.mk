@@ -54,8 +54,9 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AEC_ROOT)/flow/scan_stitch.tcl
 export AEC_SCAN_CHAINS = $(RESULTS_DIR)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(AEC_ROOT)/flow/place_checks.tcl
-AEC_PLACE_REPAIR ?= 1
-export POST_RESIZE_TCL = $(if $(filter 1,$(AEC_PLACE_REPAIR)),$(AEC_ROOT)/flow/place_repair.tcl)
+export AEC_PLACE_REPAIR ?= 1
+export PRE_RESIZE_TCL = $(AEC_ROOT)/flow/scan_enable.tcl
+export POST_RESIZE_TCL = $(AEC_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(AEC_ROOT)/flow/place_report.tcl
 export AEC_REPORTS = $(REPORTS_DIR)
 

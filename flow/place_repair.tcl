@@ -1,3 +1,7 @@
+set_case_analysis 0 [get_ports scan_en]
+
 # setup repair on placed wires, before legalization
-estimate_parasitics -placement
-repair_timing_helper -setup
+if {$::env(AEC_PLACE_REPAIR)} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+}

@@ -7,3 +7,4 @@ place-5,86cddaa,detailed placement,-218.4,-22193,not run,not run,not run,117749,
 abc0,working tree 2026-12-22 01:32 (fc564f9 and the first duplicated lane controls),detailed placement,-138.6,-9123,not run,not run,not run,113894,,56.3,7.3,ABC_AREA = 0; no setup repair after placement
 abc1,working tree 2026-12-22 01:32 (fc564f9 and the first duplicated lane controls),detailed placement,-80.4,-690,not run,not run,not run,118993,,55.6,18.9,ABC_AREA = 1; no setup repair after placement
 lead1,working tree 2026-12-22 02:06 (close to 2edeef3),detailed placement,-1.5,-2.4,not run,not run,not run,118543,,55.7,16.6,ABC_AREA = 1; setup repair after placement (27 s)
+place-6,ff1efe7,detailed placement,-76.0,-2603,not run,global route stopped after 20 min in overflow iterations,not run,117504,15248,57.3,8.3,full flow with setup repair (755 s)
