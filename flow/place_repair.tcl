@@ -1,3 +1,4 @@
+# scan_en held again for timing
 set_case_analysis 0 [get_ports scan_en]
 
 # setup repair on placed wires, before legalization
