@@ -19,7 +19,7 @@ The design is not signed off. The RTL, its bench and the flow through placement 
 | Bench runs | all pass | 11 of 11 | `signoff run --only bench` |
 | Line and branch coverage | at least 90% | passes | `signoff run --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20, 4 survivors | `signoff run --only mutants` |
-| core_clk at SS, placed, with scan | 943 ps | WNS -1.5 ps, TNS -2.4 ps (2 endpoints) | lead1, `runs/place-6.rst` |
+| core_clk at SS, placed, with scan | 943 ps | WNS -1.5 ps, TNS -2.4 ps (2 endpoints) | lead1, `runs/place-lead1.rst` |
 | Register-file group | own path group, one cycle | WNS +213.5 ps | lead1 |
 | Cells | about 54,000 (estimate) | 112,404 at synthesis (92,788 without buffers and ties) | lead1; `runs/synth-1.rst` |
 | Outline | 1.6:1, 53% at first synthesis | die 273.6 x 171.2 um (1.598), 53.0% | lead1 |
