@@ -138,8 +138,13 @@ module aec_stream_out (
     end
   end
 
+  // the beat fields are cleared in every cycle without a beat, so the ports need only the reset to gate them
   always_ff @(posedge clk) begin
-    if (hidden_beat) begin
+    if (rst) begin
+      beat_data <= '0;
+      beat_first <= 1'b0;
+      beat_last <= 1'b0;
+    end else if (hidden_beat) begin
       beat_data <= {rf_read_data_c, hidden_low};
       beat_first <= !hidden_entry[1];
       beat_last <= 1'b0;
@@ -155,13 +160,17 @@ module aec_stream_out (
       beat_data <= drain_rdata;
       beat_first <= 1'b0;
       beat_last <= fetch_last[2];
+    end else begin
+      beat_data <= '0;
+      beat_first <= 1'b0;
+      beat_last <= 1'b0;
     end
   end
 
   // TVALID low from the edge at which the aligned reset asserts, and the rest zero with it
   assign m_axis_tvalid = beat_valid && !rst;
-  assign m_axis_tdata = beat_data & {128{m_axis_tvalid}};
-  assign m_axis_tlast = beat_last && m_axis_tvalid;
-  assign m_axis_tuser = beat_first && m_axis_tvalid;
+  assign m_axis_tdata = beat_data & {128{!rst}};
+  assign m_axis_tlast = beat_last && !rst;
+  assign m_axis_tuser = beat_first && !rst;
 
 endmodule
