@@ -691,8 +691,12 @@ module aec #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (step_valid) begin
-      step_bins[step_count[2]][step_count[1:0]] <= step_bin;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (step_valid && step_count[2:0] == 3'(4 * parity + slot)) begin
+          step_bins[parity][slot] <= step_bin;
+        end
+      end
     end
   end
 

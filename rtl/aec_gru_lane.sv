@@ -77,10 +77,12 @@ module aec_gru_lane (
   logic [3:0][14:0] update_gate;
 
   always_ff @(posedge clk) begin
-    if (reset_gate_store)
-      reset_gate[slot] <= activation[14:0];
-    if (update_gate_store)
-      update_gate[slot] <= activation[14:0];
+    for (int neuron = 0; neuron < 4; neuron++) begin
+      if (reset_gate_store && slot == 2'(neuron))
+        reset_gate[neuron] <= activation[14:0];
+      if (update_gate_store && slot == 2'(neuron))
+        update_gate[neuron] <= activation[14:0];
+    end
   end
 
   // gate multiplier
