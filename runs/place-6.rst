@@ -73,3 +73,5 @@ A global route of this database, outside the flow, on 8 threads and with the pla
     [WARNING GRT-0281] Net u_gru.g_lane\[0\].u_lane.clk has a large fanout of 4901 terminals.
 
 The clock nets wait for the tree, but scan_en should have been buffered at placement. The functional constraints hold it at 0 by case analysis, so the design repair treated it as a constant and left all 13,892 loads on one net. The resize step now releases the case analysis for its design repair and sets it again before setup repair; on this database that repair then inserted 671 buffers in 8 nets instead of 13 in 7. The overflow figure itself was not obtained.
+
+The resize step and detailed placement were then run again from the same global placement with that change (place-7). Timing stayed as above (core_clk -76.0 ps, TNS -2,609 ps, 195 endpoints), the design had 118,162 cells at 57.8% utilization, and the floorplan check, which follows each SE pin through buffers to scan_en, passed with 161,488 items. Global routing was not repeated.
