@@ -8,7 +8,7 @@ Commit ff1efe7 takes the first carry-save level of the complex sums into the pro
     13888 flops in 16 chains
     check_floorplan: 160830 checks, 0 failed
 
-Synthesis gave 103,613 cells and 23,627 um2 with the macros.
+Synthesis gave 103,613 cells and 23,627 um2 with the macros. It ran with the ABC speed script (ABC_AREA = 0), the setting before the area script was adopted, so the timing below is not that of the current configuration.
 
 .. list-table::
    :header-rows: 1
