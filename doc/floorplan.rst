@@ -85,3 +85,27 @@ Clocks
 ------
 
 ``core_clk`` clocks everything but the AHB slave, which runs on ``fab_clk``. Clock gates stop the complex lanes, the feature unit and the GRU lanes outside their phases. The clock tree has not been built yet. The plan for it is to hang the SRAM clock pins on the register tree after clock tree synthesis, so that the macros are clocked with the flops around them, to estimate clock wires on the layers that they will use, and to keep the port registers near the mean clock arrival, against which the port budgets count.
+
+Timing exceptions
+-----------------
+
+Every exception stands in the constraints with its reason. Those inside one clock rest on the argument given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - ``func``
+     - two-cycle setup from ``scan_in`` to the first scan input of each chain
+     - ``scan_en`` is held at 0 by case analysis, and every scan flop's SE pin is driven from ``scan_en`` through buffers only (the floorplan check traces them), so no SI pin is ever selected and the path carries no data. A plain false path would leave those pins unconstrained, which the sign-off checks reject. The bench drives ``scan_en`` low in every run.
+   * - ``func``
+     - false path to ``scan_out``
+     - the chains' last flops carry functional data with ``scan_en`` low, and the scan outputs are timed in ``shift``
+   * - both
+     - ``set_max_delay`` of 943 ps with ``-ignore_clock_latency`` and no hold check between ``core_clk`` and ``fab_clk``
+     - the AHB request, acknowledge and ``core_ready`` levels pass through two-flop synchronizers, and the address, data and reply registers are held stable from before the request is raised until the other side has seen it
+   * - ``func``
+     - ``set_max_delay`` of 943 ps from ``core_rst_n`` and ``fab_rst_n``, no hold check
+     - the reset pins are asynchronous and reach only the reset synchronizers' clears

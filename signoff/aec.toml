@@ -9,7 +9,7 @@ gds = "build/flow/results/asap7/aec/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/groups.sdc"]
 
 [[mode]]
 name = "shift"
@@ -26,6 +26,11 @@ model = ["tb/sram/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/sram/fakeram7_256x256.sv"]
+
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
