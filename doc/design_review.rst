@@ -44,12 +44,12 @@ First review
      - Two full-height stream strips left the logic 31% of the core and no room for macro halos.
      - serious
      - The logic band runs edge to edge above a centred macro row, with about 20 um at each end of the row and 2 um halos on sides without a channel.
-     - first placement: density map and macro check in the run records
+     - macro legality and halo checks at global placement and in the floorplan check of every CI run; the layout picture of run lead1 (no density map was recorded)
    * - R7
      - A register-file region over one 16.72 um macro held at most 1,003 um2 for about 810 um2 of array after scan.
      - serious
      - A region of about 1,500 um2 at about 55% density, drawn from the synthesized array.
-     - first placement: the ``regfile`` path group's slack in the run records
+     - the ``regfile`` path group at +213.5 ps in run lead1, with 1,280 flops in a 26.7 x 63.5 um region
    * - R8
      - V = E / P in 16-bit parts cannot span 60 dB of reference power.
      - minor
