@@ -9,3 +9,4 @@ abc1,working tree 2026-12-22 01:32 (fc564f9 and the first duplicated lane contro
 lead1,working tree 2026-12-22 02:06 (close to 2edeef3),detailed placement,-1.5,-2.4,not run,not run,not run,118543,,55.7,16.6,ABC_AREA = 1; setup repair after placement (27 s)
 place-6,ff1efe7,detailed placement,-76.0,-2603,not run,global route stopped after 20 min in overflow iterations,not run,117504,15248,57.3,8.3,full flow with setup repair (755 s)
 place-7,ff1efe7,detailed placement,-76.0,-2609,not run,not run,not run,118162,15459,57.8,8.2,place-6 rerun from the resize step with scan_en buffered (repair 730 s)
+rc,94a0fa9,detailed placement,4.4,0,not run,not run,not run,119508,,56.2,16.7,clean checkout; ABC_AREA = 1; setup repair after placement (25 s)

@@ -10,20 +10,20 @@ The placed block of run lead1: the macro row along the south edge, the register-
 Status
 ------
 
-The design is not signed off. The RTL, its bench and the flow through placement stand at full size (`LANES` = 2), and placed setup timing at the slow corner is within 5% of the period. Clock tree, routing, GDS, hold and the whole sign-off run are not built yet. Function figures come from commit 5a8344e, placement figures from run lead1 (the working tree of 02:06 on 2026-12-22, close to commit 2edeef3), both recorded under `runs/`.
+The design is not signed off. The RTL, its bench and the flow through placement stand at full size (`LANES` = 2), and placed setup timing at the slow corner meets the period. Clock tree, routing, GDS, hold and the whole sign-off run are not built yet. The figures come from commit 94a0fa9, from the test command and from run rc, both run on clean checkouts and recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload` in `signoff run --only bench,goals` |
-| Idle latency | at most 2,400 cycles | 2,264 cycles | bench `idle` in `signoff run --only bench,goals` |
-| Bench runs | all pass | 11 of 11 | `signoff run --only bench` |
-| Line and branch coverage | at least 90% | passes | `signoff run --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 20 of 20, 4 survivors | `signoff run --only mutants` |
-| core_clk at SS, placed, with scan | 943 ps | WNS -1.5 ps, TNS -2.4 ps (2 endpoints) | lead1, `runs/place-lead1.rst` |
-| Register-file group | own path group, one cycle | WNS +213.5 ps | lead1 |
-| Cells | about 54,000 (estimate) | 112,404 at synthesis (92,788 without buffers and ties) | lead1; `runs/synth-1.rst` |
-| Outline | 1.6:1, 53% at first synthesis | die 273.6 x 171.2 um (1.598), 53.0% | lead1 |
-| SLVT share | at most 25% of cells | 17.5% | lead1 |
+| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload` in `make test` |
+| Idle latency | at most 2,400 cycles | 2,264 cycles | bench `idle` in `make test` |
+| Bench runs | all pass | 11 of 11 | `make test` |
+| Line and branch coverage | at least 90% | passes | `make test` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20, 3 survivors | `make test`; `runs/mutants.rst` |
+| core_clk at SS, placed, with scan | 943 ps | WNS +4.4 ps, no failing endpoint | rc, `runs/place-rc.rst` |
+| Register-file group | own path group, one cycle | WNS +219.2 ps | rc |
+| Cells | about 54,000 (estimate) | 112,745 at synthesis (92,810 without buffers and ties) | rc; `runs/synth-1.rst` |
+| Outline | 1.6:1, 53% at first synthesis | die 273.6 x 171.2 um (1.598), 53.0% | rc |
+| SLVT share | at most 25% of cells | 17.6% | rc |
 | Routing layers | M1 to M7 signals, M8 and M9 power | set in the flow and checked | floorplan check |
 | Hold, fast corner, clock tree | met | not run | |
 | Static IR drop | 3% per rail | not run | |
