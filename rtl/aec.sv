@@ -502,9 +502,6 @@ module aec #(
     logic                   update;
     logic [PB-1:0]          phase;
     logic [2:0][PHASES-1:0] weight_pick;
-    logic [2:0][PHASES-1:0] filter_pick;
-    logic [1:0][PHASES-1:0] step_pick;
-    logic [1:0][PHASES-1:0] reference_pick;
     logic [31:0]            weight_bin;
     logic [31:0]            operand_bin;
     logic [31:0]            reference_bin;
@@ -518,33 +515,60 @@ module aec #(
       for (int p = 0; p < PHASES; p++) begin
         for (int b = 0; b < 3; b++) begin
           weight_pick[b][p] <= weight_select[1] == 2'(b) && lane_phase_next == PB'(p);
-          filter_pick[b][p] <= weight_select[1] == 2'(b) && lane_phase_next == PB'(p) && !lane_update_next;
-        end
-        for (int parity = 0; parity < 2; parity++) begin
-          step_pick[parity][p] <= lane_parity_next == 1'(parity) && lane_phase_next == PB'(p) && lane_update_next;
-        end
-        for (int bank = 0; bank < 2; bank++) begin
-          reference_pick[bank][p] <= bank_select[1] == 1'(bank) && lane_phase_next == PB'(p);
         end
       end
     end
 
     always_comb begin
       weight_bin = '0;
-      operand_bin = '0;
-      reference_bin = '0;
       for (int p = 0; p < PHASES; p++) begin
         for (int b = 0; b < 3; b++) begin
           weight_bin = weight_bin | (weight_rdata[b][32*(l*PHASES+p) +: 32] & {32{weight_pick[b][p]}});
-          operand_bin = operand_bin | (weight_rdata[b][32*(l*PHASES+p) +: 32] & {32{filter_pick[b][p]}});
-        end
-        for (int parity = 0; parity < 2; parity++) begin
-          operand_bin = operand_bin | (step_bins[parity][l*PHASES+p] & {32{step_pick[parity][p]}});
-        end
-        for (int bank = 0; bank < 2; bank++) begin
-          reference_bin = reference_bin | (reference_rdata[bank][32*(l*PHASES+p) +: 32] & {32{reference_pick[bank][p]}});
         end
       end
+    end
+
+    // the pre-sum operands take separate picks for each 16-bit half, to keep every pick net short
+    for (genvar half = 0; half < 2; half++) begin : halves
+      logic [2:0][PHASES-1:0] filter_pick;
+      logic [1:0][PHASES-1:0] step_pick;
+      logic [1:0][PHASES-1:0] reference_pick;
+      logic [15:0]            operand_half;
+      logic [15:0]            reference_half;
+
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        for (int p = 0; p < PHASES; p++) begin
+          for (int b = 0; b < 3; b++) begin
+            filter_pick[b][p] <= weight_select[1] == 2'(b) && lane_phase_next == PB'(p) && !lane_update_next;
+          end
+          for (int parity = 0; parity < 2; parity++) begin
+            step_pick[parity][p] <= lane_parity_next == 1'(parity) && lane_phase_next == PB'(p) && lane_update_next;
+          end
+          for (int bank = 0; bank < 2; bank++) begin
+            reference_pick[bank][p] <= bank_select[1] == 1'(bank) && lane_phase_next == PB'(p);
+          end
+        end
+      end
+
+      always_comb begin
+        operand_half = '0;
+        reference_half = '0;
+        for (int p = 0; p < PHASES; p++) begin
+          for (int b = 0; b < 3; b++) begin
+            operand_half = operand_half | (weight_rdata[b][32*(l*PHASES+p)+16*half +: 16] & {16{filter_pick[b][p]}});
+          end
+          for (int parity = 0; parity < 2; parity++) begin
+            operand_half = operand_half | (step_bins[parity][l*PHASES+p][16*half +: 16] & {16{step_pick[parity][p]}});
+          end
+          for (int bank = 0; bank < 2; bank++) begin
+            reference_half = reference_half | (reference_rdata[bank][32*(l*PHASES+p)+16*half +: 16] & {16{reference_pick[bank][p]}});
+          end
+        end
+      end
+
+      assign operand_bin[16*half +: 16] = operand_half;
+      assign reference_bin[16*half +: 16] = reference_half;
     end
 
     aec_cmac_lane #(
