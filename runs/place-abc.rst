@@ -3,7 +3,7 @@ ABC script at synthesis
 
 Placements without setup repair showed the worst paths inside adders: a 20-bit band sum came out as about 28 levels of logic (-305 ps at commit 0ad67a9, variant ci), and the GRU and complex lanes failed on their carry-propagate adds. The platform's speed script for ABC maps against the bare clock period, which leaves out flop delays, uncertainty, derates and wires, so it rebuilds adders as slow chains wherever it sees slack. Its area script maps for delay instead.
 
-Two placements of the same RTL (the working tree of 01:32 on the second day, commit fc564f9 with the first duplicated control flops of the lanes), without setup repair, differ only in ``ABC_AREA`` (variants abc0 and abc1)::
+Two placements of the same RTL (the working tree of 01:32 on the second day, later committed as 192e56b with the first duplicated control flops of the lanes), without setup repair, differ only in ``ABC_AREA`` (variants abc0 and abc1)::
 
     abc0  core_clk WNS -138.6 ps  TNS  -9123.4 ps  181 failing
     abc1  core_clk WNS  -80.4 ps  TNS   -690.4 ps   17 failing

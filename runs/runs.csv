@@ -4,8 +4,8 @@ place-2,working tree 2026-12-21 23:45,detailed placement,-243.2,-107696,not run,
 place-3,86cddaa,detailed placement,-336.6,-146659,not run,not run,not run,126668,16049,59.3,8.5,setup repair after placement (805 s)
 ci-4,86cddaa,detailed placement,-262.4,-81546,not run,not run,not run,117306,15192,57.4,6.4,scan strips ordered in bands; no setup repair after placement
 place-5,86cddaa,detailed placement,-218.4,-22193,not run,not run,not run,117749,15256,57.5,9.3,ci-4 with setup repair after placement (739 s)
-abc0,working tree 2026-12-22 01:32 (fc564f9 and the first duplicated lane controls),detailed placement,-138.6,-9123,not run,not run,not run,113894,,56.3,7.3,ABC_AREA = 0; no setup repair after placement
-abc1,working tree 2026-12-22 01:32 (fc564f9 and the first duplicated lane controls),detailed placement,-80.4,-690,not run,not run,not run,118993,,55.6,18.9,ABC_AREA = 1; no setup repair after placement
+abc0,192e56b (working tree 2026-12-22 01:32),detailed placement,-138.6,-9123,not run,not run,not run,113894,,56.3,7.3,ABC_AREA = 0; no setup repair after placement
+abc1,192e56b (working tree 2026-12-22 01:32),detailed placement,-80.4,-690,not run,not run,not run,118993,,55.6,18.9,ABC_AREA = 1; no setup repair after placement
 lead1,working tree 2026-12-22 02:06 (close to 2edeef3),detailed placement,-1.5,-2.4,not run,not run,not run,118543,,55.7,16.6,ABC_AREA = 1; setup repair after placement (27 s)
 place-6,ff1efe7,detailed placement,-76.0,-2603,not run,global route stopped after 20 min in overflow iterations,not run,117504,15248,57.3,8.3,full flow with setup repair (755 s)
 place-7,ff1efe7,detailed placement,-76.0,-2609,not run,not run,not run,118162,15459,57.8,8.2,place-6 rerun from the resize step with scan_en buffered (repair 730 s)
