@@ -10,3 +10,7 @@ lead1,working tree 2026-12-22 02:06 (close to 2edeef3),detailed placement,-1.5,-
 place-6,ff1efe7,detailed placement,-76.0,-2603,not run,global route stopped after 20 min in overflow iterations,not run,117504,15248,57.3,8.3,full flow with setup repair (755 s)
 place-7,ff1efe7,detailed placement,-76.0,-2609,not run,not run,not run,118162,15459,57.8,8.2,place-6 rerun from the resize step with scan_en buffered (repair 730 s)
 rc,94a0fa9,detailed placement,4.4,0,not run,not run,not run,119508,,56.2,16.7,clean checkout; ABC_AREA = 1; setup repair after placement (25 s)
+tim4,5a8344e,detailed placement,-15.4,-615,not run,not run,not run,118543,,,16.6,ABC_AREA = 1; no setup repair; all 66 failing endpoints m_axis_tdata behind the reset gating
+tim6,bf7f9bf,detailed placement,-27.5,-28.5,not run,not run,not run,122334,,,20.0,ABC_AREA = 1; no setup repair; output beat cleared when idle
+tim8,5d8ca77,detailed placement,-48.2,-295,not run,not run,not run,121987,,,19.4,ABC_AREA = 1; no setup repair; lane operand registers vary 30 to 50 ps between placements
+tim9,fe53380,detailed placement,20.5,0,not run,not run,not run,120243,,,19.0,ABC_AREA = 1; no setup repair; closest paths step_read +20 and lane multiplicand +24
