@@ -1,7 +1,7 @@
 Mutant survivors
 ================
 
-``signoff run signoff/aec.toml --only mutants`` at commit 94a0fa9 caught 27 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic, against bars of 26 and 14. The three survivors were not proved equal by the tool within its time. Survivors 16 and 20 were worked through by hand against the RTL and change no output under any input, so no test can catch them. Survivor 1 was not analysed in full. All three stay listed here.
+``signoff run signoff/aec.toml --only mutants`` at commits 94a0fa9 and fe53380 caught 27 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic, against bars of 26 and 14. The three survivors were not proved equal by the tool within its time. Survivors 16 and 20 were worked through by hand against the RTL and change no output under any input, so no test can catch them. Survivor 1 was not analysed in full. All three stay listed here.
 
 .. list-table::
    :header-rows: 1

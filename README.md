@@ -10,7 +10,7 @@ The placed block of run rc: the macro row along the south edge, the register-fil
 Status
 ------
 
-The design is not signed off. The RTL, its bench and the flow through placement stand at full size (`LANES` = 2), and placed setup timing at the slow corner meets the period. Clock tree, routing, GDS, hold and the whole sign-off run are not built yet. The figures come from commit 94a0fa9, from the test command and from run rc, both run on clean checkouts and recorded under `runs/`.
+The design is not signed off. The RTL, its bench and the flow through placement stand at full size (`LANES` = 2), and placed setup timing at the slow corner meets the period. Clock tree, routing, GDS, hold and the whole sign-off run are not built yet. The figures come from commit fe53380, from the test command and from run rc3, both run on clean checkouts and recorded under `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -19,13 +19,14 @@ The design is not signed off. The RTL, its bench and the flow through placement 
 | Bench runs | all pass | 11 of 11 | `make test` |
 | Line and branch coverage | at least 90% | passes | `make test` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20, 3 survivors | `make test`; `runs/mutants.rst` |
-| core_clk at SS, placed, with scan | 943 ps | WNS +4.4 ps, no failing endpoint | rc, `runs/place-rc.rst` |
-| Register-file group | own path group, one cycle | WNS +219.2 ps | rc |
-| Cells | about 54,000 (estimate) | 112,745 at synthesis (92,810 without buffers and ties) | rc; `runs/synth-1.rst` |
-| Outline | 1.6:1, 53% at first synthesis | die 273.6 x 171.2 um (1.598), 53.0% | rc |
-| SLVT share | at most 25% of cells | 17.6% | rc |
+| core_clk at SS, placed, with scan | 943 ps | WNS +20.5 ps, no failing endpoint | rc3, `runs/place-rc.rst` |
+| Register-file group | own path group, one cycle | WNS +237.5 ps | rc3 |
+| Cells | about 54,000 (estimate) | 113,416 at synthesis (93,183 without buffers and ties) | rc3; `runs/synth-1.rst` |
+| Outline | 1.6:1, 53% at first synthesis | die 273.9 x 171.5 um (1.597), 53.0% | rc3 |
+| SLVT share | at most 25% of cells | 20.1% | rc3 |
 | Routing layers | M1 to M7 signals, M8 and M9 power | set in the flow and checked | floorplan check |
 | Hold, fast corner, clock tree | met | not run | |
+| Global route | no overflow | 331 overflow before the clock tree (94a0fa9) | `runs/grt-1.rst` |
 | Static IR drop | 3% per rail | not run | |
 | Sign-off | SIGNOFF PASS | not run | |
 
