@@ -5,7 +5,7 @@ Shipki-AEC is the acoustic echo canceller of a conferencing media processor: a f
 
 ![placed layout](runs/place.png)
 
-The placed block of run rc: the macro row along the south edge, the register-file region (black) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey.
+The placed block of run rc3: the macro row along the south edge, the register-file region (black) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey.
 
 Status
 ------
