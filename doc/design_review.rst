@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it, and a second review of the plan followed. Each finding below gives the failing case, its severity, the fix that the design carries, and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed against the requirements before design work began, and a second review of the plan followed. Each finding below gives the failing case, its severity, the fix that the design carries, and the test or run that covers it. Bench runs are named by their ``+test=`` argument.
 
 First review
 ------------
