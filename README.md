@@ -55,19 +55,19 @@ Layout of the repository
 | `tests/cases/` | test vectors written by the generator (committed with it) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration and hooks: outline, macro row, pins, power grid, scan, placement |
-| `scripts/` | the project's own checks (floorplan and scan targets) |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the project's own floorplan and scan check, and the layout picture |
+| `signoff/` | the sign-off configuration and the locked limits |
 
 Tools
 -----
 
-The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest. Only a SIGNOFF PASS from `signoff` counts as signed off.
+The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, KLayout and Python 3 with pytest. Only a SIGNOFF PASS from `signoff` counts as signed off.
 
 Test command
 ------------
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check. `.ci/run` installs pytest and calls it.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants,goals`, the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check, and `signoff run --early` on the placed database. `.ci/run` installs pytest and calls it. It took 21 minutes on 8 threads.
 
-`make signoff` is meant to rebuild every stage from a clean checkout to GDS and run the whole sign-off. Stages past placement are not written yet.
+The flow ends at placement, so there is no `make signoff` target yet to rebuild every stage to GDS and run the whole sign-off. `make picture` redraws the layout picture from a placed database.
