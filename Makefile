@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 CI_PLACED = build/flow/results/asap7/aec/ci/3_place.odb
 
-.PHONY: all test ci model-test vectors signoff-ci early picture clean
+.PHONY: all test ci model-test vectors signoff-ci early picture signoff own-checks clean
 
 all: ci
 
@@ -28,6 +28,16 @@ signoff-ci:
 early: flow-ci
 	signoff run signoff/aec.toml --early $(CI_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# whole sign-off: the flow to GDS, every check in both modes and every corner, then the project's own
+# checks, which run whatever the verdict so that every miss is listed
+signoff: flow-final
+	mkdir -p build/signoff
+	signoff run signoff/aec.toml -j $(SIGNOFF_JOBS) --out build/signoff/aec; echo $$? > build/signoff/aec.exit
+	$(MAKE) --no-print-directory -k own-checks
+	test "$$(cat build/signoff/aec.exit)" = 0
+
+own-checks: reset-x
+
 # layout picture of the placed database, units coloured by their flops
 PICTURE_DB ?= build/flow/results/asap7/aec/base/3_place.odb
 picture:
@@ -36,6 +46,7 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd def=build/picture/place.def -rd png=runs/place.png
 
 include tb/bench.mk
+include tb/reset.mk
 include flow/flow.mk
 
 clean:

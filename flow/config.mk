@@ -63,9 +63,21 @@ export AEC_REPORTS = $(REPORTS_DIR)
 # the detailed improver moves register file flops out of their region
 export ENABLE_DPO = 0
 
-# routing
+# clock tree: SRAM clock pins on the register tree, clock wires estimated on M5, repair after the
+# tree with the constraints sourced again
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(AEC_ROOT)/flow/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(AEC_ROOT)/flow/cts_post.tcl
+
+# routing on M2 to M7, clocks on M4 to M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(AEC_ROOT)/flow/grt_pre.tcl
+
+# final report with resistance on the M8 and M9 straps
+export PRE_FINAL_REPORT_TCL = $(AEC_ROOT)/flow/final_pre.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 10

@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-check flow-ci flow-clean
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-route flow-final flow-check flow-ci flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -26,6 +26,16 @@ flow-gp: flow-floorplan
 
 flow-place: flow-gp
 	$(ORFS) place
+
+flow-cts: flow-place
+	$(ORFS) cts
+
+flow-route: flow-cts
+	$(ORFS) route
+
+# filled, reported and streamed to GDS with the platform's layer map
+flow-final: flow-route
+	$(ORFS) finish
 
 flow-check: flow-place
 	PLACED_DB=$(FLOW_RESULTS)/3_place.odb SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \

@@ -1,0 +1,84 @@
+# After the clock tree: SRAM clock pins onto the register tree, the constraints again with the
+# tree built, then setup and hold repair at both corners and legalization.
+set block [ord::get_db_block]
+
+# leaf nets of the ungated core_clk tree: driven by a tree buffer, with flop clock pins (the
+# clock gates hang on a tree of their own)
+proc aec_leaf_nets {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match clknet_*core_clk* [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set sinks 0
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        set driver $it
+      } elseif {[[[$it getInst] getMaster] isSequential] && [$it isClocked] \
+        && ![string match ICG* [[[$it getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$driver ne "NULL" && $sinks > 0} {
+      lappend leaves [list $net $driver]
+    }
+  }
+  return $leaves
+}
+
+set leaves [aec_leaf_nets $block]
+if {![llength $leaves]} {
+  utl::error FLW 945 "no leaf nets of the core_clk tree found"
+}
+foreach name $::aec_macro_clocks {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] ok px py
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getAvgXY] ok dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $pin connect $best
+  utl::info FLW 946 [format "%s clk on %s, %.1f um from its driver" $name [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# the constraints again, now with the tree built, so that port budgets follow it
+set ::clock_tree_built 1
+set_wire_rc -clock -layer M5
+source $::env(AEC_SDC)
+source $::env(AEC_GROUPS)
+# scan_en is left free in the flow, so that the shift paths get hold repair too. Its 1.1 ns budget
+# exceeds the core_clk period, and it is held low in function, so only its hold is timed here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1
+report_checks -path_delay min -group_path_count 1
+
+# Setup repair is capped: the worst paths stop at about -100 ps after the tree, and a full TNS pass
+# over some 600 endpoints does not converge here. Hold is repaired in full, with margin.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -max_iterations 400 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
