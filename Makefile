@@ -36,7 +36,7 @@ signoff: flow-final
 	$(MAKE) --no-print-directory -k own-checks
 	test "$$(cat build/signoff/aec.exit)" = 0
 
-own-checks: reset-x
+own-checks: reset-x scan-shift check-layout
 
 # layout picture of the placed database, units coloured by their flops
 PICTURE_DB ?= build/flow/results/asap7/aec/base/3_place.odb
@@ -47,6 +47,8 @@ picture:
 
 include tb/bench.mk
 include tb/reset.mk
+include scripts/scan.mk
+include scripts/layout.mk
 include flow/flow.mk
 
 clean:

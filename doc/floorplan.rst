@@ -84,7 +84,16 @@ Flops are swapped for muxed-D scan flops after the floorplan (``flow/scan_swap.t
 Clocks
 ------
 
-``core_clk`` clocks everything but the AHB slave, which runs on ``fab_clk``. Clock gates stop the complex lanes, the feature unit and the GRU lanes outside their phases. The clock tree has not been built yet. The plan for it is to hang the SRAM clock pins on the register tree after clock tree synthesis, so that the macros are clocked with the flops around them, to estimate clock wires on the layers that they will use, and to keep the port registers near the mean clock arrival, against which the port budgets count.
+``core_clk`` clocks everything but the AHB slave, which runs on ``fab_clk``. Three clock gates, one each for the complex lanes, the feature unit and the GRU lanes, stop their units outside their phases. Flat synthesis gives one gate to each enable, so the GRU gate drives all eight GRU lanes.
+
+The tree is built by the flow's tree builder from BUFx12, BUFx8 and BUFx4 cells in LVT (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
+
+- The SRAM clock pins are taken off ``core_clk`` before the tree is built, so that the builder does not give the macros a tree of their own. Afterwards each is connected to the nearest leaf net of the register tree, so that a macro is clocked with the flops around it.
+- Clock wires are estimated with the resistance and capacitance of M5, and clocks are routed on M4 to M7. The platform's default estimate is about 2.7 times M5's resistance.
+- The builder puts a non-default rule of double spacing on the trunk nets.
+- The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival at the registers. Setup and hold are then repaired at both corners.
+
+``scan_en`` is left free in the flow after the tree, with its setup unchecked, so that hold repair sees the scan shift paths. The flow's constraints alone carry that change, and sign-off holds ``scan_en`` by case analysis in each mode.
 
 Timing exceptions
 -----------------

@@ -1,8 +1,4 @@
 # usage: PLACED_DB=... SYNTH_DB=... SCAN_CHAINS=... openroad -exit scripts/check_floorplan.tcl
-set placed_db $::env(PLACED_DB)
-set synth_db $::env(SYNTH_DB)
-set chain_file $::env(SCAN_CHAINS)
-set config [file join [file dirname [info script]] .. flow config.mk]
 set failures 0
 set checks 0
 
@@ -14,6 +10,216 @@ proc check {condition message} {
     puts "FAIL $message"
   }
 }
+
+proc area_um2 {master dbu} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+# cells and macros of the synthesized netlist, from which flow/outline.tcl sizes the core
+proc synthesized_area {path} {
+  if {![file readable $path]} {
+    error "$path not found"
+  }
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $path
+  set block [[$database getChip] getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set area [expr {$area + [area_um2 [$inst getMaster] $dbu]}]
+  }
+  odb::dbDatabase_destroy $database
+  return $area
+}
+
+# The outline is rounded to whole rows (0.27 um) and sites (0.054 um), which moves the aspect by
+# about 0.002 and the utilization by about 0.1 point at this size. The tolerances allow for that
+# and no more.
+proc check_outline {block synth_area} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set figures [dict create \
+    die_width [expr {double([$die dx]) / $dbu}] die_height [expr {double([$die dy]) / $dbu}] \
+    core_width [expr {double([$core dx]) / $dbu}] core_height [expr {double([$core dy]) / $dbu}] \
+    aspect [expr {double([$die dx]) / [$die dy]}]]
+  dict set figures die_area [expr {[dict get $figures die_width] * [dict get $figures die_height]}]
+  dict set figures core_area [expr {[dict get $figures core_width] * [dict get $figures core_height]}]
+  dict set figures utilization [expr {100.0 * $synth_area / [dict get $figures core_area]}]
+  dict with figures {
+    check {[[$block getDieAreaPolygon] isRect]} "die is not a rectangle"
+    check {abs($aspect - 1.6) <= 0.01} [format "aspect %.3f is not 1.6" $aspect]
+    check {abs($utilization - 53.0) <= 0.5} [format "utilization %.1f%% at synthesis is not 53%%" $utilization]
+  }
+  return $figures
+}
+
+proc block_macros {block} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# macros in one row on the south edge, upright or mirrored, pins facing a channel
+proc check_macros {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set macros [block_macros $block]
+  check {[llength $macros] == 8} "[llength $macros] macros, not 8"
+  set bottom_row 0
+  set orients [dict create]
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    dict incr orients $orient
+    check {$orient in {R0 MY MX R180}} "macro $name is turned $orient"
+    check {[$inst getPlacementStatus] in {FIRM LOCKED}} "macro $name is not fixed"
+    if {[$box yMin] - [$core yMin] < 2 * $dbu} {
+      incr bottom_row
+    }
+
+    # pins on the west edge in R0 and MX, on the east edge in MY and R180
+    set pin_side [expr {$orient in {R0 MX} ? "west" : "east"}]
+    set gap 1e9
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+      if {$pin_side eq "west" && [$other_box xMax] <= [$box xMin]} {
+        set gap [expr {min($gap, double([$box xMin] - [$other_box xMax]) / $dbu)}]
+      }
+      if {$pin_side eq "east" && [$other_box xMin] >= [$box xMax]} {
+        set gap [expr {min($gap, double([$other_box xMin] - [$box xMax]) / $dbu)}]
+      }
+    }
+    check {$gap >= 9.0} [format "macro %s faces %.1f um on its pin side" $name $gap]
+  }
+  check {$bottom_row == 7} "$bottom_row macros on the south core edge, not 7"
+  return [dict create macros [llength $macros] bottom_row $bottom_row orients $orients]
+}
+
+# Fillers and decaps (LEF class CORE SPACER) and taps (CORE WELLTAP) carry no logic, so the
+# share is judged without them. Tie cells count as logic.
+proc check_slvt {block} {
+  set counts [dict create logic 0 logic_slvt 0 all 0 all_slvt 0]
+  set physical [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
+      check 0 "cell [$inst getName] has no known threshold voltage ($name)"
+      continue
+    }
+    set slvt [expr {$flavour eq "SL"}]
+    dict incr counts all
+    dict incr counts all_slvt $slvt
+    if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      dict incr counts logic
+      dict incr counts logic_slvt $slvt
+    } else {
+      dict incr physical [regsub {_ASAP7_75t_.*$} $name {}]
+    }
+  }
+  dict with counts {
+    check {$logic > 0} "no logic cells"
+    set share [expr {$logic ? 100.0 * $logic_slvt / $logic : 100.0}]
+    set share_all [expr {$all ? 100.0 * $all_slvt / $all : 100.0}]
+    check {$share <= 25.0} [format "SLVT share %.1f%% is over 25%%" $share]
+  }
+  dict set counts share $share
+  dict set counts share_all $share_all
+  dict set counts physical $physical
+  return $counts
+}
+
+# pins by side, signal pins at most on M7, supply pins on M9
+proc check_pins {block} {
+  set die [$block getDieArea]
+  set sides [dict create west 0 east 0 north 0 south 0 none 0]
+  set supply_layers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      set shapes 0
+      foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+          set layer [[$shape getTechLayer] getName]
+          incr shapes
+          if {$layer ni $supply_layers} {
+            lappend supply_layers $layer
+          }
+          check {$layer eq "M9"} "supply pin $name is on $layer, not M9"
+        }
+      }
+      check {$shapes > 0} "supply pin $name has no shape"
+      continue
+    }
+    set side none
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        set layer [[$shape getTechLayer] getName]
+        check {[[$shape getTechLayer] getRoutingLevel] <= 7} "pin $name is on $layer"
+        if {[$shape xMin] <= [$die xMin]} { set side west }
+        if {[$shape xMax] >= [$die xMax]} { set side east }
+        if {[$shape yMax] >= [$die yMax]} { set side north }
+        if {[$shape yMin] <= [$die yMin]} { set side south }
+      }
+    }
+    dict incr sides $side
+    set expected north
+    if {[string match s_axis_* $name]} { set expected west }
+    if {[string match m_axis_* $name]} { set expected east }
+    check {$side eq $expected} "pin $name is on the $side edge, not $expected"
+  }
+  check {[llength $supply_layers] > 0} "no supply pins"
+  dict set sides supply_layers $supply_layers
+  return $sides
+}
+
+# register file flops inside their region
+proc check_region {block} {
+  set figures [dict create flops 0 outside 0 width 0.0 height 0.0]
+  set region [$block findRegion regfile]
+  check {$region ne "NULL"} "no register file region"
+  if {$region eq "NULL"} {
+    return $figures
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set boundary [lindex [$region getBoundaries] 0]
+  dict set figures width [expr {double([$boundary getDX]) / $dbu}]
+  dict set figures height [expr {double([$boundary getDY]) / $dbu}]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      dict incr figures flops
+      set box [$inst getBBox]
+      if {[$box xMin] < [$boundary xMin] || [$box xMax] > [$boundary xMax]
+          || [$box yMin] < [$boundary yMin] || [$box yMax] > [$boundary yMax]} {
+        dict incr figures outside
+      }
+    }
+  }
+  dict with figures {
+    check {$flops > 0} "register file region holds no flops"
+    check {$outside == 0} "$outside register file flops outside their region"
+  }
+  return $figures
+}
+
+# check_layout.tcl sources this file for its procs only
+if {[info exists ::floorplan_procs_only]} {
+  return
+}
+
+set placed_db $::env(PLACED_DB)
+set synth_db $::env(SYNTH_DB)
+set chain_file $::env(SCAN_CHAINS)
+set config [file join [file dirname [info script]] .. flow config.mk]
 
 # flow settings
 set settings [dict create]
@@ -29,84 +235,30 @@ foreach {name value} {AEC_UTILIZATION 53 AEC_ASPECT 1.6 MIN_ROUTING_LAYER M2 MAX
 }
 
 # synthesized area against the outline
-set synth [odb::dbDatabase_create]
-odb::read_db $synth $synth_db
-set synth_block [[$synth getChip] getBlock]
-set dbu [$synth_block getDbUnitsPerMicron]
-set synth_area 0.0
-foreach inst [$synth_block getInsts] {
-  set master [$inst getMaster]
-  set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-}
-
+set synth_area [synthesized_area $synth_db]
 read_db $placed_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-set aspect [expr {double([$die dx]) / [$die dy]}]
-set utilization [expr {100.0 * $synth_area / $core_area}]
-puts [format "outline %.2f x %.2f um, aspect %.3f, synthesized utilization %.1f%%" \
-  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $aspect $utilization]
-check {abs($aspect - 1.6) <= 0.01} [format "aspect %.3f is not 1.6" $aspect]
-check {abs($utilization - 53.0) <= 0.5} [format "utilization %.1f%% at synthesis is not 53%%" $utilization]
-
-# macros in one row on the south edge, upright or mirrored, pins facing a channel
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
+set outline [check_outline $block $synth_area]
+dict with outline {
+  puts [format "outline %.2f x %.2f um, aspect %.3f, synthesized utilization %.1f%%" $die_width $die_height $aspect $utilization]
 }
-check {[llength $macros] == 8} "[llength $macros] macros, not 8"
-set bottom_row 0
-foreach inst $macros {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  set orient [$inst getOrient]
-  check {$orient in {R0 MY MX R180}} "macro $name is turned $orient"
-  check {[$inst getPlacementStatus] in {FIRM LOCKED}} "macro $name is not fixed"
-  if {[$box yMin] - [$core yMin] < 2 * $dbu} {
-    incr bottom_row
-  }
 
-  # pins on the west edge in R0 and MX, on the east edge in MY and R180
-  set pin_side [expr {$orient in {R0 MX} ? "west" : "east"}]
-  set gap 1e9
-  foreach other $macros {
-    if {$other eq $inst} continue
-    set other_box [$other getBBox]
-    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
-    if {$pin_side eq "west" && [$other_box xMax] <= [$box xMin]} {
-      set gap [expr {min($gap, double([$box xMin] - [$other_box xMax]) / $dbu)}]
-    }
-    if {$pin_side eq "east" && [$other_box xMin] >= [$box xMax]} {
-      set gap [expr {min($gap, double([$other_box xMin] - [$box xMax]) / $dbu)}]
-    }
-  }
-  check {$gap >= 9.0} [format "macro %s faces %.1f um on its pin side" $name $gap]
-}
-check {$bottom_row == 7} "$bottom_row macros on the south core edge, not 7"
+set macros [block_macros $block]
+check_macros $block
 
 # no standard cell within the 2 um halo of a macro
 set halo [expr {2 * $dbu - 1}]
 set intruders 0
-set cells 0
 set cell_area 0.0
 set macro_area 0.0
 foreach macro $macros {
-  set macro_area [expr {$macro_area + double([[$macro getMaster] getWidth]) * [[$macro getMaster] getHeight] / ($dbu * $dbu)}]
+  set macro_area [expr {$macro_area + [area_um2 [$macro getMaster] $dbu]}]
 }
-set flavours [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
-  incr cells
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
-    dict incr flavours $flavour
-  }
+  set cell_area [expr {$cell_area + [area_um2 $master $dbu]}]
   set box [$inst getBBox]
   foreach macro $macros {
     set macro_box [$macro getBBox]
@@ -117,58 +269,12 @@ foreach inst [$block getInsts] {
   }
 }
 check {$intruders == 0} "$intruders cells inside a macro halo"
-set slvt [expr {100.0 * [dict get $flavours SL] / $cells}]
-puts [format "%d cells, placed utilization %.1f%%, SLVT %.1f%%" $cells \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $slvt]
-check {$slvt <= 25.0} [format "SLVT share %.1f%% is over 25%%" $slvt]
+set vt [check_slvt $block]
+puts [format "%d cells, placed utilization %.1f%%, SLVT %.1f%% of %d logic cells" [dict get $vt all] \
+  [expr {100.0 * ($cell_area + $macro_area) / [dict get $outline core_area]}] [dict get $vt share] [dict get $vt logic]]
 
-# pins by side, and no signal pin above M7
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    foreach pin [$bterm getBPins] {
-      foreach shape [$pin getBoxes] {
-        check {[[$shape getTechLayer] getName] eq "M9"} "supply pin $name is not on M9"
-      }
-    }
-    continue
-  }
-  set side none
-  foreach pin [$bterm getBPins] {
-    foreach shape [$pin getBoxes] {
-      set layer [[$shape getTechLayer] getName]
-      check {[[$shape getTechLayer] getRoutingLevel] <= 7} "pin $name is on $layer"
-      if {[$shape xMin] <= [$die xMin]} { set side west }
-      if {[$shape xMax] >= [$die xMax]} { set side east }
-      if {[$shape yMax] >= [$die yMax]} { set side north }
-      if {[$shape yMin] <= [$die yMin]} { set side south }
-    }
-  }
-  set expected north
-  if {[string match s_axis_* $name]} { set expected west }
-  if {[string match m_axis_* $name]} { set expected east }
-  check {$side eq $expected} "pin $name is on the $side edge, not $expected"
-}
-
-# register file flops inside their region
-set region [$block findRegion regfile]
-check {$region ne "NULL"} "no register file region"
-if {$region ne "NULL"} {
-  set boundary [lindex [$region getBoundaries] 0]
-  set outside 0
-  set members 0
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      incr members
-      lassign [$inst getLocation] x y
-      if {$x < [$boundary xMin] || $x > [$boundary xMax] || $y < [$boundary yMin] || $y > [$boundary yMax]} {
-        incr outside
-      }
-    }
-  }
-  check {$members > 0} "register file region holds no flops"
-  check {$outside == 0} "$outside register file flops outside their region"
-}
+check_pins $block
+check_region $block
 
 # scan chains as written, and as connected
 set chains [dict create]

@@ -37,3 +37,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the chains stitched by location in the flow"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes every transfer as a single, unprotected, unlocked access, so only HTRANS[1] (NONSEQ or SEQ against IDLE or BUSY) is decoded"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two flops on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.first_stage", "u_fab_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two flops on fab_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_level", "u_ahb.ack_level", "u_ahb.core_ready"]
+reason = "level handshake of the AHB slave: request to core_clk, acknowledge and core readiness to fab_clk, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cross_addr", "u_ahb.cross_write", "u_ahb.cross_wdata"]
+reason = "held in fab_clk from the request toggle until the acknowledge returns, and taken in core_clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.reply_data_held", "u_ahb.reply_error_held"]
+reason = "held in core_clk from the acknowledge toggle until the next request, and taken in fab_clk only on the synchronized acknowledge"
