@@ -90,7 +90,7 @@ The tree is built by the flow's tree builder from BUFx12, BUFx8 and BUFx4 cells 
 
 - The SRAM clock pins are taken off ``core_clk`` before the tree is built, so that the builder does not give the macros a tree of their own. Afterwards each is connected to the nearest leaf net of the register tree, so that a macro is clocked with the flops around it.
 - Clock wires are estimated with the resistance and capacitance of M5, and clocks are routed on M4 to M7. The platform's default estimate is about 2.7 times M5's resistance.
-- The builder puts a non-default rule of double spacing on the trunk nets.
+- The builder puts its own non-default rule on the 31 root and trunk nets (run r1).
 - The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival at the registers. Setup and hold are then repaired at both corners.
 
 ``scan_en`` is left free in the flow after the tree, with its setup unchecked, so that hold repair sees the scan shift paths. The flow's constraints alone carry that change, and sign-off holds ``scan_en`` by case analysis in each mode.

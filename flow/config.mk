@@ -75,6 +75,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(AEC_ROOT)/flow/grt_pre.tcl
+# The register-file region's west edge keeps a few edges over capacity after 30 rounds; the
+# detailed router takes the rest, and the overflow is recorded with the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # final report with resistance on the M8 and M9 straps
 export PRE_FINAL_REPORT_TCL = $(AEC_ROOT)/flow/final_pre.tcl

@@ -2,10 +2,13 @@ include = "signoff/aec.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/aec/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/aec/base/6_final.odb"
-gds = "build/flow/results/asap7/aec/base/6_final.gds"
+synth = "build/flow/results/asap7/aec/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/aec/$variant/6_final.odb"
+gds = "build/flow/results/asap7/aec/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
