@@ -15,27 +15,39 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-route flow-final flow-check flow-ci flow-clean
 
+# ORFS judges by file dates: stages whose inputs are unchanged in content are kept, the first
+# changed one and all after it are removed
+STAGES = python3 $(AEC_ROOT)/flow/stages.py
+
 flow-synth:
+	$(STAGES) restore $(FLOW_RESULTS)
 	$(ORFS) synth
+	$(STAGES) record $(FLOW_RESULTS)
 
 flow-floorplan: flow-synth
 	$(ORFS) floorplan
+	$(STAGES) record $(FLOW_RESULTS)
 
 flow-gp: flow-floorplan
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(STAGES) record $(FLOW_RESULTS)
 
 flow-place: flow-gp
 	$(ORFS) place
+	$(STAGES) record $(FLOW_RESULTS)
 
 flow-cts: flow-place
 	$(ORFS) cts
+	$(STAGES) record $(FLOW_RESULTS)
 
 flow-route: flow-cts
 	$(ORFS) route
+	$(STAGES) record $(FLOW_RESULTS)
 
 # filled, reported and streamed to GDS with the platform's layer map
 flow-final: flow-route
 	$(ORFS) finish
+	$(STAGES) record $(FLOW_RESULTS)
 
 flow-check: flow-place
 	PLACED_DB=$(FLOW_RESULTS)/3_place.odb SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
