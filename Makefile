@@ -28,11 +28,24 @@ signoff-ci:
 early: flow-ci
 	signoff run signoff/aec.toml --early $(CI_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# whole sign-off: the flow to GDS, every check in both modes and every corner, then the project's own
-# checks, which run whatever the verdict so that every miss is listed
+# whole sign-off: the flow to GDS, sign-off's extraction of the routed block, a timing and
+# electrical ECO with those parasitics (variant eco), then every check in both modes and every
+# corner on the ECO's result, and the project's own checks, which run whatever the verdict so
+# that every miss is listed
+SIGNOFF_VARIANT ?= eco
+SIGNOFF_DB = build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.odb
+SCAN_DB ?= $(SIGNOFF_DB)
+LAYOUT_DB ?= $(SIGNOFF_DB)
+VIEWS_RESULTS ?= build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)
+
 signoff: flow-final
 	mkdir -p build/signoff
-	signoff run signoff/aec.toml -j $(SIGNOFF_JOBS) --out build/signoff/aec; echo $$? > build/signoff/aec.exit
+	signoff run signoff/aec.toml --only parasitics -j $(SIGNOFF_JOBS) --out build/signoff/extract
+	test -s build/signoff/extract/parasitics/SS.spef && test -s build/signoff/extract/parasitics/FF.spef
+	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(SIGNOFF_VARIANT) ECO_FROM=base \
+	  ECO_SPEF_SLOW=build/signoff/extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/extract/parasitics/FF.spef
+	signoff run signoff/aec.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/aec; \
+	  echo $$? > build/signoff/aec.exit
 	$(MAKE) --no-print-directory -k own-checks
 	test "$$(cat build/signoff/aec.exit)" = 0
 

@@ -76,6 +76,31 @@ The block has one supply pair, VDD and VSS (``flow/pdn.tcl``). Signals use M1 to
 
 The vias between M6 and M7 and between M8 and M9 use a cut pitch of 0.078 and 0.114 um, because the default via arrays break the spacing rules of the deck. The static drop has not been analysed yet.
 
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7 (``flow/config.mk``). Global routing keeps more of the horizontal layers' tracks than of the vertical ones (``flow/grt_pre.tcl``), because the east-west traffic crosses the macro row on M6 only and leaves the register-file region westward and eastward on M2 and M4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Capacity held back
+     - 35%
+     - 25%
+     - 15%
+     - 20%
+     - 10%
+     - 15%
+
+These adjustments are set just before global routing, so that the placer's routability model keeps the platform's flat 25%. The register-file region's west edge is the most crowded line of the block, because its flops pile up against it on the side of the complex lanes.
+
 Scan
 ----
 

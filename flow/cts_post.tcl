@@ -31,6 +31,8 @@ set leaves [aec_leaf_nets $block]
 if {![llength $leaves]} {
   utl::error FLW 945 "no leaf nets of the core_clk tree found"
 }
+# one macro a leaf, since two SRAM clock pins on one leaf broke the clock slew limit (run r2)
+set used {}
 foreach name $::aec_macro_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -39,6 +41,9 @@ foreach name $::aec_macro_clocks {
   set best_distance 1e18
   foreach leaf $leaves {
     lassign $leaf net driver
+    if {[$net getName] in $used} {
+      continue
+    }
     lassign [$driver getAvgXY] ok dx dy
     set distance [expr {abs($dx - $px) + abs($dy - $py)}]
     if {$distance < $best_distance} {
@@ -47,6 +52,7 @@ foreach name $::aec_macro_clocks {
     }
   }
   $pin connect $best
+  lappend used [$best getName]
   utl::info FLW 946 [format "%s clk on %s, %.1f um from its driver" $name [$best getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }

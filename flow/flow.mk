@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-route flow-final flow-check flow-ci flow-clean
+.PHONY: flow-synth flow-floorplan flow-gp flow-place flow-cts flow-route flow-final flow-eco flow-check flow-ci flow-clean
 
 # ORFS judges by file dates: stages whose inputs are unchanged in content are kept, the first
 # changed one and all after it are removed
@@ -48,6 +48,24 @@ flow-route: flow-cts
 flow-final: flow-route
 	$(ORFS) finish
 	$(STAGES) record $(FLOW_RESULTS)
+
+# timing and electrical ECO on the routed database of ECO_FROM, in a variant of its own, with the
+# parasitics of the final report or those that sign-off extracted (ECO_SPEF_SLOW, ECO_SPEF_FAST)
+ECO_FROM ?= base
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/aec/$(ECO_FROM)
+ECO_SPEF_SLOW ?= $(ECO_RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(ECO_RESULTS)/6_final.spef
+
+flow-eco:
+	mkdir -p $(FLOW_RESULTS)
+	cp $(addprefix $(ECO_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb scan_chains.txt 5_route.sdc) $(FLOW_RESULTS)/
+	cp $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/eco_in.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_RESULTS)/eco_in.sdc
+	rm -f $(FLOW_RESULTS)/6_*
+	AEC_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) AEC_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
+	  $(ORFS) run RUN_SCRIPT=$(AEC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	test -s $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report do-gds
 
 flow-check: flow-place
 	PLACED_DB=$(FLOW_RESULTS)/3_place.odb SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \

@@ -1,5 +1,5 @@
 # scan_en held again for timing
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup repair on placed wires, before legalization
 if {$::env(AEC_PLACE_REPAIR)} {

@@ -1,0 +1,275 @@
+# Timing and electrical ECO on the routed block, with the parasitics that sign-off extracted.
+# Run by flow.mk's flow-eco in a variant of its own: eco_in.odb and eco_in.sdc are the routed
+# database, and the result is 6_1_fill.odb, from which the flow's final report and GDS follow.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_in.odb eco_in.sdc
+set block [ord::get_db_block]
+
+# constraints as sign-off reads them, and its parasitics at each corner
+set ::clock_tree_built 1
+source $::env(AEC_SDC)
+source $::env(AEC_GROUPS)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(AEC_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(AEC_ECO_SPEF_FAST)
+
+puts "before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# leaf nets of each clock tree, with the arrival at one of their flops
+proc leaf_arrivals {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree]} {
+      continue
+    }
+    set driver NULL
+    set sink NULL
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$master isSequential] && [$iterm isClocked] && ![$master isBlock]} {
+        set sink $iterm
+      }
+    }
+    if {$driver ne "NULL" && $sink ne "NULL"} {
+      set arrival [get_property [get_pins [$sink getName]] arrival_max_rise]
+      lappend leaves [list $net $tree $driver $arrival]
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf {leaves iterm tree target reach skip} {
+  lassign [$iterm getAvgXY] ok x y
+  set best ""
+  set best_error 1e18
+  foreach leaf $leaves {
+    lassign $leaf net leaf_tree driver arrival
+    if {$leaf_tree ne $tree || [$net getName] in $skip} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $reach} {
+      continue
+    }
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $leaf
+    }
+  }
+  return $best
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaves [leaf_arrivals $block]
+set moved_clock_pins {}
+
+# SRAM clock pins: one a leaf, since two on one leaf broke the clock slew limit
+set macro_leaves {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {[$net getName] ni $macro_leaves} {
+    lappend macro_leaves [$net getName]
+    continue
+  }
+  set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  set leaf [nearest_leaf $leaves $pin core_clk_regs $arrival [expr {30 * $dbu}] $macro_leaves]
+  if {$leaf eq ""} {
+    utl::error FLW 952 "no free leaf within 30 um of [$inst getName]"
+  }
+  lappend moved_clock_pins $net [lindex $leaf 0]
+  $pin disconnect
+  $pin connect [lindex $leaf 0]
+  lappend macro_leaves [[lindex $leaf 0] getName]
+  utl::info FLW 953 "[$inst getName] clk moved from [$net getName] to [[lindex $leaf 0] getName]"
+}
+
+# port registers more than 35 ps from the mean arrival (the limit is 47 ps) are moved to a leaf
+# of their own tree that arrives nearer the mean
+proc port_registers {block} {
+  set registers [dict create]
+  set seen [dict create]
+  set work {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    # supplies reach every cell, and clocks, resets and test controls are no data ports
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
+        || [$bterm getName] in {core_clk fab_clk core_rst_n fab_rst_n scan_en test_mode}} {
+      continue
+    }
+    lappend work [list $net [$bterm getIoType]]
+  }
+  for {set index 0} {$index < [llength $work]} {incr index} {
+    lassign [lindex $work $index] net direction
+    if {[dict exists $seen "$net $direction"]} {
+      continue
+    }
+    dict set seen "$net $direction" 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$direction eq "INPUT" && [$iterm isOutputSignal]} {
+        continue
+      }
+      if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set registers [$inst getName] $inst
+        continue
+      }
+      # through buffers and inverters only, forward from inputs and backward from outputs
+      set inputs 0
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal]} {
+          incr inputs
+        }
+      }
+      if {$inputs != 1} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {($direction eq "INPUT") == [$other isOutputSignal]} {
+          lappend work [list $other_net $direction]
+        }
+      }
+    }
+  }
+  return $registers
+}
+set port_registers [port_registers $block]
+utl::info FLW 956 "[dict size $port_registers] port registers"
+
+foreach clock {core_clk fab_clk} {
+  set mean [mean_clock_arrival $clock]
+  dict for {name inst} $port_registers {
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        set clock_pin $iterm
+      }
+    }
+    if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set pin [get_pins $name/[[$clock_pin getMTerm] getName]]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne $clock
+        || ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival - $mean) <= 35.0} {
+      continue
+    }
+    set leaf [nearest_leaf $leaves $clock_pin $tree $mean [expr {40 * $dbu}] {}]
+    if {$leaf eq "" || abs([lindex $leaf 3] - $mean) >= abs($arrival - $mean)} {
+      utl::warn FLW 954 [format "port register %s at %.1f ps against a mean of %.1f ps has no nearer leaf" $name $arrival $mean]
+      continue
+    }
+    lappend moved_clock_pins $net [lindex $leaf 0]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $leaf 0]
+    utl::info FLW 955 [format "port register %s moved from %.1f ps to a leaf at %.1f ps, against a mean of %.1f ps" \
+      $name $arrival [lindex $leaf 3] $mean]
+  }
+}
+
+# Case analysis on test_mode and scan_en hid their nets from the design repair of the flow, which
+# left gates behind test_mode over the slew limit. Both are freed here, with their setup unchecked,
+# since each is held static in every mode.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_false_path -setup -from [get_ports {test_mode scan_en}]
+
+# cells before the ECO, to tell what it adds, resizes and moves
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins were added, resized or moved are routed again
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net $moved_clock_pins {
+  dict set touched [$net getName] $net
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 951 "ECO added $added cells, resized or moved $changed, and reroutes [dict size $touched] nets"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+puts "after the ECO, with wires estimated from global routing where they changed"
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
