@@ -33,6 +33,8 @@ early: flow-ci
 # corner on the ECO's result, and the project's own checks, which run whatever the verdict so
 # that every miss is listed
 SIGNOFF_VARIANT ?= eco
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 SIGNOFF_DB = build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.odb
 SCAN_DB ?= $(SIGNOFF_DB)
 LAYOUT_DB ?= $(SIGNOFF_DB)
@@ -44,7 +46,7 @@ signoff: flow-final
 	test -s build/signoff/extract/parasitics/SS.spef && test -s build/signoff/extract/parasitics/FF.spef
 	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(SIGNOFF_VARIANT) ECO_FROM=base \
 	  ECO_SPEF_SLOW=build/signoff/extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/extract/parasitics/FF.spef
-	signoff run signoff/aec.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) --out build/signoff/aec; \
+	signoff run signoff/aec.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/aec; \
 	  echo $$? > build/signoff/aec.exit
 	$(MAKE) --no-print-directory -k own-checks
 	test "$$(cat build/signoff/aec.exit)" = 0

@@ -113,12 +113,25 @@ Clocks
 
 The tree is built by the flow's tree builder from BUFx12, BUFx8 and BUFx4 cells in LVT (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
 
-- The SRAM clock pins are taken off ``core_clk`` before the tree is built, so that the builder does not give the macros a tree of their own. Afterwards each is connected to the nearest leaf net of the register tree, so that a macro is clocked with the flops around it.
+- The SRAM clock pins are taken off ``core_clk`` before the tree is built, so that the builder does not give the macros a tree of their own. Afterwards each is connected to the nearest leaf net of the register tree that carries no other macro, so that a macro is clocked with the flops around it. Two SRAM clock pins on one leaf raised the clock slew of its flops to 74.6 ps at TT in run r2, over the limit of 60 ps.
 - Clock wires are estimated with the resistance and capacitance of M5, and clocks are routed on M4 to M7. The platform's default estimate is about 2.7 times M5's resistance.
 - The builder puts its own non-default rule on the 31 root and trunk nets (run r1).
 - The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival at the registers. Setup and hold are then repaired at both corners.
 
 ``scan_en`` is left free in the flow after the tree, with its setup unchecked, so that hold repair sees the scan shift paths. The flow's constraints alone carry that change, and sign-off holds ``scan_en`` by case analysis in each mode.
+
+``scan_en`` and ``test_mode`` are also freed for the electrical repair after placement, because case analysis hides their nets from it. In run r2, where only ``scan_en`` was freed, a NAND2x1 behind ``test_mode`` drove 46 pins at 0.93 ns of slew at SS.
+
+Closure on the routed block
+---------------------------
+
+The flow's own timing after global routing is only an estimate. In run r2 it gave -0.1 ps of setup at SS, where sign-off's extraction gave -55.5 ps. ``make signoff`` therefore extracts the routed block with the sign-off command, and an ECO stage (``flow/eco.tcl``, variant ``eco``) reads those parasitics at the slow and fast corners and repairs the database:
+
+- Port registers whose clock arrives more than 35 ps from the mean arrival at SS (the limit is 5% of the period, 47 ps) move to a leaf of their own tree, within 40 um, that arrives nearer the mean.
+- Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free. The margins are 10% for slew and capacitance and 5 ps for setup and hold.
+- Cells that the repair did not add or resize are locked during legalization, and only the nets whose pins changed are routed again.
+
+Sign-off then judges the result of the ECO stage.
 
 Timing exceptions
 -----------------

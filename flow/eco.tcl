@@ -94,8 +94,8 @@ foreach inst [$block getInsts] {
   utl::info FLW 953 "[$inst getName] clk moved from [$net getName] to [[lindex $leaf 0] getName]"
 }
 
-# port registers more than 35 ps from the mean arrival (the limit is 47 ps) are moved to a leaf
-# of their own tree that arrives nearer the mean
+# port registers more than 35 ps from the mean arrival at the slow corner (the limit is 47 ps)
+# are moved to a leaf of their own tree that arrives nearer the mean
 proc port_registers {block} {
   set registers [dict create]
   set seen [dict create]
@@ -131,16 +131,7 @@ proc port_registers {block} {
         dict set registers [$inst getName] $inst
         continue
       }
-      # through buffers and inverters only, forward from inputs and backward from outputs
-      set inputs 0
-      foreach other [$inst getITerms] {
-        if {[$other isInputSignal]} {
-          incr inputs
-        }
-      }
-      if {$inputs != 1} {
-        continue
-      }
+      # through the logic, forward from inputs and backward from outputs
       foreach other [$inst getITerms] {
         set other_net [$other getNet]
         if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} {
@@ -158,7 +149,7 @@ set port_registers [port_registers $block]
 utl::info FLW 956 "[dict size $port_registers] port registers"
 
 foreach clock {core_clk fab_clk} {
-  set mean [mean_clock_arrival $clock]
+  set mean [mean_clock_arrival $clock slow]
   dict for {name inst} $port_registers {
     set clock_pin ""
     foreach iterm [$inst getITerms] {
@@ -193,23 +184,28 @@ foreach clock {core_clk fab_clk} {
   }
 }
 
-# Case analysis on test_mode and scan_en hid their nets from the design repair of the flow, which
-# left gates behind test_mode over the slew limit. Both are freed here, with their setup unchecked,
-# since each is held static in every mode.
-unset_case_analysis [get_ports {test_mode scan_en}]
-set_false_path -setup -from [get_ports {test_mode scan_en}]
-
 # cells before the ECO, to tell what it adds, resizes and moves
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# routing layers and resources as in the flow's global route
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
+# Case analysis hides the nets of test_mode and scan_en from design repair, and in run r2 left a
+# gate behind test_mode over the slew limit, so both are free for it. Setup is repaired in
+# function, and hold with both free, so that the shift paths are repaired too.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
+
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 5 -verbose
+
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_false_path -setup -from [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin 5 -verbose
 
 # only new and resized cells move in legalization
@@ -222,6 +218,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -272,4 +270,3 @@ report_worst_slack -max
 report_worst_slack -min
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

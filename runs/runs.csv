@@ -15,3 +15,4 @@ tim6,bf7f9bf,detailed placement,-27.5,-28.5,not run,not run,not run,122334,,,20.
 tim8,5d8ca77,detailed placement,-48.2,-295,not run,not run,not run,121987,,,19.4,ABC_AREA = 1; no setup repair; lane operand registers vary 30 to 50 ps between placements
 tim9,fe53380,detailed placement,20.5,0,not run,not run,not run,120243,,,19.0,ABC_AREA = 1; no setup repair; closest paths step_read +20 and lane multiplicand +24
 rc3,fe53380,detailed placement,20.5,0,not run,not run,not run,120243,,56.2,19.0,clean checkout; ABC_AREA = 1; setup repair after placement found no violation (24 s)
+r2,fe53380,sign-off after detailed route,-55.5,-2593,-2.7,0,0,,,,18.8,placement of rc3 through the flow of a769b86; sign-off extraction; SIGNOFF FAIL (slack; clocks; electrical; rtl; record); runs/full-1.rst
