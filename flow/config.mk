@@ -24,13 +24,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # threads
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # synthesis
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# no read-port register merging and no state recoding: every RTL register stays a register of its own
+export SYNTH_ARGS = -noabc -nordff -nofsm
+export SYNTH_CANONICALIZE_TCL = $(AEC_ROOT)/flow/synth_registers.tcl
 # the platform's area script maps arithmetic for delay, which the speed script does not: placed WNS -80 ps against -305
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0

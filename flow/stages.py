@@ -14,7 +14,8 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 STAGES = [
-    ("synth", ["design.json", "constraints/func.sdc", "flow/config.mk", "flow/flow.mk"],
+    ("synth", ["design.json", "constraints/func.sdc", "flow/config.mk", "flow/flow.mk",
+               "flow/synth_registers.tcl"],
      ["clock_period.txt", "mem.json", "1_*"]),
     ("floorplan", ["flow/outline.tcl", "flow/pins.tcl", "flow/macros.tcl", "flow/regions.tcl",
                    "flow/pdn.tcl", "flow/scan_swap.tcl"], ["2_*"]),
