@@ -64,6 +64,7 @@ include tb/bench.mk
 include tb/reset.mk
 include scripts/scan.mk
 include scripts/layout.mk
+include scripts/bad_inputs.mk
 include scripts/views.mk
 include flow/flow.mk
 

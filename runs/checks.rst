@@ -24,5 +24,65 @@ Each check that the project writes was run once on an input made bad on purpose,
    * - four-state reset check (``make reset-x``)
      - ``RESET_FAULT=1``, a copy of ``aec_stream_out.sv`` in which ``drain_en`` has lost its reset
      - exit 2, ``FAIL reset-x: 3 of 3 reset orders failed`` (2,444 unknown values in the order ``together`` alone); the unchanged RTL passes with 1,232 core_clk and 468 fab_clk cycles checked
+   * - layout check (``make check-layout``), item ``slvt``
+     - every second LVT or RVT logic cell (46,596 of 93,193) swapped to its SLVT master
+     - exit 2, ``FAIL SLVT share 60.0% is over 25%``
+   * - layout check (``make check-layout``), item ``outline``
+     - the die grown by a tenth of its height at the south edge, which has no pins
+     - exit 2, ``FAIL aspect 1.457 is not 1.6``
+   * - layout check (``make check-layout``), item ``outline``
+     - the core area lowered at the top from 169.830 to 152.847 um
+     - exit 2, ``FAIL utilization 58.9% at synthesis is not 53%``
+   * - layout check (``make check-layout``), item ``outline``
+     - ``LAYOUT_SYNTH_DB`` naming a file that does not exist
+     - exit 2, ``FAIL outline did not run: .../build/bad/missing-synthesis/1_synth.odb not found``
+   * - layout check (``make check-layout``), item ``pins``
+     - ``s_axis_tvalid`` moved from the west edge to the east edge
+     - exit 2, ``FAIL pin s_axis_tvalid is on the east edge, not west``
+   * - layout check (``make check-layout``), item ``pins``
+     - ``ahb_hsel`` moved from M5 to M8
+     - exit 2, ``FAIL pin ahb_hsel is on M8``
+   * - layout check (``make check-layout``), item ``pins``
+     - a VDD pin shape on M8 under its first M9 strap
+     - exit 2, ``FAIL supply pin VDD is on M8, not M9``
+   * - layout check (``make check-layout``), item ``layers``
+     - ``MAX_ROUTING_LAYER=M8`` on make's command line, which the flow's make then prints
+     - exit 2, ``FAIL flow setting MAX_ROUTING_LAYER is M8, not M7``
+   * - layout check (``make check-layout``), item ``macros``
+     - ``u_gmem.u_macro`` turned R90 and left locked
+     - exit 2, ``FAIL macro u_gmem.u_macro is turned R90``
+   * - layout check (``make check-layout``), item ``regfile``
+     - the 1,245 buffers and inverters within four stages of the register-file flops swapped to HB4xp67 delay cells and INVxp33
+     - exit 2, ``FAIL group regfile has a setup slack of -120.5 ps`` (+200.8 ps on the unchanged copy, placement estimate)
+   * - layout check (``make check-layout``), item ``regfile``
+     - the wire of one routed signal net removed
+     - not run yet, because it needs a routed database (see below)
+   * - layout check (``make check-layout``), item ``region``
+     - one register-file flop moved 10 um west of its region
+     - exit 2, ``FAIL 1 register file flops outside their region``
+   * - layout check (``make check-layout``)
+     - ``LAYOUT_DB`` naming a file that does not exist
+     - exit 2, ``FAIL database .../build/bad/missing-database/3_place.odb not read: ORD-0007``
+   * - scan shift simulation (``make scan-shift``)
+     - chain 7 listed without its middle flop, the later positions renumbered (930 of 931 flops)
+     - exit 2, ``7 core_clk 930 yes FAIL, 66 of 128 bits wrong, first at bit 0`` and ``FAIL 1 of 16 chains``
+   * - scan shift simulation (``make scan-shift``)
+     - the SI pin of chain 7's middle flop disconnected
+     - exit 2, ``7 core_clk 931 unknown FAIL, no path from scan_in to scan_out`` and ``FAIL 1 of 16 chains``
+   * - scan shift simulation (``make scan-shift``)
+     - the SI pin of chain 7's middle flop moved to the SI net of the flop before it, which leaves that flop out of the chain
+     - exit 2, ``7 core_clk 931 no FAIL, 65 of 128 bits wrong, first at bit 0`` and ``FAIL 1 of 16 chains``
+   * - scan shift simulation (``make scan-shift``)
+     - ``SCAN_CHAINS`` naming a file that does not exist
+     - exit 2, ``FAIL build/bad/missing-chain-list/scan_chains.txt not found``
 
 The mutant check of the sign-off command draws its own faults, and its result stands in the sign-off reports.
+
+Layout check and scan shift
+---------------------------
+
+``make bad-inputs`` writes every bad input of these two checks into a folder of its own under ``build/bad/`` with ``scripts/tamper.tcl``, runs the unchanged check on it, and counts the case as caught only when the check exits non-zero and prints the FAIL line of the tampered item. It prints one line for each case and the number caught, and it fails when a case is missed or its tamper cannot be made. The database is the ECO result unless ``BAD_DB`` names another, and ``BAD_CASES`` selects cases.
+
+The rows above for these checks come from ``make -j2 bad-inputs``, with ``BAD_CASES`` set to every case but the removed wire, on the flow's placed result of commit 314e161 (``build/flow/results/asap7/aec/base/3_place.odb``, with its ``1_synth.odb`` and ``scan_chains.txt``), copied to ``build/bad/placed/``. Sixteen of the seventeen cases were run, and all sixteen were caught. Nothing is routed in a placed database, so the ``layers`` item fails in every layout case there and only the line of the tampered item is judged. Apart from ``layers``, each layout case failed exactly the item that was tampered, and each scan case failed chain 7 alone.
+
+The removed wire can be shown only on a routed database, because the check looks for nets without wire only when some net is routed. That case was not run, and the routed result must still be taken through ``make bad-inputs``. Signal wiring on M8 cannot be shown as a failure of the layout check, because its ``layers`` item holds the flow's routing-layer settings and only lists the layers that the routed nets use. The routed layers themselves are judged by the routing check of sign-off.

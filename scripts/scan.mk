@@ -5,7 +5,7 @@ SCAN_DB ?= build/flow/results/asap7/aec/base/6_final.odb
 SCAN_CHAINS ?= $(dir $(SCAN_DB))scan_chains.txt
 SCAN_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SEED ?= 1
-SCAN_DIR := build/scan
+SCAN_DIR ?= build/scan
 SCAN_MODELS := $(wildcard tb/sram/*.sv) $(wildcard tb/cells/*.sv)
 
 .PHONY: scan-shift
