@@ -4,9 +4,14 @@
 # routability model is not changed.
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.10
+
+# The power grid's M3 and M5 straps at x = 141.7 to 142.0 um, with their via stacks, lie on the
+# register-file region's west edge, where every wire into the region crosses. With M4 at 0.15 and
+# M6 at 0.10, 46 horizontal overflow were left there after 30 rounds in run r3. M4 and M6 carry no
+# pin access, so they keep nearly all their tracks.
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.15
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
