@@ -55,8 +55,8 @@ Each check that the project writes was run once on an input made bad on purpose,
      - the 1,245 buffers and inverters within four stages of the register-file flops swapped to HB4xp67 delay cells and INVxp33
      - exit 2, ``FAIL group regfile has a setup slack of -120.5 ps`` (+200.8 ps on the unchanged copy, placement estimate)
    * - layout check (``make check-layout``), item ``regfile``
-     - the wire of one routed signal net removed
-     - not run yet, because it needs a routed database (see below)
+     - the wire of one routed signal net (``_000000_``) removed from the detail-routed database
+     - exit 2, ``FAIL 1 signal nets of two or more pins have no wire, so their parasitics are missing``, the only item that failed
    * - layout check (``make check-layout``), item ``region``
      - one register-file flop moved 10 um west of its region
      - exit 2, ``FAIL 1 register file flops outside their region``
@@ -85,4 +85,4 @@ Layout check and scan shift
 
 The rows above for these checks come from ``make -j2 bad-inputs``, with ``BAD_CASES`` set to every case but the removed wire, on the flow's placed result of commit 314e161 (``build/flow/results/asap7/aec/base/3_place.odb``, with its ``1_synth.odb`` and ``scan_chains.txt``), copied to ``build/bad/placed/``. Sixteen of the seventeen cases were run, and all sixteen were caught. Nothing is routed in a placed database, so the ``layers`` item fails in every layout case there and only the line of the tampered item is judged. Apart from ``layers``, each layout case failed exactly the item that was tampered, and each scan case failed chain 7 alone.
 
-The removed wire can be shown only on a routed database, because the check looks for nets without wire only when some net is routed. That case was not run, and the routed result must still be taken through ``make bad-inputs``. Signal wiring on M8 cannot be shown as a failure of the layout check, because its ``layers`` item holds the flow's routing-layer settings and only lists the layers that the routed nets use. The routed layers themselves are judged by the routing check of sign-off.
+The removed wire can be shown only on a routed database, because the check looks for nets without wire only when some net is routed. That case ran alone (``BAD_CASES=wire-removed``) on the flow's detail-routed result of commit 83c41ba (``build/flow/results/asap7/aec/base/5_2_route.odb``), copied to ``build/bad/routed/``, and the regfile item was then measured with OpenRCX parasitics and propagated clocks. The other cases were not repeated on a routed database, and the final and ECO databases were not yet written. Signal wiring on M8 cannot be shown as a failure of the layout check, because its ``layers`` item holds the flow's routing-layer settings and only lists the layers that the routed nets use. The routed layers themselves are judged by the routing check of sign-off.
