@@ -28,11 +28,12 @@ signoff-ci:
 early: flow-ci
 	signoff run signoff/aec.toml --early $(CI_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# whole sign-off: the flow to GDS, sign-off's extraction of the routed block, a timing and
-# electrical ECO with those parasitics (variant eco), then every check in both modes and every
-# corner on the ECO's result, and the project's own checks, which run whatever the verdict so
-# that every miss is listed
-SIGNOFF_VARIANT ?= eco
+# whole sign-off: the flow to GDS, then every check in both modes and every corner, and the
+# project's own checks, which run whatever the verdict so that every miss is listed.
+# SIGNOFF_VARIANT=eco first extracts the routed block with the sign-off command and runs the
+# timing and electrical ECO with those parasitics (variant eco), and signs off its result. Its
+# detailed routing did not converge in run r3-eco, so the routed block of the flow is the default.
+SIGNOFF_VARIANT ?= base
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 SIGNOFF_DB = build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.odb
@@ -42,10 +43,12 @@ VIEWS_RESULTS ?= build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)
 
 signoff: flow-final
 	mkdir -p build/signoff
+ifeq ($(SIGNOFF_VARIANT),eco)
 	signoff run signoff/aec.toml --only parasitics -j $(SIGNOFF_JOBS) --out build/signoff/extract
 	test -s build/signoff/extract/parasitics/SS.spef && test -s build/signoff/extract/parasitics/FF.spef
-	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(SIGNOFF_VARIANT) ECO_FROM=base \
+	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=eco ECO_FROM=base \
 	  ECO_SPEF_SLOW=build/signoff/extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/extract/parasitics/FF.spef
+endif
 	signoff run signoff/aec.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/aec; \
 	  echo $$? > build/signoff/aec.exit
 	$(MAKE) --no-print-directory -k own-checks

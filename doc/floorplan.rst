@@ -94,12 +94,12 @@ Signals are routed on M2 to M7 and clocks on M4 to M7 (``flow/config.mk``). Glob
    * - Capacity held back
      - 35%
      - 25%
-     - 15%
+     - 5%
      - 20%
-     - 10%
+     - 5%
      - 15%
 
-These adjustments are set just before global routing, so that the placer's routability model keeps the platform's flat 25%. The register-file region's west edge is the most crowded line of the block, because its flops pile up against it on the side of the complex lanes.
+These adjustments are set just before global routing, so that the placer's routability model keeps the platform's flat 25%. The register-file region's west edge is the most crowded line of the block, because its flops pile up against it on the side of the complex lanes, and because the power grid's M3 and M5 straps at x = 141.7 to 142.0 um run along it with their via stacks. With 15% held back on M4 and 10% on M6, run r3 ended global routing with 46 horizontal overflow there. M4 and M6 carry no pin access, so they now keep nearly all their tracks.
 
 Scan
 ----
@@ -125,13 +125,13 @@ The tree is built by the flow's tree builder from BUFx12, BUFx8 and BUFx4 cells 
 Closure on the routed block
 ---------------------------
 
-The flow's own timing after global routing is only an estimate. In run r2 it gave -0.1 ps of setup at SS, where sign-off's extraction gave -55.5 ps. ``make signoff`` therefore extracts the routed block with the sign-off command, and an ECO stage (``flow/eco.tcl``, variant ``eco``) reads those parasitics at the slow and fast corners and repairs the database:
+The flow's own timing after global routing is only an estimate. In run r2 it gave -0.1 ps of setup at SS, where sign-off's extraction gave -55.5 ps, and in run r3 +0.3 ps against -83.7 ps. ``make signoff SIGNOFF_VARIANT=eco`` therefore extracts the routed block with the sign-off command, and an ECO stage (``flow/eco.tcl``, variant ``eco``) reads those parasitics at the slow and fast corners and repairs the database:
 
 - Port registers whose clock arrives more than 35 ps from the mean arrival at SS (the limit is 5% of the period, 47 ps) move to a leaf of their own tree, within 40 um, that arrives nearer the mean.
 - Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free. The margins are 10% for slew and capacitance and 5 ps for setup and hold.
 - Cells that the repair did not add or resize are locked during legalization, and only the nets whose pins changed are routed again.
 
-Sign-off then judges the result of the ECO stage.
+Sign-off then judges the result of the ECO stage. In run r3 the repairs met setup and hold with the sign-off parasitics, but detailed routing of the changed nets still had 1,310 violations after nine rounds and was stopped. Until it converges, ``make signoff`` judges the routed block of the flow (variant ``base``).
 
 Timing exceptions
 -----------------

@@ -16,3 +16,5 @@ tim8,5d8ca77,detailed placement,-48.2,-295,not run,not run,not run,121987,,,19.4
 tim9,fe53380,detailed placement,20.5,0,not run,not run,not run,120243,,,19.0,ABC_AREA = 1; no setup repair; closest paths step_read +20 and lane multiplicand +24
 rc3,fe53380,detailed placement,20.5,0,not run,not run,not run,120243,,56.2,19.0,clean checkout; ABC_AREA = 1; setup repair after placement found no violation (24 s)
 r2,fe53380,sign-off after detailed route,-55.5,-2593,-2.7,0,0,,,,18.8,placement of rc3 through the flow of a769b86; sign-off extraction; SIGNOFF FAIL (slack; clocks; electrical; rtl; record); runs/full-1.rst
+r3,fe53380,sign-off after detailed route,-83.7,-3856,-5.5,0,0,126839,16417.2,53.0,18.8,flow of 83c41ba from synthesis (registers kept); sign-off extraction; SIGNOFF FAIL (slack; clocks; electrical); rtl passes; runs/full-2.rst
+r3-eco,fe53380,ECO detailed route,,,,0,1310,,,,,ECO of r3 with sign-off parasitics; estimate +6.0 ps setup and +5.0 ps hold; routing stopped at 1310 violations after 9 rounds; no result; runs/full-2.rst
