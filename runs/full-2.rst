@@ -192,5 +192,5 @@ Open
 - Slew: the flow repairs slew and capacitance after global routing with its own estimate, which is lower than the sign-off extraction on the routed block. The ECO stage is meant to close this with the sign-off parasitics.
 - Setup at SS: the 83 failing endpoints are the register-file reads into the GRU lanes' operands, as in r2. They are the block's tightest paths, and the flow's estimate after global routing had them at +0.3 ps.
 - Hold at FF: 10 scan shift paths inside the register file, at most 5.5 ps short.
-- Clock slew at TT: one clock pin of the complex lanes at 95.2 ps. Its leaf was not analysed.
+- Clock slew at TT: one clock pin of the complex lanes at 95.2 ps. The flop (``lanes[0].u_lane.estimate[2]``) sits at x = 168.7 um, 125 um east of the BUFx12 at x = 44.0 um that drives its leaf (``clknet_4_6__leaf_lane_clk``, 6 sinks) of the lanes' gated tree.
 - The ECO's detailed routing, as above.

@@ -57,7 +57,7 @@ Each of these stands in `signoff/pending` or is recorded in `runs/full-2.rst`:
 
 - Data slew at all corners and setup at SS. The flow repairs with its own extraction, which is lighter than sign-off's. The ECO stage on the routed block (`make signoff SIGNOFF_VARIANT=eco`) met setup and hold with sign-off's parasitics, but its detailed routing still had 1,310 violations after nine rounds in run r3-eco and was stopped.
 - Hold at FF on ten scan shift paths inside the register file.
-- Clock slew of 95.2 ps at TT at one flop of the complex lanes. Its leaf was not analysed.
+- Clock slew of 95.2 ps at TT at one flop of the complex lanes, which is placed 125 um east of the buffer that drives its leaf of the lanes' gated clock tree.
 - DRC ran on 101 of the die's 504 windows, as sign-off draws them, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
 - The constraints source `/opt/signoff/sdc.tcl` for the mean clock arrival, so the hand-off SDC needs it at integration too.
 - The outline is still computed by `flow/outline.tcl` from each synthesis and is not yet fixed in the floorplan.
