@@ -98,7 +98,7 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants,goals` (which includes line and branch coverage and the mutants), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check, and `signoff run --early` on the placed database. `.ci/run` installs pytest and calls it. A clean checkout passed it at commit 314e161 in under 30 minutes on this machine.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants,goals` (which includes line and branch coverage and the mutants), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check, and `signoff run --early` on the placed database. `.ci/run` installs pytest and calls it. A clean checkout passed it at commit bdc99ec in 15.5 minutes on this machine.
 
 Sign-off and the project's own checks
 -------------------------------------
