@@ -39,10 +39,10 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_HDL_FRONTEND = slang
 
 # floorplan
-export AEC_UTILIZATION = 53
-export AEC_ASPECT = 1.6
-export AEC_CORE_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = $(AEC_ROOT)/flow/outline.tcl
+# outline fixed at RTL freeze: 53% utilization of the synthesized netlist at an aspect of 1.6,
+# with 1.08 um between die and core
+export DIE_AREA = 0 0 275.616 171.990
+export CORE_AREA = 1.080 1.080 274.536 170.910
 export POST_FLOORPLAN_TCL = $(AEC_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(AEC_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(AEC_ROOT)/flow/macros.tcl
@@ -85,6 +85,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export PRE_FINAL_REPORT_TCL = $(AEC_ROOT)/flow/final_pre.tcl
 
 # repair
+# The estimates from global routes read long nets 12% light in capacitance and up to 30% fast in
+# slew against the extracted routes of run r3 (runs/rc-1.rst), so slew is repaired to 75% of the
+# limit and setup with 10 ps in hand. Layer resistance and capacitance themselves agree within a
+# few percent, and stay as the platform sets them.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

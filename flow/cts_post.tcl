@@ -57,6 +57,109 @@ foreach name $::aec_macro_clocks {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Far sinks: the tree builder can hang a lone flop on an upper level of a gated tree far from it
+# (lanes[0].u_lane.estimate[2], 125 um from its BUFx12, 95 ps of clock slew at TT in run r3).
+# Such a flop is moved to the nearest leaf of the same tree, behind the same clock gate.
+proc aec_clock_root {net} {
+  while {1} {
+    set driver NULL
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        set driver $it
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+proc aec_flop_clock_pins {net} {
+  set pins {}
+  foreach it [$net getITerms] {
+    set master [[$it getInst] getMaster]
+    if {![$it isOutputSignal] && [$master isSequential] && [$it isClocked] \
+      && ![string match ICG* [$master getName]]} {
+      lappend pins $it
+    }
+  }
+  return $pins
+}
+
+proc aec_driver_xy {net} {
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} {
+      lassign [$it getAvgXY] ok x y
+      return [list $x $y]
+    }
+  }
+  return {}
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {50 * $dbu}]
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]] && [llength [aec_flop_clock_pins $net]]} {
+    set xy [aec_driver_xy $net]
+    if {[llength $xy]} {
+      lappend leaf_drivers [list $net [aec_clock_root $net] {*}$xy]
+    }
+  }
+}
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set xy [aec_driver_xy $net]
+  if {![llength $xy]} {
+    continue
+  }
+  lassign $xy dx dy
+  foreach pin [aec_flop_clock_pins $net] {
+    lassign [$pin getAvgXY] ok px py
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set root [aec_clock_root $net]
+    set best NULL
+    set best_distance $distance
+    foreach leaf $leaf_drivers {
+      lassign $leaf leaf_net leaf_root lx ly
+      if {$leaf_root ne $root || $leaf_net eq $net} {
+        continue
+      }
+      set candidate [expr {abs($lx - $px) + abs($ly - $py)}]
+      if {$candidate < $best_distance} {
+        set best $leaf_net
+        set best_distance $candidate
+      }
+    }
+    if {$best eq "NULL" || $best_distance > $reach} {
+      utl::warn FLW 948 [format "%s on %s is %.1f um from its driver, with no leaf of its tree nearer" \
+        [[$pin getInst] getName] [$net getName] [expr {double($distance) / $dbu}]]
+      continue
+    }
+    $pin disconnect
+    $pin connect $best
+    incr moved
+    utl::info FLW 947 [format "%s from %s (%.1f um) to %s (%.1f um)" [[$pin getInst] getName] [$net getName] \
+      [expr {double($distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+  }
+}
+utl::info FLW 949 "$moved far clock sinks moved to a nearer leaf of their tree"
+
 # the constraints again, now with the tree built, so that port budgets follow it
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5

@@ -17,7 +17,7 @@ STAGES = [
     ("synth", ["design.json", "constraints/func.sdc", "flow/config.mk", "flow/flow.mk",
                "flow/synth_registers.tcl"],
      ["clock_period.txt", "mem.json", "1_*"]),
-    ("floorplan", ["flow/outline.tcl", "flow/pins.tcl", "flow/macros.tcl", "flow/regions.tcl",
+    ("floorplan", ["flow/pins.tcl", "flow/macros.tcl", "flow/regions.tcl",
                    "flow/pdn.tcl", "flow/scan_swap.tcl"], ["2_*"]),
     ("place", ["flow/scan_stitch.tcl", "flow/place_checks.tcl", "flow/scan_enable.tcl",
                "flow/place_repair.tcl", "flow/place_report.tcl", "constraints/groups.sdc"],

@@ -772,7 +772,7 @@ module aec #(
   );
 
   // port b serves the gru in its phase and the update after it, and port c serves the output unit at the update start
-  logic [4:0]  rf_read_addr_a;
+  logic [19:0] rf_read_select_a;
   logic [63:0] rf_read_data_a;
   logic [4:0]  gru_rf_read_addr_b;
   logic        gru_write_en;
@@ -781,7 +781,7 @@ module aec #(
 
   aec_regfile u_regfile (
     .clk          (core_clk),
-    .read_addr_a  (rf_read_addr_a),
+    .read_select_a (rf_read_select_a),
     .read_addr_b  (update_active ? step_addr : gru_rf_read_addr_b),
     .read_addr_c  (stream_port ? stream_rf_addr : gain_addr),
     .read_data_a  (rf_read_data_a),
@@ -806,7 +806,7 @@ module aec #(
     .start          (gru_start),
     .gate_shift     (gate_shift),
     .dense_shift    (dense_shift),
-    .rf_read_addr_a (rf_read_addr_a),
+    .rf_read_select_a (rf_read_select_a),
     .rf_read_data_a (rf_read_data_a),
     .rf_read_addr_b (gru_rf_read_addr_b),
     .rf_read_data_b (rf_read_data_b),

@@ -5,7 +5,7 @@ module aec_gru (
   input  logic         start,
   input  logic [4:0]   gate_shift,
   input  logic [4:0]   dense_shift,
-  output logic [4:0]   rf_read_addr_a,
+  output logic [19:0]  rf_read_select_a,
   input  logic [63:0]  rf_read_data_a,
   output logic [4:0]   rf_read_addr_b,
   input  logic [63:0]  rf_read_data_b,
@@ -91,22 +91,37 @@ module aec_gru (
   assign block_last = dense_issue ? (&issue[4:0]) : (&issue[5:0]);
 
   // register file read and lane strobes
+  // The entry and byte selects are registered one-hot, so that from the register file's flops to
+  // the lane operand registers only the and-or trees are left (run r3 missed that path by 84 ps
+  // at SS with the address decoded in the cycle of the read).
   // the lanes register the operand byte and their strobes themselves
-  logic [2:0] operand_byte;
-  logic [1:0] start_next;
-  logic [1:0] save_next;
+  logic [11:0] read_select;
+  logic [7:0]  operand_select;
+  logic [7:0]  operand_next;
+  logic [1:0]  start_next;
+  logic [1:0]  save_next;
 
   always_ff @(posedge clk) begin
     if (rst)
-      rf_read_addr_a <= 5'd0;
+      read_select <= 12'd1;
+    else if (dense_issue)
+      read_select <= 12'd1 << (4'd8 + 4'(issue[4:3]));
     else
-      rf_read_addr_a <= dense_issue ? {3'b010, issue[4:3]} : {2'b00, issue[5:3]};
+      read_select <= 12'd1 << issue[5:3];
   end
 
+  assign rf_read_select_a = {8'd0, read_select};
+
   always_ff @(posedge clk) begin
-    operand_byte <= issue[2:0];
+    operand_select <= 8'd1 << issue[2:0];
     start_next <= {start_next[0], issue[4:0] == 5'd0};
     save_next <= {save_next[0], ~dense_issue & (issue[5:0] == 6'd32)};
+  end
+
+  always_comb begin
+    operand_next = 8'd0;
+    for (int b = 0; b < 8; b++)
+      operand_next = operand_next | (rf_read_data_a[8*b +: 8] & {8{operand_select[b]}});
   end
 
   // result steps, counted from the issue of a block's last input
@@ -159,7 +174,7 @@ module aec_gru (
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     aec_gru_lane u_lane (
       .clk                    (lane_clk),
-      .operand_next           (rf_read_data_a[8*operand_byte +: 8]),
+      .operand_next           (operand_next),
       .weight_load_next       (issue[1:0] == 2'd0),
       .sum_start_next         (start_next[1]),
       .input_sum_save_next    (save_next[1]),

@@ -1,6 +1,6 @@
 module aec_regfile (
   input  logic        clk,
-  input  logic [4:0]  read_addr_a,
+  input  logic [19:0] read_select_a,
   input  logic [4:0]  read_addr_b,
   input  logic [4:0]  read_addr_c,
   output logic [63:0] read_data_a,
@@ -29,13 +29,13 @@ module aec_regfile (
     end
   end
 
-  // read ports as one-hot and-or trees
+  // read ports as one-hot and-or trees; port a comes one-hot from its register
   always_comb begin
     read_data_a = 64'd0;
     read_data_b = 64'd0;
     read_data_c = 64'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      read_data_a = read_data_a | (entry[e] & {64{read_addr_a == 5'(e)}});
+      read_data_a = read_data_a | (entry[e] & {64{read_select_a[e]}});
       read_data_b = read_data_b | (entry[e] & {64{read_addr_b == 5'(e)}});
       read_data_c = read_data_c | (entry[e] & {64{read_addr_c == 5'(e)}});
     end

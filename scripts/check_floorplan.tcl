@@ -15,7 +15,7 @@ proc area_um2 {master dbu} {
   return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-# cells and macros of the synthesized netlist, from which flow/outline.tcl sizes the core
+# cells and macros of the synthesized netlist, against which the utilization of the frozen core is reported
 proc synthesized_area {path} {
   if {![file readable $path]} {
     error "$path not found"
@@ -32,9 +32,10 @@ proc synthesized_area {path} {
   return $area
 }
 
-# The outline is rounded to whole rows (0.27 um) and sites (0.054 um), which moves the aspect by
-# about 0.002 and the utilization by about 0.1 point at this size. The tolerances allow for that
-# and no more.
+# outline fixed at RTL freeze, in database units; utilization follows the netlist and is reported
+set ::aec_die {0 0 275616 171990}
+set ::aec_core {1080 1080 274536 170910}
+
 proc check_outline {block synth_area} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -46,11 +47,13 @@ proc check_outline {block synth_area} {
   dict set figures die_area [expr {[dict get $figures die_width] * [dict get $figures die_height]}]
   dict set figures core_area [expr {[dict get $figures core_width] * [dict get $figures core_height]}]
   dict set figures utilization [expr {100.0 * $synth_area / [dict get $figures core_area]}]
-  dict with figures {
-    check {[[$block getDieAreaPolygon] isRect]} "die is not a rectangle"
-    check {abs($aspect - 1.6) <= 0.01} [format "aspect %.3f is not 1.6" $aspect]
-    check {abs($utilization - 53.0) <= 0.5} [format "utilization %.1f%% at synthesis is not 53%%" $utilization]
-  }
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set frozen_die [lmap value $::aec_die {expr {$value * $dbu / 1000}}]
+  set frozen_core [lmap value $::aec_core {expr {$value * $dbu / 1000}}]
+  check {[[$block getDieAreaPolygon] isRect]} "die is not a rectangle"
+  check {$die_box eq $frozen_die} [format "die %s is not the frozen outline %s (database units)" $die_box $frozen_die]
+  check {$core_box eq $frozen_core} [format "core %s is not the frozen core %s (database units)" $core_box $frozen_core]
   return $figures
 }
 
@@ -230,7 +233,7 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-foreach {name value} {AEC_UTILIZATION 53 AEC_ASPECT 1.6 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MACRO_ROWS_HALO_X 2 MACRO_ROWS_HALO_Y 2} {
+foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MACRO_ROWS_HALO_X 2 MACRO_ROWS_HALO_Y 2} {
   check {[dict exists $settings $name] && [dict get $settings $name] eq $value} "setting $name is not $value"
 }
 

@@ -98,7 +98,7 @@ item slvt {
 item outline {
   set outline [check_outline $block [synthesized_area $::env(LAYOUT_SYNTH_DB)]]
   dict with outline {
-    format "die %.2f x %.2f um (%.1f um2), core %.2f x %.2f um, aspect %.3f (1.6 +- 0.01), utilization at synthesis %.1f%% (53 +- 0.5)" \
+    format "die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, as frozen; aspect %.3f, utilization at synthesis %.1f%%" \
       $die_width $die_height $die_area $core_width $core_height $aspect $utilization
   }
 }

@@ -89,3 +89,8 @@ max = 2048
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 2400
+
+# outline fixed at RTL freeze: 53% utilization at 1.6:1, die 275.62 x 171.99 um
+[[goal]]
+figure = "die_area_um2"
+max = 47403.2
