@@ -44,9 +44,9 @@ VIEWS_RESULTS ?= build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)
 signoff: flow-final
 	mkdir -p build/signoff
 ifeq ($(SIGNOFF_VARIANT),eco)
-	signoff run signoff/aec.toml --only parasitics -j $(SIGNOFF_JOBS) --out build/signoff/extract
+	signoff run signoff/aec.toml --only parasitics -D variant=$(ECO_FROM) -j $(SIGNOFF_JOBS) --out build/signoff/extract
 	test -s build/signoff/extract/parasitics/SS.spef && test -s build/signoff/extract/parasitics/FF.spef
-	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=eco ECO_FROM=base \
+	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(SIGNOFF_VARIANT) ECO_FROM=$(ECO_FROM) \
 	  ECO_SPEF_SLOW=build/signoff/extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/extract/parasitics/FF.spef
 endif
 	signoff run signoff/aec.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/aec; \
@@ -54,7 +54,7 @@ endif
 	$(MAKE) --no-print-directory -k own-checks
 	test "$$(cat build/signoff/aec.exit)" = 0
 
-own-checks: reset-x scan-shift check-layout
+own-checks: reset-x scan-shift scan-hold check-layout
 
 # layout picture of the placed database, units coloured by their flops
 PICTURE_DB ?= build/flow/results/asap7/aec/base/3_place.odb

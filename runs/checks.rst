@@ -28,11 +28,11 @@ Each check that the project writes was run once on an input made bad on purpose,
      - every second LVT or RVT logic cell (46,596 of 93,193) swapped to its SLVT master
      - exit 2, ``FAIL SLVT share 60.0% is over 25%``
    * - layout check (``make check-layout``), item ``outline``
-     - the die grown by a tenth of its height at the south edge, which has no pins
-     - exit 2, ``FAIL aspect 1.457 is not 1.6``
+     - the die grown by a tenth of its height at the south edge, which has no pins (case ``die-grown``, on the placed database of run r3, whose outline is the frozen one)
+     - ``FAIL die 0 -17199 275616 171990 is not the frozen outline 0 0 275616 171990 (database units)``
    * - layout check (``make check-layout``), item ``outline``
-     - the core area lowered at the top from 169.830 to 152.847 um
-     - exit 2, ``FAIL utilization 58.9% at synthesis is not 53%``
+     - the core area lowered at the top from 169.830 to 152.847 um (case ``core-lowered``, same database)
+     - ``FAIL core 1080 1080 274536 153927 is not the frozen core 1080 1080 274536 170910 (database units)``
    * - layout check (``make check-layout``), item ``outline``
      - ``LAYOUT_SYNTH_DB`` naming a file that does not exist
      - exit 2, ``FAIL outline did not run: .../build/bad/missing-synthesis/1_synth.odb not found``
@@ -75,14 +75,20 @@ Each check that the project writes was run once on an input made bad on purpose,
    * - scan shift simulation (``make scan-shift``)
      - ``SCAN_CHAINS`` naming a file that does not exist
      - exit 2, ``FAIL build/bad/missing-chain-list/scan_chains.txt not found``
+   * - scan hold simulation (``make scan-hold``)
+     - the SE pin of chain 7's middle flop (``u_regfile.entry[641]``) moved to the ``scan_in[7]`` net, in a copy of the routed database of run r3 (``make bad-enable-from-scan-in`` with ``BAD_DB`` naming it)
+     - exit 2, ``FAIL u_regfile.entry[641]$_DFFE_PP_/SE is 1 with scan_en low, 1 of 14093 scan enable pins not 0 in cycle 0 of the quiet capture`` and ``FAIL 0 of 16 chains differ or are unknown, 24 capture cycles with a scan enable pin not 0``. The unloaded chains were alike, because the flop took the same SI in both captures.
+   * - scan hold simulation (``make scan-hold``)
+     - the D pin of the same flop moved to the ``scan_in[7]`` net, in a copy of the same database (``make bad-data-from-scan-in``)
+     - exit 2, ``7 core_clk 931 80 1 0 FAIL, 1 of 931 flops differ, first at position 465`` and ``FAIL 1 of 16 chains differ or are unknown, 0 capture cycles with a scan enable pin not 0``. The unchanged database passes with 4,918 of 14,090 flops changed by the capture.
 
 The mutant check of the sign-off command draws its own faults, and its result stands in the sign-off reports.
 
 Layout check and scan shift
 ---------------------------
 
-``make bad-inputs`` writes every bad input of these two checks into a folder of its own under ``build/bad/`` with ``scripts/tamper.tcl``, runs the unchanged check on it, and counts the case as caught only when the check exits non-zero and prints the FAIL line of the tampered item. It prints one line for each case and the number caught, and it fails when a case is missed or its tamper cannot be made. The database is the ECO result unless ``BAD_DB`` names another, and ``BAD_CASES`` selects cases.
+``make bad-inputs`` writes every bad input of these checks (and of the scan hold simulation, cases ``enable-from-scan-in`` and ``data-from-scan-in``) into a folder of its own under ``build/bad/`` with ``scripts/tamper.tcl``, runs the unchanged check on it, and counts the case as caught only when the check exits non-zero and prints the FAIL line of the tampered item. It prints one line for each case and the number caught, and it fails when a case is missed or its tamper cannot be made. The database is the ECO result unless ``BAD_DB`` names another, and ``BAD_CASES`` selects cases.
 
-The rows above for these checks come from ``make -j2 bad-inputs``, with ``BAD_CASES`` set to every case but the removed wire, on the flow's placed result of commit 314e161 (``build/flow/results/asap7/aec/base/3_place.odb``, with its ``1_synth.odb`` and ``scan_chains.txt``), copied to ``build/bad/placed/``. Sixteen of the seventeen cases were run, and all sixteen were caught. Nothing is routed in a placed database, so the ``layers`` item fails in every layout case there and only the line of the tampered item is judged. Apart from ``layers``, each layout case failed exactly the item that was tampered, and each scan case failed chain 7 alone.
+The two outline rows come from ``make bad-inputs BAD_CASES='die-grown core-lowered'`` on the placed database of run r3 (``build/flow/results/asap7/aec/base/3_place.odb``), after the outline was fixed in the floorplan, and both were caught. The other rows above for these checks come from ``make -j2 bad-inputs``, with ``BAD_CASES`` set to every case but the removed wire, on the flow's placed result of commit 314e161 (``build/flow/results/asap7/aec/base/3_place.odb``, with its ``1_synth.odb`` and ``scan_chains.txt``), copied to ``build/bad/placed/``. Sixteen of the seventeen cases were run, and all sixteen were caught. Nothing is routed in a placed database, so the ``layers`` item fails in every layout case there and only the line of the tampered item is judged. Apart from ``layers``, each layout case failed exactly the item that was tampered, and each scan case failed chain 7 alone.
 
 The removed wire can be shown only on a routed database, because the check looks for nets without wire only when some net is routed. That case ran alone (``BAD_CASES=wire-removed``) on the flow's detail-routed result of commit 83c41ba (``build/flow/results/asap7/aec/base/5_2_route.odb``), copied to ``build/bad/routed/``, and the regfile item was then measured with OpenRCX parasitics and propagated clocks. The other cases were not repeated on a routed database, and the final and ECO databases were not yet written. Signal wiring on M8 cannot be shown as a failure of the layout check, because its ``layers`` item holds the flow's routing-layer settings and only lists the layers that the routed nets use. The routed layers themselves are judged by the routing check of sign-off.

@@ -6,12 +6,13 @@ BAD_CHAIN ?= 7
 BAD_DIR := build/bad
 BAD_NAME := $(notdir $(BAD_DB))
 
-BAD_LAYOUT_CASES := slvt-share aspect utilization pin-side pin-layer supply-layer routing-setting macro-turned \
+BAD_LAYOUT_CASES := slvt-share die-grown core-lowered pin-side pin-layer supply-layer routing-setting macro-turned \
   wire-removed regfile-slack regfile-region missing-database missing-synthesis
 BAD_SCAN_CASES := short-chain scan-cut scan-bypass missing-chain-list
-BAD_CASES ?= $(BAD_LAYOUT_CASES) $(BAD_SCAN_CASES)
+BAD_HOLD_CASES := enable-from-scan-in data-from-scan-in
+BAD_CASES ?= $(BAD_LAYOUT_CASES) $(BAD_SCAN_CASES) $(BAD_HOLD_CASES)
 
-.PHONY: bad-inputs $(addprefix bad-,$(BAD_LAYOUT_CASES) $(BAD_SCAN_CASES))
+.PHONY: bad-inputs $(addprefix bad-,$(BAD_LAYOUT_CASES) $(BAD_SCAN_CASES) $(BAD_HOLD_CASES))
 
 # layout check on a tampered copy
 define bad_layout
@@ -23,8 +24,8 @@ bad_run.$(1) := check-layout LAYOUT_DB=$(BAD_DIR)/$(1)/$(BAD_NAME) LAYOUT_SYNTH_
 endef
 
 $(eval $(call bad_layout,slvt-share,yes,slvt,^FAIL SLVT share .* is over 25%))
-$(eval $(call bad_layout,aspect,yes,outline,^FAIL aspect .* is not 1.6))
-$(eval $(call bad_layout,utilization,yes,outline,^FAIL utilization .* at synthesis is not 53%))
+$(eval $(call bad_layout,die-grown,yes,outline,^FAIL die .* is not the frozen outline))
+$(eval $(call bad_layout,core-lowered,yes,outline,^FAIL core .* is not the frozen core))
 $(eval $(call bad_layout,pin-side,yes,pins,^FAIL pin s_axis_tvalid is on the east edge))
 $(eval $(call bad_layout,pin-layer,yes,pins,^FAIL pin ahb_hsel is on M8))
 $(eval $(call bad_layout,supply-layer,yes,pins,^FAIL supply pin VDD is on M8))
@@ -66,9 +67,17 @@ $(eval $(call bad_scan,missing-chain-list,,chain list,^FAIL .*scan_chains.txt no
 bad_run.missing-chain-list := scan-shift SCAN_DB=$(BAD_DB) SCAN_CHAINS=$(BAD_DIR)/missing-chain-list/scan_chains.txt \
   SCAN_DIR=$(BAD_DIR)/missing-chain-list/scan
 
+# scan hold test on a tampered copy, with scan_in reaching one flop's SE or D pin
+$(eval $(call bad_scan,enable-from-scan-in,yes,chain $(BAD_CHAIN),^FAIL .*/SE is 1 with scan_en low))
+bad_run.enable-from-scan-in := scan-hold SCAN_DB=$(BAD_DIR)/enable-from-scan-in/$(BAD_NAME) SCAN_CHAINS=$(BAD_CHAINS) \
+  SCAN_DIR=$(BAD_DIR)/enable-from-scan-in/scan
+$(eval $(call bad_scan,data-from-scan-in,yes,chain $(BAD_CHAIN),^$(BAD_CHAIN) +[a-z]+_clk .*FAIL.*[0-9]+ of [0-9]+ flops differ))
+bad_run.data-from-scan-in := scan-hold SCAN_DB=$(BAD_DIR)/data-from-scan-in/$(BAD_NAME) SCAN_CHAINS=$(BAD_CHAINS) \
+  SCAN_DIR=$(BAD_DIR)/data-from-scan-in/scan
+
 # A case is caught when the check exits non-zero and prints the FAIL line of the tampered item.
 # A tamper that fails leaves the case not run, and it counts as missed.
-$(addprefix bad-,$(BAD_LAYOUT_CASES) $(BAD_SCAN_CASES)): bad-%:
+$(addprefix bad-,$(BAD_LAYOUT_CASES) $(BAD_SCAN_CASES) $(BAD_HOLD_CASES)): bad-%:
 	@rm -rf $(BAD_DIR)/$* && mkdir -p $(BAD_DIR)/$*
 	$(if $(bad_tamper.$*),@TAMPER_CASE=$* TAMPER_IN=$(or $(bad_input.$*),$(BAD_DB)) \
 	  TAMPER_OUT=$(or $(bad_output.$*),$(BAD_DIR)/$*/$(BAD_NAME)) TAMPER_CHAINS=$(BAD_CHAINS) TAMPER_CHAIN=$(BAD_CHAIN) \

@@ -200,3 +200,53 @@ foreach name [lsort $logic] {
 }
 close $file
 puts "models for [llength $logic] masters, [llength [lmap name $logic {if {$name ni $provided} continue; set name}]] of them from the bench"
+
+# scan enable pins and macro contents for the hold test
+proc bench_path {name} {
+  return "dut.\\[string map {\\ {}} $name] "
+}
+set enable_pins {}
+set memories {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    if {$master ni $provided || ![regexp {_(\d+)x(\d+)$} $master -> rows bits]} {
+      fail "no bench model for macro [$inst getName] ($master)"
+    }
+    lappend memories [list [$inst getName] $rows $bits]
+  } elseif {[$inst findITerm SE] ne "NULL"} {
+    lappend enable_pins [$inst getName]
+  }
+}
+set flop_count [tcl::mathop::+ {*}[lmap chain [dict keys $chains] {llength [dict get $chains $chain flops]}]]
+if {[llength $enable_pins] < $flop_count} {
+  fail "[llength $enable_pins] scan enable pins for $flop_count flops on the chains"
+}
+
+set file [open $out_dir/scan_hold.svh w]
+puts $file "localparam int ENABLE_PINS = [llength $enable_pins];"
+puts $file ""
+puts $file "task automatic read_scan_enables(output int high, output string first);"
+puts $file "  high = 0;"
+puts $file "  first = \"\";"
+foreach name $enable_pins {
+  set pin "[bench_path $name].SE"
+  set label [string map {\\ {}} $name]/SE
+  puts $file "  if ($pin !== 1'b0) begin high++; if (high == 1) first = \$sformatf(\"$label is %b\", $pin); end"
+}
+puts $file "endtask"
+puts $file ""
+puts $file "task automatic restore_memories(input int seed);"
+puts $file "  int fill;"
+puts $file "  fill = seed;"
+foreach memory $memories {
+  lassign $memory name rows bits
+  set words [join [lrepeat [expr {($bits + 31) / 32}] "\$random(fill)"] ", "]
+  puts $file "  for (int row = 0; row < $rows; row++) begin"
+  puts $file "    [bench_path $name].memory\[row\] = {$words};"
+  puts $file "  end"
+  puts $file "  [bench_path $name].rd_out = {$words};"
+}
+puts $file "endtask"
+close $file
+puts "hold test reads [llength $enable_pins] scan enable pins and restores [llength $memories] macros"

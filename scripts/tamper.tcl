@@ -110,14 +110,14 @@ switch $case {
     puts "$swapped of $index LVT and RVT logic cells swapped to SLVT"
   }
 
-  aspect {
+  die-grown {
     # The die grows at the south edge, which has no pins, so that every pin keeps its side.
     set height [expr {[$die dy] * 11 / 10}]
     $block setDieArea [odb::new_Rect [$die xMin] [expr {[$die yMax] - $height}] [$die xMax] [$die yMax]]
     puts [format "die grown at the south edge from %.3f to %.3f um" [expr {double([$die dy]) / $dbu}] [expr {double($height) / $dbu}]]
   }
 
-  utilization {
+  core-lowered {
     set height [expr {[$core dy] * 9 / 10}]
     $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $height}]]
     puts [format "core lowered from %.3f to %.3f um" [expr {double([$core dy]) / $dbu}] [expr {double($height) / $dbu}]]
@@ -262,6 +262,20 @@ switch $case {
     $iterm disconnect
     $iterm connect $net
     puts "chain $chain: SI of [$inst getName] (position $position) moved to net [$net getName], around [$skipped getName]"
+  }
+
+  enable-from-scan-in -
+  data-from-scan-in {
+    set chain $::env(TAMPER_CHAIN)
+    set chains [read_chains $::env(TAMPER_CHAINS)]
+    set position [expr {[llength [dict get $chains $chain]] / 2}]
+    set inst [flop_on_chain $block $chains $chain $position]
+    set net [[find_bterm $block "scan_in\[$chain\]"] getNet]
+    set pin [expr {$case eq "enable-from-scan-in" ? "SE" : "D"}]
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+    puts "chain $chain: $pin of [$inst getName] (position $position) moved to net [$net getName]"
   }
 
   default {

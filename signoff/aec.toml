@@ -18,6 +18,15 @@ sdc = ["constraints/func.sdc", "constraints/groups.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the testbench again with a probe on the complex lanes' clock gate, which the design's own bench
+# may not hold because it reaches inside the design
+[[extra_bench]]
+top = "aec_tb"
+files = ["tb/aec_tb.sv"]
+defines = ["LANE_CLOCK_PROBE"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=idle", "+test=core_reset_in"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.sv"]

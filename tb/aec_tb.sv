@@ -1543,6 +1543,68 @@ module aec_tb;
   assert property (last_is_valid) else fail("m_axis_tlast without m_axis_tvalid");
   assert property (user_not_twice) else fail("m_axis_tuser on two beats in a row");
 
+  // complex lanes' clock
+  // The lanes' clock must run in the filter pass, in the update up to the drain and in a core
+  // reset, and be stopped otherwise (Shipki-AEC floorplan and clocking, Clocks; Shipki-AEC frame
+  // schedule, Frame phases; Design review, R9). No port shows it, so a probe bound into the gate
+  // cell counts its edges. The sign-off holds the design's own bench to the ports, so only the
+  // extra bench built with LANE_CLOCK_PROBE runs this check.
+`ifdef LANE_CLOCK_PROBE
+  localparam int GRU_PHASE_CYCLES = 914;
+
+  int clock_gate_cells = 0;
+  int lane_gate_cells = 0;
+  int lane_clock_edges = 0;
+  int lane_edges_seen = 0;
+  int reset_lane_edges = 0;
+  int released_cycles = 0;
+  int quiet_cycles = 0;
+  int last_quiet_run = 0;
+
+  always @(negedge core_clk) begin
+    bit lane_edge;
+    bit frame_active;
+    lane_edge = lane_clock_edges != lane_edges_seen;
+    lane_edges_seen = lane_clock_edges;
+    // beat 34 leaves only once the update has ended
+    frame_active = expected_records.size() > 0 || (receiving && out_beat <= FIRST_WEIGHT_BEAT);
+
+    if (lane_edge) begin
+      if (quiet_cycles > 0)
+        last_quiet_run = quiet_cycles;
+      quiet_cycles = 0;
+    end else
+      quiet_cycles++;
+
+    if (core_judge && !finished && lane_gate_cells == 1) begin
+      if (core_in_reset) begin
+        released_cycles = 0;
+        if (lane_edge)
+          reset_lane_edges++;
+      end else begin
+        if (released_cycles == 0 && reset_lane_edges == 0)
+          fail("lanes' clock stopped through a core reset");
+        reset_lane_edges = 0;
+        released_cycles++;
+
+        // the edge at the release was enabled by the reset itself
+        if (lane_edge && released_cycles > 1 && !frame_active)
+          fail("lanes' clock runs with no frame in its filter pass or update");
+        if (m_axis_tvalid && m_axis_tuser && last_quiet_run < GRU_PHASE_CYCLES)
+          fail($sformatf("lanes' clock stopped for %0d cycles before the update, against a GRU phase of %0d",
+                         last_quiet_run, GRU_PHASE_CYCLES));
+      end
+    end
+  end
+
+  task automatic check_lane_probe;
+    if (lane_gate_cells != 1)
+      fail($sformatf("%0d clock gate cells probed, %0d of them in u_lane_gate", clock_gate_cells, lane_gate_cells));
+    else if (lane_clock_edges == 0)
+      fail("no edge of the lanes' clock seen");
+  endtask
+`endif
+
   // watchdog
   initial begin
     real limit_us;
@@ -1586,6 +1648,9 @@ module aec_tb;
     endcase
     if (mismatched_beats > 0)
       fail($sformatf("%0d output beats mismatched", mismatched_beats));
+`ifdef LANE_CLOCK_PROBE
+    check_lane_probe();
+`endif
     finished = 1'b1;
     @(negedge core_clk);
     $display("run %s: %0d core cycles, %0d output records, %0d failures", test_name, core_cycle, outputs_done, failures);
@@ -1597,3 +1662,39 @@ module aec_tb;
   end
 
 endmodule
+
+`ifdef LANE_CLOCK_PROBE
+module clock_gate_probe (
+  input logic gated_clk
+);
+
+  bit lane_gate;
+
+  // The gate is found by name, because the flat model of the mutants check keeps u_lane_gate
+  // only as part of the cell's instance name.
+  function automatic bit names_lane_gate(input string path);
+    string key;
+    key = "u_lane_gate";
+    for (int index = 0; index + key.len() <= path.len(); index++)
+      if (path.substr(index, index + key.len() - 1) == key)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // registered after time 0, so that the bench's own initial values are in place
+  initial begin
+    #1;
+    lane_gate = names_lane_gate($sformatf("%m"));
+    aec_tb.clock_gate_cells++;
+    if (lane_gate)
+      aec_tb.lane_gate_cells++;
+  end
+
+  always @(posedge gated_clk)
+    if (lane_gate)
+      aec_tb.lane_clock_edges++;
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R clock_gate_probe probe (.gated_clk(GCLK));
+`endif
