@@ -1,26 +1,26 @@
 Shipki-AEC floorplan and clocking
 =================================
 
-The block is a rectangle 1.6 times as wide, west to east, as it is high. The data enter at the west edge, pass through the SRAM buffers along the south edge, and leave at the east edge, so the floorplan follows that order. The scripts named below find every object by query, so they hold for each synthesis of the RTL.
+The block is a rectangle 1.6 times as wide, west to east, as it is high. The data enter at the west edge, pass through the SRAM buffers along the south edge, and leave at the east edge, so the floorplan follows that order. The scripts named below find every object by query, so they hold for each synthesis of the RTL within the fixed outline.
 
 Outline
 -------
 
-The outline is sized at the floorplan from the synthesized netlist (``flow/outline.tcl``). With A_c the standard-cell area and A_m the macro area, the core area is (A_c + A_m) / 0.53. The core height h solves w h = (A_c + A_m) / 0.53 with (w + 2m) = 1.6 (h + 2m), where m = 1.08 um is the margin between die and core, and h is rounded to a whole number of 0.27 um rows. The outline is fixed at RTL freeze, and until then it follows each synthesis.
+The outline was sized from the synthesized netlist of the frozen RTL and is now fixed in ``flow/config.mk`` (``DIE_AREA`` and ``CORE_AREA``). With A_c the standard-cell area and A_m the macro area, the core area was (A_c + A_m) / 0.53. The core height h solved w h = (A_c + A_m) / 0.53 with (w + 2m) = 1.6 (h + 2m), where m = 1.08 um is the margin between die and core, and h was rounded to a whole number of 0.27 um rows and w to whole 0.054 um sites. The die area is also a goal of the sign-off limits (at most 47,403.2 um2). Utilization follows the netlist and is reported by ``make check-layout``, which fails on any other outline.
 
-.. list-table:: Outline of the placement of commit 86cddaa (run place-3)
+.. list-table:: Outline at RTL freeze (synthesis of run r3)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Standard cells at synthesis
-     - 13,232 um2
+     - 14,074.5 um2
    * - Macros
-     - 10,538 um2
+     - 10,537.7 um2
    * - Core
-     - 268.3 x 167.1 um
+     - 273.456 x 169.830 um (629 rows of 5,064 sites), origin at (1.080, 1.080) um
    * - Die
-     - 270.5 x 169.3 um (aspect 1.598)
+     - 275.616 x 171.990 um = 47,403.2 um2 (aspect 1.603)
 
 Macro row
 ---------
@@ -109,13 +109,14 @@ Flops are swapped for muxed-D scan flops after the floorplan (``flow/scan_swap.t
 Clocks
 ------
 
-``core_clk`` clocks everything but the AHB slave, which runs on ``fab_clk``. Three clock gates, one each for the complex lanes, the feature unit and the GRU lanes, stop their units outside their phases. Flat synthesis gives one gate to each enable, so the GRU gate drives all eight GRU lanes.
+``core_clk`` clocks everything but the AHB slave, which runs on ``fab_clk``. Three clock gates, one each for the complex lanes, the feature unit and the GRU lanes, stop their units outside their phases. The complex lanes' gate is open in the filter pass and in the update up to ``drain_start``, the feature unit's in the filter pass and the GRU lanes' in the GRU phase, and every gate is forced open while the core domain is in reset. Flat synthesis gives one gate to each enable, so the GRU gate drives all eight GRU lanes.
 
 The tree is built by the flow's tree builder from BUFx12, BUFx8 and BUFx4 cells in LVT (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
 
 - The SRAM clock pins are taken off ``core_clk`` before the tree is built, so that the builder does not give the macros a tree of their own. Afterwards each is connected to the nearest leaf net of the register tree that carries no other macro, so that a macro is clocked with the flops around it. Two SRAM clock pins on one leaf raised the clock slew of its flops to 74.6 ps at TT in run r2, over the limit of 60 ps.
 - Clock wires are estimated with the resistance and capacitance of M5, and clocks are routed on M4 to M7. The platform's default estimate is about 2.7 times M5's resistance.
 - The builder puts its own non-default rule on the 31 root and trunk nets (run r1).
+- After the tree, a flop whose clock pin lies more than 50 um from the driver of its clock net moves to the nearest leaf net of the same tree, behind the same clock gate. In run r3 the builder had hung ``lanes[0].u_lane.estimate[2]`` on an upper net of the complex lanes' tree, 125 um from its buffer, which gave 95.2 ps of clock slew at TT. The lanes' estimate registers are placed by the feature unit, which reads them, about 130 um east of their lane, so their leaves lie there too.
 - The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival at the registers. Setup and hold are then repaired at both corners.
 
 ``scan_en`` is left free in the flow after the tree, with its setup unchecked, so that hold repair sees the scan shift paths. The flow's constraints alone carry that change, and sign-off holds ``scan_en`` by case analysis in each mode.

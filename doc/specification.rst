@@ -409,7 +409,7 @@ The eight GRU lanes take one input a cycle, broadcast to all of them, and each l
 Register file
 ~~~~~~~~~~~~~
 
-The register file holds 20 entries of 64 bits in flops, with three read ports and two write ports. A read is one cycle from its flops to the operand registers of the lanes, and these paths are timed as the path group ``regfile``.
+The register file holds 20 entries of 64 bits in flops, with three read ports and two write ports. A read is one cycle from its flops to the operand registers of the lanes, and these paths are timed as the path group ``regfile``. The GRU registers the entry select of read port a and the byte select of the operand one-hot, in the cycle before the read, so that the read cycle holds only the and-or trees from the entries to the lanes.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,7 @@
 # Timing and electrical ECO on the routed block, with the parasitics that sign-off extracted.
-# Run by flow.mk's flow-eco in a variant of its own: eco_in.odb and eco_in.sdc are the routed
-# database, and the result is 6_1_fill.odb, from which the flow's final report and GDS follow.
+# Run by flow.mk's flow-eco in a variant of its own: eco_in.odb and eco_in.sdc are the detail-routed
+# database before fill, and the result is 6_1_fill.odb, from which the flow's final report and GDS
+# follow.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_in.odb eco_in.sdc
 set block [ord::get_db_block]
@@ -94,7 +95,7 @@ foreach inst [$block getInsts] {
   utl::info FLW 953 "[$inst getName] clk moved from [$net getName] to [[lindex $leaf 0] getName]"
 }
 
-# port registers more than 35 ps from the mean arrival at the slow corner (the limit is 47 ps)
+# port registers more than 44 ps from the mean arrival at the slow corner (the limit is 47 ps)
 # are moved to a leaf of their own tree that arrives nearer the mean
 proc port_registers {block} {
   set registers [dict create]
@@ -168,7 +169,7 @@ foreach clock {core_clk fab_clk} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {abs($arrival - $mean) <= 35.0} {
+    if {abs($arrival - $mean) <= 44.0} {
       continue
     }
     set leaf [nearest_leaf $leaves $clock_pin $tree $mean [expr {40 * $dbu}] {}]
@@ -199,14 +200,14 @@ global_route -start_incremental
 # gate behind test_mode over the slew limit, so both are free for it. Setup is repaired in
 # function, and hold with both free, so that the shift paths are repaired too.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 10
 
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 12 -verbose
 
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_false_path -setup -from [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 # only new and resized cells move in legalization
 set locked {}
@@ -225,7 +226,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# wires of every net whose pins were added, resized or moved are routed again
+# cells added, resized or moved
 set touched [dict create]
 set added 0
 set changed 0
@@ -250,16 +251,28 @@ foreach inst [$block getInsts] {
 foreach net $moved_clock_pins {
   dict set touched [$net getName] $net
 }
-dict for {name net} $touched {
+utl::info FLW 951 "ECO added $added cells, resized or moved $changed, on [dict size $touched] nets"
+
+# The router routes every net again from its guide, whether or not it has wires, and an old wire
+# that it keeps conflicts with the new ones. With only the touched nets' wires removed, run r3-eco
+# still had 1,310 violations after nine rounds. Every signal and clock wire is therefore removed,
+# and the guides, new for the touched nets, lead a full detailed route.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr removed
   }
 }
-utl::info FLW 951 "ECO added $added cells, resized or moved $changed, and reroutes [dict size $touched] nets"
+utl::info FLW 957 "wires of $removed nets removed for the detailed route"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -59,8 +59,8 @@ ECO_SPEF_FAST ?= $(ECO_RESULTS)/6_final.spef
 flow-eco:
 	mkdir -p $(FLOW_RESULTS)
 	cp $(addprefix $(ECO_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb scan_chains.txt 5_route.sdc) $(FLOW_RESULTS)/
-	cp $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/eco_in.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_RESULTS)/eco_in.sdc
+	cp $(ECO_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/eco_in.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(FLOW_RESULTS)/eco_in.sdc
 	rm -f $(FLOW_RESULTS)/6_*
 	AEC_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) AEC_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
 	  $(ORFS) run RUN_SCRIPT=$(AEC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
