@@ -20,9 +20,9 @@ model-test:
 vectors:
 	$(PYTHON) model/gen_cases.py
 
-# function checks on the sources
+# function checks on the sources; the goals, which now hold the die area, need the whole run
 signoff-ci:
-	signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 # constraints and taps on the placed database, every mode and corner
 early: flow-ci
