@@ -1,8 +1,10 @@
 # usage: RC_DB=... RC_SPEF=... RC_LIBS=... RC_SET_RC=... RC_OUT=... openroad -exit scripts/rc_compare.tcl
-# Setup slack of the worst endpoints at the slow corner, with the parasitics of the extracted SPEF
+# Slack of the worst endpoints, setup or hold, with the parasitics of the extracted SPEF
 # and with the flow's own estimates from the global routes and from placement, on one database.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set count [expr {[info exists ::env(RC_COUNT)] ? $::env(RC_COUNT) : 100}]
+# max for setup at the slow corner, min for hold at the fast one
+set delay [expr {[info exists ::env(RC_DELAY)] ? $::env(RC_DELAY) : "max"}]
 
 foreach library $::env(RC_LIBS) {
   read_liberty $library
@@ -23,9 +25,9 @@ proc constrain {root} {
   set_propagated_clock [all_clocks]
 }
 
-proc endpoint_slacks {count} {
+proc endpoint_slacks {count delay} {
   set found {}
-  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
     set pin [$path pin]
     if {![dict exists $found $pin] || [$path slack] < [dict get $found $pin]} {
       dict set found $pin [$path slack]
@@ -34,9 +36,9 @@ proc endpoint_slacks {count} {
   return $found
 }
 
-proc slack_of {pin} {
+proc slack_of {pin delay} {
   set worst NaN
-  foreach path [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
+  foreach path [find_timing_paths -path_delay $delay -to $pin -group_path_count 1] {
     if {$worst eq "NaN" || [$path slack] < $worst} {
       set worst [$path slack]
     }
@@ -49,7 +51,7 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(RC_SPEF)] 1]
 read_spef $::env(RC_SPEF)
 sta::set_path_divider /
 constrain $root
-set extracted [endpoint_slacks $count]
+set extracted [endpoint_slacks $count $delay]
 set names [lrange [lsort -real -stride 2 -index 1 $extracted] 0 [expr {2 * $count - 1}]]
 set worst {}
 foreach {pin slack} $names {
@@ -65,7 +67,7 @@ estimate_parasitics -global_routing
 constrain $root
 set global {}
 foreach pin $worst {
-  dict set global $pin [slack_of $pin]
+  dict set global $pin [slack_of $pin $delay]
 }
 
 # the flow's placement estimate
@@ -73,7 +75,7 @@ estimate_parasitics -placement
 constrain $root
 set placed {}
 foreach pin $worst {
-  dict set placed $pin [slack_of $pin]
+  dict set placed $pin [slack_of $pin $delay]
 }
 
 set out [open $::env(RC_OUT) w]
