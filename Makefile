@@ -31,8 +31,9 @@ early: flow-ci
 # whole sign-off: the flow to GDS, then every check in both modes and every corner, and the
 # project's own checks, which run whatever the verdict so that every miss is listed.
 # SIGNOFF_VARIANT=eco first extracts the routed block with the sign-off command and runs the
-# timing and electrical ECO with those parasitics (variant eco), and signs off its result. Its
-# detailed routing did not converge in run r3-eco, so the routed block of the flow is the default.
+# timing and electrical ECO with those parasitics (variant eco), and signs off its result. The ECO
+# stage now routes the whole block again from its guides and has not yet been run to the end, so
+# the routed block of the flow is the default.
 SIGNOFF_VARIANT ?= base
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=

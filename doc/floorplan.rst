@@ -126,13 +126,16 @@ The tree is built by the flow's tree builder from BUFx12, BUFx8 and BUFx4 cells 
 Closure on the routed block
 ---------------------------
 
-The flow's own timing after global routing is only an estimate. In run r2 it gave -0.1 ps of setup at SS, where sign-off's extraction gave -55.5 ps, and in run r3 +0.3 ps against -83.7 ps. ``make signoff SIGNOFF_VARIANT=eco`` therefore extracts the routed block with the sign-off command, and an ECO stage (``flow/eco.tcl``, variant ``eco``) reads those parasitics at the slow and fast corners and repairs the database:
+The flow's final extraction is sign-off's: both use OpenRCX with the platform's rules and cut resistances, and the SPEF files of run r3 differed only in their date line. The estimates before detailed routing are another matter. Against the extraction of r3, the global-route estimate read the register-file reads into the GRU lanes 64 to 95 ps optimistic at SS and the register-file scan paths 6 to 15 ps optimistic in hold at FF, while the layer values themselves agree within a few percent (``runs/rc-1.rst``). The error is local to the register-file region's west edge, so the flow repairs with margins (slew to 75% of the limit, setup with 10 ps in hand) rather than with changed layer values, and leaves the rest to an ECO stage on the routed database.
 
-- Port registers whose clock arrives more than 35 ps from the mean arrival at SS (the limit is 5% of the period, 47 ps) move to a leaf of their own tree, within 40 um, that arrives nearer the mean.
-- Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free. The margins are 10% for slew and capacitance and 5 ps for setup and hold.
-- Cells that the repair did not add or resize are locked during legalization, and only the nets whose pins changed are routed again.
+``make signoff SIGNOFF_VARIANT=eco`` extracts the routed block with the sign-off command, and the ECO stage (``flow/eco.tcl``, variant ``eco``) reads those parasitics at the slow and fast corners and repairs the detail-routed database before fill:
 
-Sign-off then judges the result of the ECO stage. In run r3 the repairs met setup and hold with the sign-off parasitics, but detailed routing of the changed nets still had 1,310 violations after nine rounds and was stopped. Until it converges, ``make signoff`` judges the routed block of the flow (variant ``base``).
+- Port registers whose clock arrives more than 44 ps from the mean arrival at SS (the limit is 5% of the period, 47 ps) move to a leaf of their own tree, within 40 um, that arrives nearer the mean.
+- Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free. The margins are 15% for slew, 10% for capacitance, 12 ps for setup and 10 ps for hold.
+- Cells that the repair did not add or resize are locked during legalization.
+- The detailed router routes every net again from its guide, whether or not it has wires, and in run r3-eco the wires that were kept conflicted with the new ones and left 1,310 violations after nine rounds. The stage therefore removes every signal and clock wire and routes the whole block again from the guides, which are new only for the touched nets, and then fills.
+
+The ECO stage in this form has not yet been run on a routed database, so ``make signoff`` judges the routed block of the flow (variant ``base``) unless ``SIGNOFF_VARIANT=eco`` is given.
 
 Timing exceptions
 -----------------

@@ -18,3 +18,7 @@ rc3,fe53380,detailed placement,20.5,0,not run,not run,not run,120243,,56.2,19.0,
 r2,fe53380,sign-off after detailed route,-55.5,-2593,-2.7,0,0,,,,18.8,placement of rc3 through the flow of a769b86; sign-off extraction; SIGNOFF FAIL (slack; clocks; electrical; rtl; record); runs/full-1.rst
 r3,fe53380,sign-off after detailed route,-83.7,-3856,-5.5,0,0,126839,16417.2,53.0,18.8,flow of 83c41ba from synthesis (registers kept); sign-off extraction; SIGNOFF FAIL (slack; clocks; electrical); rtl passes; runs/full-2.rst
 r3-eco,fe53380,ECO detailed route,,,,0,1310,,,,,ECO of r3 with sign-off parasitics; estimate +6.0 ps setup and +5.0 ps hold; routing stopped at 1310 violations after 9 rounds; no result; runs/full-2.rst
+r4a,b9ec5c9,global route,,,,22,not run,,,,,fixed outline; one-hot register-file selects; slew margin 25%; setup margin 10 ps; GRT M2 0.35 M4 0.05 M6 0.05; 22 overflow on the strap column; stopped in the first incremental route; runs/full-3.rst
+r4,b9ec5c9,detailed route,13.1,,1.9,0,1588,,,,,GRT M2 0.30 M4 0.0 M6 0.0 (commit 51fbd48); GRT estimate WNS and hold; DRT stalled on the strap column at 1588 violations after 13 rounds; stopped; runs/full-3.rst
+r4b,b9ec5c9,global route,,,,,not run,,,,,region adjustment on M2 to M4 along the register-file edge; GRT-0113 capacity underflow; stopped at once; runs/full-3.rst
+r4c,b9ec5c9,detailed route,10.3,,-14.6,0,3,,,,,GRT M2 0.35 M4 0.05 M6 0.0 (commit a613e32); GRT estimate WNS and hold; DRT at 3 violations after 42 rounds and still running when recorded; runs/full-3.rst

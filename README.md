@@ -10,57 +10,60 @@ The routed block of run r3: the macro row along the south edge, the register-fil
 Status
 ------
 
-The design is not signed off. The RTL is frozen, and the full-size block (`LANES` = 2) is routed on M2 to M7 with no routing violation and streamed to GDS. The whole sign-off in both modes and at every corner ends in SIGNOFF FAIL with 25 checks passed and 3 failed: setup at SS, hold at FF, data slew, and the slew at one clock pin. Each miss stands in `signoff/pending` with its figure, and with that list the same run gives SIGNOFF OPEN. The project's own checks pass. The figures come from commit 83c41ba (the flow), from run r3 on it (`runs/full-2.rst`) and from the test command, all recorded under `runs/`.
+The design is not signed off. The last whole sign-off in both modes and at every corner is that of run r3 (flow of commit 83c41ba, RTL of commit fe53380, `runs/full-2.rst`): SIGNOFF FAIL with 25 checks passed and 3 failed (setup at SS, hold at FF, data slew and the slew at one clock pin), and SIGNOFF OPEN with `signoff/pending`. The table below gives its figures.
+
+Since r3, each of its misses was traced to a cause and a fix went into the flow or the RTL (`runs/rc-1.rst`, `runs/full-3.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, and the ECO stage routes the whole block again from its guides. The outline is fixed at the freeze figures. Run r4, from commit a613e32, had routed globally without overflow and was at 3 detailed-routing violations after 42 rounds when these files were written, so none of these fixes has yet been judged by sign-off.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload` |
+| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload` (sign-off `bench`) |
 | Idle latency | at most 2,400 cycles | 2,264 cycles | bench `idle` |
-| Bench runs | all pass | 15 of 15 items | sign-off `bench` |
-| Line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off `coverage`, also in `make test` |
-| Mutants | 85% of all, 70% of control | 27 of 30 and 20 of 20 | sign-off `mutants`; `runs/mutants.rst` |
+| Bench runs | all pass | 15 of 15 items | sign-off `bench`, `make test` at a613e32 |
+| Line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off `coverage`, `make test` at a613e32 |
+| Mutants | 85% of all, 70% of control | 27 of 30 and 20 of 20 (28 of 30 with the extra bench) | sign-off `mutants`, `make test` at a613e32; `runs/mutants.rst` |
 | RTL against netlist | equal next states | passes | sign-off `rtl`, r3 |
 | Setup, core_clk at 943 ps | met at SS | -83.7 ps, 83 endpoints, TNS -3,856 ps (func, SS); met at TT and FF and in shift | r3 |
 | Hold | met at FF | -5.5 ps, 10 endpoints, TNS -17.0 ps (both modes, FF) | r3 |
 | Data slew | at most 320 ps | 307 pins over at SS, worst 413.7 ps | r3 |
 | Clock slew | at most 60 ps at TT | 95.2 ps at one of 14,094 clock pins | r3 |
 | Port skew | 5% of the period (47.2 ps) | 39.7 ps at SS | r3 |
-| Register-file group | own path group, one cycle | +15.7 ps with the flow's extraction, in the -83.7 ps paths with sign-off's | r3 |
+| Register-file group | own path group, one cycle | +15.7 ps at SS | r3 |
 | Routing | signals on M7 and below, no violation | 0 violations, 958,596 um | r3 |
 | DRC | no violation | 0 in 101 of 504 windows | r3 |
 | LVS | clean | passes | r3 |
 | Static IR drop | 3% per rail | 2.51% VDD, 2.18% VSS | r3 |
 | Power | reported | 74.0 mW at TT on the workload, 33.0 mW of it the SRAMs' | r3 |
+| Die area | at most 47,403.2 um2 (frozen outline) | 47,403.2 um2 | r3; fixed in `flow/config.mk` since |
 | Cells | about 54,000 (estimate) | 115,964 at synthesis, 126,839 placed | r3; `runs/synth-1.rst` |
 | SLVT share | at most 25% of cells | 18.8% | r3, `make check-layout` |
 | Scan | 16 chains, shift through each | 14,090 flops, 128 bits through each chain | r3, `make scan-shift` |
+| Scan-in multicycle | no capture from `scan_in` in function | all flops alike, every SE pin 0 | r3, `make scan-hold` |
 | Reset | no unknown control output | 1,232 core_clk and 468 fab_clk cycles, three reset orders | `make reset-x` |
 
 The cell count is about twice the estimate at either lane count (`runs/synth-1.rst`). `LANES` stays at 2, because one lane misses the sustained bound.
 
-RTL freeze
-----------
-
-The RTL is frozen at commit fe53380. No file under `rtl/` has changed since. The outline that the flow sizes for 53% utilization from the synthesized netlist of the frozen RTL, with the synthesis settings of commit 314e161 that keep every register, is (run r3):
-
-| Outline | Width (um) | Height (um) | Area (um2) |
-| --- | --- | --- | --- |
-| Die | 275.62 | 171.99 | 47,403.2 |
-| Core | 273.46 | 169.83 | 46,441.0 |
-
-The aspect ratio of the die is 1.603. `flow/outline.tcl` still computes the outline from each synthesis, so a change to the synthesis settings moves it. Fixing these numbers in the floorplan is open.
-
 Open items
 ----------
 
-Each of these stands in `signoff/pending` or is recorded in `runs/full-2.rst`:
-
-- Data slew at all corners and setup at SS. The flow repairs with its own extraction, which is lighter than sign-off's. The ECO stage on the routed block (`make signoff SIGNOFF_VARIANT=eco`) met setup and hold with sign-off's parasitics, but its detailed routing still had 1,310 violations after nine rounds in run r3-eco and was stopped.
-- Hold at FF on ten scan shift paths inside the register file.
-- Clock slew of 95.2 ps at TT at one flop of the complex lanes, which is placed 125 um east of the buffer that drives its leaf of the lanes' gated clock tree.
+- Run r4 is not yet routed and signed off. Its first global route (r4a) kept 22 overflow on the power straps' column at the register-file region's west edge; with M4 at 0.0 (r4) detailed routing stalled on that column at 1,588 violations after 13 rounds; with M4 at 0.05 and M6 at 0.0 (the committed setting, run r4c) global routing ended clean, and detailed routing was down to 3 violations after 42 rounds, all on that column, and still running when these files were written (`runs/full-3.rst`).
+- Setup at SS, hold at FF, data slew and one clock pin's slew stand in `signoff/pending` with r3's figures. Their fixes (`runs/rc-1.rst`, `runs/full-3.rst`) are not yet judged.
+- The ECO stage on the routed block now routes the whole block again from its guides, and has not been run to the end in that form. The earlier form kept the unchanged wires and stalled at 1,310 violations (run r3-eco).
+- The global-route estimate reads the register-file reads 64 to 95 ps optimistic at SS against the extraction, and no layer setting corrects it (`runs/rc-1.rst`). The flow's setup margin of 10 ps does not cover that, so those paths rest on the RTL change and the ECO stage.
+- The register-file region's west edge lies on a column of M3 and M5 power straps, which takes horizontal tracks on M2 and M4 and is the one congested line of the block. Moving the straps or the region's edge needs a new floorplan and was not tried.
 - DRC ran on 101 of the die's 504 windows, as sign-off draws them, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
-- The constraints source `/opt/signoff/sdc.tcl` for the mean clock arrival, so the hand-off SDC needs it at integration too.
-- The outline is still computed by `flow/outline.tcl` from each synthesis and is not yet fixed in the floorplan.
+- The hand-off views and their Liberty check were built and passed on r3's database only (`runs/handoff.rst`), with one port budget miss there (`s_axis_tvalid`, 13.2 ps at SS). No release has been made.
+
+RTL and outline
+---------------
+
+The RTL was frozen at commit fe53380. One change followed, for the setup miss of run r3 at SS (`runs/rc-1.rst`): the GRU now registers the entry select of register-file read port a and the byte select of the operand one-hot (commit b9ec5c9), so the address decoder is no longer inside the read cycle. All eleven bench runs, coverage and the mutants were run again on it. The outline is fixed in `flow/config.mk` at the freeze figures, and `make check-layout` fails on any other:
+
+| Outline | Width (um) | Height (um) | Area (um2) |
+| --- | --- | --- | --- |
+| Die | 275.616 | 171.990 | 47,403.2 |
+| Core | 273.456 | 169.830 | 46,441.0 |
+
+The die area is also a goal of the locked limits (at most 47,403.2 um2).
 
 Documents
 ---------
@@ -69,8 +72,9 @@ Documents
 | --- | --- |
 | `doc/specification.rst` | arithmetic, memories, GRU memory layout, register-file map |
 | `doc/schedule.rst` | frame schedule and cycle budget, from the RTL's pipeline depths |
-| `doc/floorplan.rst` | outline, macro row, register-file region, pins, power grid, scan, clock tree, routing and the ECO on the routed block |
+| `doc/floorplan.rst` | outline, macro row, register-file region, pins, power grid, scan, clock tree, routing, the ECO on the routed block and the timing exceptions |
 | `doc/interface.rst` | ports, records, register map, reset behaviour, and the outcome wherever requests meet |
+| `doc/integration.rst` | what the top-level team needs: views, pins, supplies, clocks, budgets, resets, streams, scan and the estimated figures |
 | `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -80,41 +84,49 @@ Layout of the repository
 | Folder | Content |
 | --- | --- |
 | `rtl/` | the design, one module per file; top `aec` |
-| `tb/` | the self-checking testbench `aec_tb`, the four-state reset check, the scan shift testbench, behavioural models of the three SRAM macros and of the clock gate cell |
+| `tb/` | the self-checking testbench `aec_tb`, the four-state reset check, the gate-level scan testbench, behavioural models of the three SRAM macros and of the clock gate cell |
 | `model/` | the bit-exact reference model of one channel-frame and the generator of the test cases |
 | `tests/cases/` | test vectors written by the generator (committed with it) |
 | `constraints/` | SDC for the modes `func` and `shift`, and the register-file path group |
 | `flow/` | ORFS configuration and hooks from synthesis to the ECO on the routed block |
-| `scripts/` | the project's own checks, the hand-off views and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the project's own checks, the parasitic comparison, the hand-off views and the layout picture |
+| `signoff/` | the sign-off configuration, the locked limits, the pending list and the known misses of the timing models |
 
 Tools
 -----
 
-The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest. Only a SIGNOFF PASS from `signoff` counts as signed off.
+The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest and NumPy. Only a SIGNOFF PASS from `signoff` counts as signed off.
 
 Test command
 ------------
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants,goals` (which includes line and branch coverage and the mutants), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check, and `signoff run --early` on the placed database. `.ci/run` installs pytest and calls it. A clean checkout passed it at commit bdc99ec in 15.5 minutes on this machine.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the extra bench that probes the complex lanes' clock gate), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. A clean checkout passed its parts on this machine: the model tests and the sign-off functions (design, bench, coverage, mutants) at commit 24baad9 in 214 s, and the placement, the floorplan check and the early sign-off at commit a613e32 in 693 s.
 
 Sign-off and the project's own checks
 -------------------------------------
 
     make signoff
 
-rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. It then extracts the routed block with `signoff run --only parasitics`, runs the ECO stage with those parasitics (variant `eco`), and runs the whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, in both modes and at every corner. `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `signoff/pending` with their figures.
+rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. It then runs the whole sign-off, `signoff run signoff/aec.toml -D variant=base`, in both modes and at every corner, and the project's own checks. `SIGNOFF_VARIANT=eco` first extracts the routed block with `signoff run --only parasitics`, runs the ECO stage with those parasitics (variant `eco`, `flow/eco.tcl`) and signs off its result; that path has not been run to the end on the current flow (see Open items). `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `signoff/pending` with their figures.
 
 The project's own checks run after the sign-off whatever its verdict, for what the command does not measure:
 
 | Target | Check |
 | --- | --- |
 | `make scan-shift` | a gate-level Icarus simulation that shifts a random pattern through all sixteen chains of the routed netlist, in the chain order written by the flow |
+| `make scan-hold` | a gate-level Icarus simulation of the routed netlist in which `scan_in` toggling through 16 functional cycles with `scan_en` low leaves every flop as with `scan_in` held, and every SE pin reads 0; it stands behind the functional multicycle from `scan_in` |
 | `make reset-x` | a four-state Icarus simulation of the RTL in three reset orders, in which no control output may be unknown after reset |
-| `make check-layout` | SLVT share, outline, aspect and utilization, pin sides, macro orientation, routing layers and wiring, the register-file region and the worst slack of the register-file path group |
+| `make check-layout` | SLVT share, the frozen outline, pin sides, macro orientation, routing layers and wiring, the register-file region and the worst slack of the register-file path group |
 
-Each was seen to fail on a bad input (`runs/checks.rst`). `make handoff` writes the views for chip integration (GDS, abstract LEF, netlist, SPEF, SDC and Liberty at SS and FF). `make picture` redraws the layout picture from a placed database.
+Each was seen to fail on a bad input (`runs/checks.rst`). `scripts/rc_compare.tcl`, `scripts/rc_estimates.tcl` and `scripts/rc_fit.py` compare the flow's parasitic estimates with the extracted SPEF (`runs/rc-1.rst`). `make picture` redraws the layout picture from a placed database.
+
+Hand-off
+--------
+
+    make handoff VIEWS_RESULTS=build/flow/results/asap7/aec/base VIEWS_RUN_NAME=NAME
+
+runs after `make signoff` and builds the views for chip integration into `build/handoff`: the GDS, the abstract LEF, the scan-inserted netlist with its chain order, sign-off's SPEF at SS and FF, a stand-alone SDC for each mode, Liberty at SS and FF with its own check against the routed block and the port budgets, and a manifest naming the commit, the run and the database of each view. It needs `$FLOW_HOME` from the environment and fails if the database is not the one that sign-off judged. `doc/integration.rst` describes the views and what the top must supply.
 
 The block is flat, with no partitions, so flat timing across a hierarchy has nothing to join, and no partition views are written.
