@@ -91,6 +91,8 @@ export PRE_FINAL_REPORT_TCL = $(AEC_ROOT)/flow/final_pre.tcl
 # few percent, and stay as the platform sets them.
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# Hold: the global-route estimate read fast-corner hold up to 18.8 ps optimistic against the
+# extracted routes of run r3 (runs/rc-1.rst), so hold is repaired with 20 ps in hand.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

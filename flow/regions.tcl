@@ -32,7 +32,20 @@ if {$anchor eq "NULL"} {
 set box [$anchor getBBox]
 set channel 10.0
 set halo 2.0
-set left [expr {double([$box xMin]) / $dbu}]
+# The west edge stands midway between two M5 strap columns (pitch 10.8 um, 0.3 um from the core
+# edge, as flow/pdn.tcl draws them), at or west of the buffer's edge. The flops crowd against the
+# edge that faces the GRU lanes; in run r4 that edge lay on the strap column at x = 141.8 um, whose
+# M2-to-M5 via stacks take the M3 and M4 tracks there, and detailed routing stalled along it.
+set strap_pitch 10.8
+set strap_offset 0.3
+set core_left [expr {double([$core xMin]) / $dbu}]
+set macro_left [expr {double([$box xMin]) / $dbu}]
+set strap [expr {$core_left + $strap_offset + \
+  floor(($macro_left - $core_left - $strap_offset) / $strap_pitch) * $strap_pitch}]
+set left [expr {$strap + $strap_pitch / 2.0}]
+if {$left > $macro_left} {
+  set left [expr {$left - $strap_pitch}]
+}
 set right [expr {double([$box xMax]) / $dbu + $channel}]
 set bottom [expr {double([$box yMax]) / $dbu + $halo}]
 set height [expr {$array_area / $density / ($right - $left)}]
@@ -46,5 +59,5 @@ set group [odb::dbGroup_create $region regfile]
 foreach inst $regfile_flops {
   $group addInst $inst
 }
-utl::info FLW 933 [format "register file region %.1f x %.1f um for %d flops of %.0f um2" \
-  [expr {$right - $left}] [expr {$top - $bottom}] [llength $regfile_flops] $flop_area]
+utl::info FLW 933 [format "register file region %.1f x %.1f um at x = %.2f um for %d flops of %.0f um2" \
+  [expr {$right - $left}] [expr {$top - $bottom}] $left [llength $regfile_flops] $flop_area]
