@@ -30,7 +30,7 @@ The eight macros stand in one row along the south core edge (``flow/macros.tcl``
 Register-file region
 --------------------
 
-The flops of ``u_regfile`` are placed in an inclusive region over W2 and its channel, between the complex lanes to the west and the GRU lanes to the east (``flow/regions.tcl``). The region spans W2 and its channel (26.7 um) and is as tall as twice the flop area at 55% density needs, since the read and write multiplexers are about as large as the flops. In run place-3 it is 26.7 x 63.5 um for 1,280 flops of 467 um2. The register file's paths are reported as the path group ``regfile`` (``constraints/groups.sdc``).
+The flops of ``u_regfile`` are placed in an inclusive region over W2 and its channel, between the complex lanes to the west and the GRU lanes to the east (``flow/regions.tcl``). The region reaches from W2's channel on the east westward past W2's edge to the middle between two columns of the power grid's M5 straps, and is as tall as twice the flop area at 55% density needs, since the read and write multiplexers are about as large as the flops. Its flops pile up against its west edge, on the side of the complex lanes. Up to run r4 that edge was W2's own (x = 141.9 um, 26.7 x 63.5 um for 1,280 flops of 467 um2), which lay on the strap pair at x = 141.8 to 142.1 um, and detailed routing stalled along it (``runs/full-3.rst``). From run r5 the edge stands at x = 136.4 um, 5.4 um from the straps on either side. The register file's paths are reported as the path group ``regfile`` (``constraints/groups.sdc``).
 
 Pins
 ----
@@ -99,7 +99,7 @@ Signals are routed on M2 to M7 and clocks on M4 to M7 (``flow/config.mk``). Glob
      - 5%
      - 15%
 
-These adjustments are set just before global routing, so that the placer's routability model keeps the platform's flat 25%. The register-file region's west edge is the most crowded line of the block, because its flops pile up against it on the side of the complex lanes, and because the power grid's M3 and M5 straps at x = 141.7 to 142.0 um run along it with their via stacks. With 15% held back on M4 and 10% on M6, run r3 ended global routing with 46 horizontal overflow there. M4 and M6 carry no pin access, so they now keep nearly all their tracks.
+These adjustments are set just before global routing, so that the placer's routability model keeps the platform's flat 25%. The register-file region's west edge is the most crowded line of the block, because its flops pile up against it on the side of the complex lanes. Up to run r4 the power grid's M5 straps at x = 141.8 to 142.1 um, with their via stacks from M2, ran along it too. With 15% held back on M4 and 10% on M6, run r3 ended global routing with 46 horizontal overflow there. M4 and M6 carry no pin access, so they now keep nearly all their tracks.
 
 Scan
 ----

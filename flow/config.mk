@@ -91,8 +91,11 @@ export PRE_FINAL_REPORT_TCL = $(AEC_ROOT)/flow/final_pre.tcl
 # few percent, and stay as the platform sets them.
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
-# Hold: the global-route estimate read fast-corner hold up to 18.8 ps optimistic against the
-# extracted routes of run r3 (runs/rc-1.rst), so hold is repaired with 20 ps in hand.
-export HOLD_SLACK_MARGIN = 20
+# Hold: the global-route estimate read fast-corner hold 7.5 ps optimistic at the median and up to
+# 18.8 ps on register-file scan paths against the extracted routes of run r3 (runs/rc-1.rst). A
+# margin of 20 ps doubled the hold buffers after the tree (13,972 against 6,039 in run r4) and
+# crowded the register-file region until global routing overflowed (run r5a), so the flow keeps
+# 10 ps and the ECO stage repairs hold with sign-off's parasitics.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

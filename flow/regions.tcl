@@ -2,7 +2,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set density 0.55
+# Density 0.45: the flops pile up against the west edge, so that edge sets the crossing density
+# of the nets that leave the region westward. At 0.55 and 32.2 um width the edge was 52.6 um long
+# and global routing overflowed along it (run r5a); at 0.45 it is as long as in run r4 (63.5 um).
+set density 0.45
 
 set regfile_flops {}
 set flop_area 0.0
