@@ -35,6 +35,10 @@ early: flow-ci
 # stage now routes the whole block again from its guides and has not yet been run to the end, so
 # the routed block of the flow is the default.
 SIGNOFF_VARIANT ?= base
+# ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all,
+# the default, removes every wire and routes the block again from its guides
+ECO_WIRES ?= all
+export AEC_ECO_WIRES = $(ECO_WIRES)
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 SIGNOFF_DB = build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.odb

@@ -253,12 +253,26 @@ foreach net $moved_clock_pins {
 }
 utl::info FLW 951 "ECO added $added cells, resized or moved $changed, on [dict size $touched] nets"
 
-# The router routes every net again from its guide, whether or not it has wires, and an old wire
-# that it keeps conflicts with the new ones. With only the touched nets' wires removed, run r3-eco
-# still had 1,310 violations after nine rounds. Every signal and clock wire is therefore removed,
-# and the guides, new for the touched nets, lead a full detailed route.
+# AEC_ECO_WIRES = all (the default): the router routes every net again from its guide, whether or
+# not it has wires, and an old wire that it keeps conflicts with the new ones. With only the touched
+# nets' wires removed, run r3-eco, which touched hundreds of cells, still had 1,310 violations after
+# nine rounds. Every signal and clock wire is then removed, and the guides, new for the touched
+# nets, lead a full detailed route. AEC_ECO_WIRES = touched removes only the touched nets' wires,
+# for an ECO of a few tens of cells.
+set wires_mode all
+if {[info exists ::env(AEC_ECO_WIRES)] && $::env(AEC_ECO_WIRES) ne ""} {
+  set wires_mode $::env(AEC_ECO_WIRES)
+}
+if {$wires_mode ni {all touched}} {
+  utl::error FLW 958 "AEC_ECO_WIRES is $wires_mode, not all or touched"
+}
 set removed 0
-foreach net [$block getNets] {
+if {$wires_mode eq "all"} {
+  set nets [$block getNets]
+} else {
+  set nets [dict values $touched]
+}
+foreach net $nets {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
@@ -268,7 +282,7 @@ foreach net [$block getNets] {
     incr removed
   }
 }
-utl::info FLW 957 "wires of $removed nets removed for the detailed route"
+utl::info FLW 957 "wires of $removed nets removed for the detailed route ($wires_mode)"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1
