@@ -12,7 +12,7 @@ Status
 
 The design is not signed off. The last whole sign-off in both modes and at every corner is that of run r3 (flow of commit 83c41ba, RTL of commit fe53380, `runs/full-2.rst`): SIGNOFF FAIL with 25 checks passed and 3 failed (setup at SS, hold at FF, data slew and the slew at one clock pin), and SIGNOFF OPEN with `signoff/pending`. The table below gives its figures.
 
-Since r3, each of its misses was traced to a cause and a fix went into the flow or the RTL (`runs/rc-1.rst`, `runs/full-3.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, and the ECO stage routes the whole block again from its guides. The outline is fixed at the freeze figures. Run r4, from commit a613e32, had routed globally without overflow and was at 3 detailed-routing violations after 42 rounds when these files were written, so none of these fixes has yet been judged by sign-off.
+Since r3, each of its misses was traced to a cause and a fix went into the flow, the floorplan or the RTL (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, the register-file region's west edge, where its flops pile up, no longer lies on a column of power straps, and the ECO stage can route the whole block again from its guides or only the nets it touched. The outline is fixed at the freeze figures. Run r5, from commit 54b1d63, routed globally without overflow, with +11.0 ps of setup and -19.3 ps of hold on the global-route estimate, and its detailed routing had come down from 34,600 violations to 864 after 18 rounds (350 after round 17) when these files were written. None of these fixes has yet been judged by sign-off.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,11 +45,11 @@ The cell count is about twice the estimate at either lane count (`runs/synth-1.r
 Open items
 ----------
 
-- Run r4 is not yet routed and signed off. Its first global route (r4a) kept 22 overflow on the power straps' column at the register-file region's west edge; with M4 at 0.0 (r4) detailed routing stalled on that column at 1,588 violations after 13 rounds; with M4 at 0.05 and M6 at 0.0 (the committed setting, run r4c) global routing ended clean, and detailed routing was down to 3 violations after 42 rounds, all on that column, and still running when these files were written (`runs/full-3.rst`).
+- Run r5 is not yet routed and signed off. Its detailed routing converges slowly (34,600 violations after the first round, 1,090 after round 10, 350 after round 17, 864 after round 18, four to eight minutes a round, `runs/full-4.rst`). Run r4c, with the region's edge on the strap column, had come down to 3 violations after 42 rounds, where it stalled (`runs/full-3.rst`).
+- Hold after global routing in r5: the feature unit's scan paths read about 60 ps worse once the clock nets have global routes than after the tree, and the repair left -19.3 ps at `u_feature.mic[3][13]` on the estimate (RSZ-0064). The clock tree's estimate on M5 is the suspect and was not examined.
 - Setup at SS, hold at FF, data slew and one clock pin's slew stand in `signoff/pending` with r3's figures. Their fixes (`runs/rc-1.rst`, `runs/full-3.rst`) are not yet judged.
-- The ECO stage on the routed block now routes the whole block again from its guides, and has not been run to the end in that form. The earlier form kept the unchanged wires and stalled at 1,310 violations (run r3-eco).
+- The ECO stage on the routed block has not been run to the end in either of its forms: routing the whole block again from its guides (`ECO_WIRES=all`, the default), or only the touched nets (`ECO_WIRES=touched`), the form that stalled at 1,310 violations when it touched hundreds of cells (run r3-eco).
 - The global-route estimate reads the register-file reads 64 to 95 ps optimistic at SS against the extraction, and no layer setting corrects it (`runs/rc-1.rst`). The flow's setup margin of 10 ps does not cover that, so those paths rest on the RTL change and the ECO stage.
-- The register-file region's west edge lies on a column of M3 and M5 power straps, which takes horizontal tracks on M2 and M4 and is the one congested line of the block. Moving the straps or the region's edge needs a new floorplan and was not tried.
 - DRC ran on 101 of the die's 504 windows, as sign-off draws them, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
 - The hand-off views and their Liberty check were built and passed on r3's database only (`runs/handoff.rst`), with one port budget miss there (`s_axis_tvalid`, 13.2 ps at SS). No release has been made.
 
@@ -102,7 +102,7 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the extra bench that probes the complex lanes' clock gate), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. A clean checkout passed its parts on this machine: the model tests and the sign-off functions (design, bench, coverage, mutants) at commit 24baad9 in 214 s, and the placement, the floorplan check and the early sign-off at commit a613e32 in 693 s.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the extra bench that probes the complex lanes' clock gate), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. A clean checkout passed it on this machine with an empty HOME at commit dc7290d in 735 s (`.ci/run`); the commits after it change the region's density, the hold margin, the ECO stage and documents.
 
 Sign-off and the project's own checks
 -------------------------------------
