@@ -30,7 +30,7 @@ The eight macros stand in one row along the south core edge (``flow/macros.tcl``
 Register-file region
 --------------------
 
-The flops of ``u_regfile`` are placed in an inclusive region over W2 and its channel, between the complex lanes to the west and the GRU lanes to the east (``flow/regions.tcl``). The region reaches from W2's channel on the east westward past W2's edge to the middle between two columns of the power grid's M5 straps, and is as tall as twice the flop area at 45% density needs, since the read and write multiplexers are about as large as the flops. Its flops pile up against its west edge, on the side of the complex lanes. Up to run r4 that edge was W2's own (x = 141.9 um, 26.7 x 63.5 um for 1,280 flops of 467 um2), which lay on the strap pair at x = 141.8 to 142.1 um, and detailed routing stalled along it (``runs/full-3.rst``). From run r5 the edge stands at x = 136.4 um, 5.4 um from the straps on either side. About two nets a flop cross that edge, one from its output into the first stage of the read multiplexers and one from the write multiplexers into its D pin, so the edge's length sets their density: at 55% the wider region was 52.6 um tall and global routing overflowed along the edge (run r5a), and at 45% it is 64.3 um tall, as long as before (``runs/full-4.rst``). The register file's paths are reported as the path group ``regfile`` (``constraints/groups.sdc``).
+The flops of ``u_regfile`` and its read and write multiplexers are placed in an inclusive region over W2 and its channel, between the complex lanes to the west and the GRU lanes to the east (``flow/regions.tcl``). The region reaches from W2's channel on the east westward past W2's edge to the middle between two columns of the power grid's M5 straps, and is as tall as twice the flop area at 45% density needs, since the read and write multiplexers are about as large as the flops. Its flops pile up against its west edge, on the side of the complex lanes. Up to run r4 that edge was W2's own (x = 141.9 um, 26.7 x 63.5 um for 1,280 flops of 467 um2), which lay on the strap pair at x = 141.8 to 142.1 um, and detailed routing stalled along it (``runs/full-3.rst``). From run r5 the edge stands at x = 136.4 um, 5.4 um from the straps on either side. About two nets a flop cross that edge, one from its output into the first stage of the read multiplexers and one from the write multiplexers into its D pin, so the edge's length sets their density: at 55% the wider region was 52.6 um tall and global routing overflowed along the edge (run r5a), and at 45% it is 64.3 um tall, as long as before (``runs/full-4.rst``). Global routing still overflowed along it for 30 rounds in run r5. From run r6 the multiplexers join the region's group, found by their connections, since flat synthesis names them anonymously: the gate that drives only a flop's D pin, and, from the flops' outputs forward, each gate that takes at least half its inputs from the group, up to the next register (4,031 gates of 376 um2). The nets through the west edge fell from 2,540 to 1,148, and global routing was clean after 2 rounds. The register file's paths are reported as the path group ``regfile`` (``constraints/groups.sdc``).
 
 Pins
 ----

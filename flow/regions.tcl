@@ -64,3 +64,79 @@ foreach inst $regfile_flops {
 }
 utl::info FLW 933 [format "register file region %.1f x %.1f um at x = %.2f um for %d flops of %.0f um2" \
   [expr {$right - $left}] [expr {$top - $bottom}] $left [llength $regfile_flops] $flop_area]
+
+# The read and write multiplexers join the group, found by their connections: the gate that drives
+# only a flop's D pin, and, from the flops' outputs forward, each gate that takes at least half its
+# inputs from the group, up to the next register. With the multiplexers outside the region about two
+# nets a flop crossed its west edge (2,540 nets in run r5), and global routing overflowed along it
+# for 30 rounds; with them inside, 1,148 nets cross it and global routing was clean after 2 rounds
+# (run r6, runs/full-4.rst).
+set members [dict create]
+foreach inst $regfile_flops {
+  dict set members [$inst getName] 1
+}
+set logic {}
+proc regfile_gate {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isSequential] && ![$master isBlock] && [$master getType] eq "CORE"}]
+}
+# write side
+foreach inst $regfile_flops {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regfile_gate $driver] && ![dict exists $members [$driver getName]]} {
+      dict set members [$driver getName] 1
+      lappend logic $driver
+    }
+  }
+}
+# read side, forward from the flops to a fixed point
+set front $regfile_flops
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    foreach out [$inst getITerms] {
+      set net [$out getNet]
+      if {![$out isOutputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regfile_gate $sink] || [dict exists $members [$sink getName]]} {
+          continue
+        }
+        set inputs 0
+        set inside 0
+        foreach pin [$sink getITerms] {
+          if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+            continue
+          }
+          incr inputs
+          foreach source [[$pin getNet] getITerms] {
+            if {[$source isOutputSignal] && [dict exists $members [[$source getInst] getName]]} {
+              incr inside
+            }
+          }
+        }
+        if {2 * $inside >= $inputs} {
+          dict set members [$sink getName] 1
+          lappend logic $sink
+          lappend next $sink
+        }
+      }
+    }
+  }
+  set front $next
+}
+set logic_area 0.0
+foreach inst $logic {
+  $group addInst $inst
+  set master [$inst getMaster]
+  set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+utl::info FLW 934 [format "%d multiplexer gates of %.0f um2 join the register file region" \
+  [llength $logic] $logic_area]

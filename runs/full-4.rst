@@ -54,3 +54,83 @@ Run r5
      - -19.3 (u_feature.mic[3][13], 29.3 ps short of the 10 ps margin)
 
 The hold repair after global routing began at 1,314 endpoints, worst -69.4 ps with the margin (``u_feature.mic[3][13]`` SI) and TNS -17.9 ns, where the repair after the tree had left every endpoint at +10.0 ps with placement parasitics. It took 25 minutes and ended with RSZ-0064 at -29.3 ps against the margin and TNS -0.26 ns. The feature unit's scan paths thus read 60 ps worse in hold once the clock nets have global routes, and the tree's estimate on M5 is the suspect; it was not examined further in this run.
+
+Global routing's overflow during its extra rounds shows where the pressure is. Every gcell that the reports after rounds 5, 10 and 20 list lies in x = 130 to 140 um, that is on the region's new west edge, and all are horizontal congestion (208 after round 5, 122 after round 10, 58 after round 20, 1 after round 25, none after round 30)::
+
+    violation type: Horizontal congestion
+        comment: capacity:21 usage:22 overflow:1
+        bbox = (136.2300, 150.4800) - (136.8000, 151.0500) on Layer -
+
+Moving the edge off the straps therefore moved the crowding with it: the edge is crowded because about 2,000 nets cross it, not only because of the straps.
+
+Hold after global routing
+-------------------------
+
+The worst hold path of the feature unit, timed at FF on the tree's database (placement parasitics, the platform's wire values) and on the global-route database (global-route parasitics), with a script of the session run through the flow's ``run`` target::
+
+    after the tree                                  after global routing
+    launch clkbuf_leaf_378_core_clk_regs  307.6 ps  273.8 ps
+    capture clkbuf_0_core_clk             70.1 ps   103.3 ps (stage delay)
+    capture clkbuf_3_1_0_feature_clk      24.5 ps   56.6 ps (stage delay, 9.8 fF)
+    capture clock at the flop             337.9 ps  373.0 ps
+    slack                                 +1.9 ps   -28.1 ps (with three hold buffers added)
+
+The launch clock arrives 34 ps earlier and the capture clock 35 ps later once the clock nets have global routes. The guide of ``clknet_3_1_0_feature_clk`` has 7 of its 13 segments on M4 and 3 on M5: the tree is built and repaired with clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), while the global router puts them on M4 to M7 (``MIN_CLK_ROUTING_LAYER = M4``), and the estimate after global routing takes each segment's own layer. The fix is to make the two agree: clocks on M5 and above, or the tree's estimate on the layers that the clocks get. Neither was tried in this session.
+
+Detailed routing
+----------------
+
+Violations after each round of detailed routing, r4c against r5::
+
+    r4c  34163 8130 7162 2386 1746 1225 1049 901 791 709 507 280 190 156 171 113 98 98 46 41 35 34 ...  3 after round 42
+    r5   34600 10026 8201 3164 2544 2275 1972 1700 1548 1362 1090 824 721 641 506 465 350 864 469 338 273
+
+Rounds took four minutes at first and eight from round 13, at 2.6 to 3 threads' worth of CPU on 12, with 34 to 41 GB of memory. At that rate r5 would not have reached the end of routing, fill, sign-off and the hand-off views within the session, so it was stopped after round 21 at 273 violations. The detailed router writes no report of its violations' places before it ends, so their places in r5 are not known; r4c's all lay on the region's west edge.
+
+What follows
+------------
+
+About two nets a flop cross the region's west edge because the region holds only the flops, while the read and write multiplexers lie outside it. With the multiplexers inside, the nets through the edge would be the read ports' outputs and the write ports' data and enables, a few hundred in place of about 2,000. Flat synthesis names the multiplexers' gates anonymously, so either the register file is kept as a hierarchy of its own through synthesis, or the region's group takes the multiplexers by their connections to the flops (a count on r4's floorplan: 1,280 write-side gates that drive only a flop's D pin, 1,977 first-stage read gates). Either changes synthesis or the floorplan, and rebuilds from there.
+
+Run r6: the multiplexers in the region
+--------------------------------------
+
+``flow/regions.tcl`` now adds the multiplexers to the region's group by their connections: the gate that drives only a flop's D pin, and, from the flops' outputs forward, each gate that takes at least half its inputs from the group, up to the next register. On the synthesized netlist of r5 that is 4,031 gates of 376 um2, beside the 1,280 flops of 467 um2, in the same 32.2 x 64.3 um region (41% of its area)::
+
+    [INFO FLW-0933] register file region 32.2 x 64.3 um at x = 136.38 um for 1280 flops of 467 um2
+    [INFO FLW-0934] 4031 multiplexer gates of 376 um2 join the register file region
+
+Run r6 took r5's synthesis from floorplan to global routing with that change (variant ``r6``, 12 threads). Nets with pins both inside the region and west of its edge, on the placed databases: 2,540 in r5, 1,148 in r6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r5
+     - r6
+   * - Slew repair after placement
+     - 1,661 buffers in 287 nets
+     - 977 buffers in 40 nets
+   * - Hold buffers after the tree
+     - 6,803
+     - 5,883
+   * - Setup after the tree, placement parasitics (ps)
+     - +15.6
+     - +11.2
+   * - Global route: extra rounds to 0 overflow, time
+     - 30, 763 s
+     - 2, 14 s
+   * - Global route usage, wire length
+     - 25.18%, 1,165,514 um
+     - 19.61%, 933,021 um
+   * - Slew repair after global routing
+     - 850 buffers in 395 nets, 406 s
+     - 23 buffers in 14 nets, 22 s
+   * - Setup after global route, estimate (ps)
+     - +11.0
+     - +13.9
+   * - Hold after global route
+     - 1,314 endpoints to repair, 25 minutes, -19.3 ps left
+     - 242 endpoints, 248 buffers, 65 s, all met with the 10 ps margin
+
+The hold paths of the feature unit that the clock's global routes had spoilt in r5 are gone with the congestion: with the region's edge clear, the clock nets no longer detour through it.
