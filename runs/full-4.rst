@@ -133,4 +133,4 @@ Run r6 took r5's synthesis from floorplan to global routing with that change (va
      - 1,314 endpoints to repair, 25 minutes, -19.3 ps left
      - 242 endpoints, 248 buffers, 65 s, all met with the 10 ps margin
 
-The hold paths of the feature unit that the clock's global routes had spoilt in r5 are gone with the congestion: with the region's edge clear, the clock nets no longer detour through it.
+The feature unit's hold misses after global routing did not recur in r6. Whether its clock nets now take other layers or shorter routes was not examined, so the clock estimate on M5 against the global routes stays an open question.

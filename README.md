@@ -12,7 +12,7 @@ Status
 
 The design is not signed off. The last whole sign-off in both modes and at every corner is that of run r3 (flow of commit 83c41ba, RTL of commit fe53380, `runs/full-2.rst`): SIGNOFF FAIL with 25 checks passed and 3 failed (setup at SS, hold at FF, data slew and the slew at one clock pin), and SIGNOFF OPEN with `signoff/pending`. The table below gives its figures.
 
-Since r3, each of its misses was traced to a cause and a fix went into the flow, the floorplan or the RTL (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, the register-file region's west edge, where its flops pile up, no longer lies on a column of power straps, and the ECO stage can route the whole block again from its guides or only the nets it touched. The outline is fixed at the freeze figures. Run r5, from commit 54b1d63, routed globally without overflow, with +11.0 ps of setup and -19.3 ps of hold on the global-route estimate, and its detailed routing had come down from 34,600 violations to 864 after 18 rounds (350 after round 17) when these files were written. None of these fixes has yet been judged by sign-off.
+Since r3, each of its misses was traced to a cause and a fix went into the flow, the floorplan or the RTL (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, the register-file region's west edge, where its flops pile up, no longer lies on a column of power straps, and the ECO stage can route the whole block again from its guides or only the nets it touched. The outline is fixed at the freeze figures. Run r5, from commit 54b1d63, routed globally without overflow, with +11.0 ps of setup and -19.3 ps of hold on the global-route estimate; its detailed routing came down from 34,600 violations to 273 after 21 rounds at up to eight minutes a round and was stopped there, since it could not have reached sign-off within the session. None of these fixes has yet been judged by sign-off.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,8 +45,8 @@ The cell count is about twice the estimate at either lane count (`runs/synth-1.r
 Open items
 ----------
 
-- Run r5 is not yet routed and signed off. Its detailed routing converges slowly (34,600 violations after the first round, 1,090 after round 10, 350 after round 17, 864 after round 18, four to eight minutes a round, `runs/full-4.rst`). Run r4c, with the region's edge on the strap column, had come down to 3 violations after 42 rounds, where it stalled (`runs/full-3.rst`).
-- Hold after global routing in r5: the feature unit's scan paths read about 60 ps worse once the clock nets have global routes than after the tree, and the repair left -19.3 ps at `u_feature.mic[3][13]` on the estimate (RSZ-0064). The clock tree's estimate on M5 is the suspect and was not examined.
+- Routing convergence. No routed database exists after r3. In r5 the global router's overflow lay entirely on the register-file region's new west edge (x = 130 to 140 um), as in r4 on the old one, and detailed routing was at 273 violations after 21 rounds when stopped (`runs/full-4.rst`). About 2,000 nets cross that edge, two a flop, because the region holds only the flops and the read and write multiplexers lie outside it. The fix that follows is to bring the multiplexers into the region (the register file kept as a hierarchy through synthesis, or the group taking them by their connections), so that only the ports' data and enables cross; it changes synthesis or the floorplan and was not tried.
+- Clock estimate against global routes. The tree is built and repaired with clock wires estimated on M5, while the global router puts them on M4 to M7. On the feature unit's worst hold path the capture clock arrived 35 ps later and the launch clock 34 ps earlier after global routing than after the tree (`runs/full-4.rst`), and the repair after global routing left -19.3 ps on the estimate (RSZ-0064). Clocks on M5 and above, or an estimate on the layers they get, would make the two agree; not tried.
 - Setup at SS, hold at FF, data slew and one clock pin's slew stand in `signoff/pending` with r3's figures. Their fixes (`runs/rc-1.rst`, `runs/full-3.rst`) are not yet judged.
 - The ECO stage on the routed block has not been run to the end in either of its forms: routing the whole block again from its guides (`ECO_WIRES=all`, the default), or only the touched nets (`ECO_WIRES=touched`), the form that stalled at 1,310 violations when it touched hundreds of cells (run r3-eco).
 - The global-route estimate reads the register-file reads 64 to 95 ps optimistic at SS against the extraction, and no layer setting corrects it (`runs/rc-1.rst`). The flow's setup margin of 10 ps does not cover that, so those paths rest on the RTL change and the ECO stage.
