@@ -134,3 +134,50 @@ Run r6 took r5's synthesis from floorplan to global routing with that change (va
      - 242 endpoints, 248 buffers, 65 s, all met with the 10 ps margin
 
 The feature unit's hold misses after global routing did not recur in r6. Whether its clock nets now take other layers or shorter routes was not examined, so the clock estimate on M5 against the global routes stays an open question.
+
+Detailed routing of r6 went to no violation after round 7, in 23.9 minutes on 12 threads (9.7 threads' worth of CPU, 38.3 GB)::
+
+    r6   27231 3920 2654 177 29 13 13 0
+
+The stages were run through the flow's own targets in variant ``r6`` (``finish``), with the region's new rule behind a switch that commit e38a36c then made the rule; the committed ``flow/regions.tcl`` gives the same group (4,031 gates, checked on r6's floorplan database). ``make signoff`` of a clean checkout runs the same stages in variant ``base`` and was not itself run in this session.
+
+Sign-off of r6
+--------------
+
+``signoff run signoff/aec.toml -D variant=r6 -j 8 --record`` (commit 0b67158's sign-off files, 12.5 minutes)::
+
+    OPEN  slack        36 of 39 items passed, 196 s
+    FAIL  electrical   11 of 17 items passed, 195 s
+    FAIL  clocks       16 of 18 items passed, 491 s
+    SIGNOFF FAIL aec (not signed off): 25 passed; failed: clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``clocks`` and ``electrical`` failures are in part rows of ``signoff/pending`` from r3 under which nothing fails any more (clock slew at TT, data slew at TT and FF); those rows were removed. What misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r3
+     - r6
+   * - setup/func/SS
+     - -83.7 ps, 83 endpoints, TNS -3,856 ps
+     - -23.8 ps, 9 endpoints, TNS -103.2 ps
+   * - hold/func/FF and hold/shift/FF
+     - -5.5 ps, 10 endpoints, TNS -17.0 ps
+     - -0.7 ps, 1 endpoint
+   * - slew/func/SS and slew/shift/SS
+     - 307 pins, worst 413.7 ps
+     - 2 pins, worst 348.9 ps
+   * - slew at TT and FF
+     - 81 and 78 pins
+     - none
+   * - clock slew at TT
+     - 95.2 ps
+     - 40.6 ps
+   * - register-file group at SS
+     - +15.7 ps
+     - +248.2 ps
+
+The worst setup path is no longer a register-file read: ``u_seq.count[2]`` to ``u_stream_out.beat_data[93]``, through the count decode, a BUFx3 with 24 loads and an AO32 of 161 ps. The hold miss is one scan shift path, ``u_stream_out.beat_data[17]`` to the SI pin of ``u_feature.normal_band[2]``; the slew misses are at ``u_wbuf2.wdata_pin[78]`` (348.9 ps) and ``_165048_/Y`` (344.4 ps). All other checks pass: routing, DRC (258 rules), LVS, IR drop (2.51% VDD, 2.28% VSS), port skew (26.5 ps at SS), clock slew (40.6 ps at TT), power (72.9 mW at TT on the workload), the goals with the die area, bench, coverage, mutants, gate-level simulation and equivalence.
+
+The project's own checks on the same database (``make -k -j4 own-checks SIGNOFF_VARIANT=r6``): ``check-layout`` passes (SLVT 19.5%, outline as frozen, register-file group +248.2 ps), ``scan-shift`` passes (16 chains, 14,103 flops, 128 bits through each), ``reset-x`` passes.

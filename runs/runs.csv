@@ -24,3 +24,4 @@ r4b,b9ec5c9,global route,,,,,not run,,,,,region adjustment on M2 to M4 along the
 r4c,b9ec5c9,detailed route,10.3,,-14.6,0,3,,,,,GRT M2 0.35 M4 0.05 M6 0.0 (commit a613e32); GRT estimate WNS and hold; DRT at 3 violations after 42 rounds and still running when recorded; runs/full-3.rst
 r5a,b9ec5c9,global route,,,,66,not run,,,,,region edge off the strap column at x = 136.4 um with 55% density (52.6 um tall); hold margin 20 ps; 13972 hold buffers after the tree; 66 gcells over capacity on the new west edge after 25 rounds; stopped; runs/full-4.rst
 r5,b9ec5c9,detailed route,11.0,,-19.3,0,273,,,,,region 32.2 x 64.3 um at 45% (commit 54b1d63); hold margin 10 ps; GRT estimate WNS and hold; DRT stopped after 21 rounds at 273 violations (eight minutes a round); no routed database; runs/full-4.rst
+r6,b9ec5c9,sign-off after detailed route,-23.8,-103.2,-0.7,0,0,121251,15956.4,57.4,19.5,r5's synthesis; read and write multiplexers in the register-file region (commit e38a36c); GRT clean after 2 rounds; DRT clean after 7 rounds in 23.9 min; SIGNOFF FAIL (slack; clocks and electrical with stale pending rows); runs/full-4.rst

@@ -5,39 +5,39 @@ Shipki-AEC is the acoustic echo canceller of a conferencing media processor: a f
 
 ![routed layout](runs/route.png)
 
-The routed block of run r3: the macro row along the south edge, the register-file region (black) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey.
+The routed block of run r6: the macro row along the south edge, the register-file region (black flops, with its multiplexers in grey) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey.
 
 Status
 ------
 
-The design is not signed off. The last whole sign-off in both modes and at every corner is that of run r3 (flow of commit 83c41ba, RTL of commit fe53380, `runs/full-2.rst`): SIGNOFF FAIL with 25 checks passed and 3 failed (setup at SS, hold at FF, data slew and the slew at one clock pin), and SIGNOFF OPEN with `signoff/pending`. The table below gives its figures.
+The design is not signed off. The last whole sign-off in both modes and at every corner is that of run r6 (commit e38a36c, RTL of commit b9ec5c9, flow from synthesis on 12 threads, `runs/full-4.rst`): SIGNOFF FAIL with 25 checks passed, and three left: setup at SS misses by 23.8 ps on 9 endpoints, hold at FF by 0.7 ps on one scan path, and two pins are over the slew limit at SS. The `clocks` and `electrical` checks failed in that run also because `signoff/pending` still held rows of run r3 (clock slew, and data slew at TT and FF) that no longer miss; those rows are removed and the three misses stand there with r6's figures. Routing, DRC, LVS, IR drop, clock slew, port skew, power, coverage, mutants and the die-area goal all pass. The table below gives r6's figures; the own checks ran on the same database.
 
-Since r3, each of its misses was traced to a cause and a fix went into the flow, the floorplan or the RTL (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, the register-file region's west edge, where its flops pile up, no longer lies on a column of power straps, and the ECO stage can route the whole block again from its guides or only the nets it touched. The outline is fixed at the freeze figures. Run r5, from commit 54b1d63, routed globally without overflow, with +11.0 ps of setup and -19.3 ps of hold on the global-route estimate; its detailed routing came down from 34,600 violations to 273 after 21 rounds at up to eight minutes a round and was stopped there, since it could not have reached sign-off within the session. None of these fixes has yet been judged by sign-off.
+Since r3 (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, and the register-file region, whose west edge had been the one congested line of the block, takes its read and write multiplexers in with its flops, off the power straps' column. With that, global routing was clean after 2 rounds in place of 30 and detailed routing after 7 rounds (24 minutes) in place of not converging.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload` (sign-off `bench`) |
-| Idle latency | at most 2,400 cycles | 2,264 cycles | bench `idle` |
-| Bench runs | all pass | 15 of 15 items | sign-off `bench`, `make test` at a613e32 |
-| Line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off `coverage`, `make test` at a613e32 |
-| Mutants | 85% of all, 70% of control | 27 of 30 and 20 of 20 (28 of 30 with the extra bench) | sign-off `mutants`, `make test` at a613e32; `runs/mutants.rst` |
-| RTL against netlist | equal next states | passes | sign-off `rtl`, r3 |
-| Setup, core_clk at 943 ps | met at SS | -83.7 ps, 83 endpoints, TNS -3,856 ps (func, SS); met at TT and FF and in shift | r3 |
-| Hold | met at FF | -5.5 ps, 10 endpoints, TNS -17.0 ps (both modes, FF) | r3 |
-| Data slew | at most 320 ps | 307 pins over at SS, worst 413.7 ps | r3 |
-| Clock slew | at most 60 ps at TT | 95.2 ps at one of 14,094 clock pins | r3 |
-| Port skew | 5% of the period (47.2 ps) | 39.7 ps at SS | r3 |
-| Register-file group | own path group, one cycle | +15.7 ps at SS | r3 |
-| Routing | signals on M7 and below, no violation | 0 violations, 958,596 um | r3 |
-| DRC | no violation | 0 in 101 of 504 windows | r3 |
-| LVS | clean | passes | r3 |
-| Static IR drop | 3% per rail | 2.51% VDD, 2.18% VSS | r3 |
-| Power | reported | 74.0 mW at TT on the workload, 33.0 mW of it the SRAMs' | r3 |
-| Die area | at most 47,403.2 um2 (frozen outline) | 47,403.2 um2 | r3; fixed in `flow/config.mk` since |
-| Cells | about 54,000 (estimate) | 115,964 at synthesis, 126,839 placed | r3; `runs/synth-1.rst` |
-| SLVT share | at most 25% of cells | 18.8% | r3, `make check-layout` |
-| Scan | 16 chains, shift through each | 14,090 flops, 128 bits through each chain | r3, `make scan-shift` |
-| Scan-in multicycle | no capture from `scan_in` in function | all flops alike, every SE pin 0 | r3, `make scan-hold` |
+| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload`, r6 |
+| Idle latency | at most 2,400 cycles | 2,264 cycles | bench `idle`, r6 |
+| Bench runs | all pass | 15 of 15 items | sign-off `bench`, r6 |
+| Line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off `coverage`, r6 |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) and 100% | sign-off `mutants`, r6; `runs/mutants.rst` |
+| RTL against netlist | equal next states | passes | sign-off `rtl` and `equiv`, r6 |
+| Setup, core_clk at 943 ps | met at SS | -23.8 ps, 9 endpoints, TNS -103.2 ps (func, SS); +157.5 ps TT, +216.3 ps FF; shift +654.8 ps SS | r6 |
+| Hold | met at FF | -0.7 ps, 1 endpoint (func and shift, FF); +17.6 ps SS, +9.1 ps TT | r6 |
+| Data slew | at most 320 ps | 2 pins over at SS, worst 348.9 ps; none at TT and FF | r6 |
+| Clock slew | at most 60 ps at TT | 40.6 ps | r6 |
+| Port skew | 5% of the period (47.2 ps) | 26.5 ps at SS | r6 |
+| Register-file group | own path group, one cycle | +248.2 ps at SS | r6, `make check-layout` |
+| Routing | signals on M7 and below, no violation | 0 violations, 743,551 um, 1,167,751 vias | r6 |
+| DRC | no violation | passes (258 rules) | r6 |
+| LVS | clean | passes | r6 |
+| Static IR drop | 3% per rail | 2.51% VDD, 2.28% VSS | r6 |
+| Power | reported | 72.9 mW at TT on the workload, 33.0 mW of it the SRAMs', 1.3 mW leakage | r6 |
+| Die area | at most 47,403.2 um2 (frozen outline) | 47,403.2 um2 | r6 |
+| Cells | about 54,000 (estimate) | 112,841 at synthesis, 121,251 placed (107,338 logic cells, ceiling 162,000) | r6; `runs/synth-1.rst` |
+| SLVT share | at most 25% of cells | 19.5% | r6, `make check-layout` |
+| Scan | 16 chains, shift through each | 14,103 flops, 128 bits through each chain | r6, `make scan-shift` |
+| Scan-in multicycle | no capture from `scan_in` in function | see Open items | `make scan-hold` |
 | Reset | no unknown control output | 1,232 core_clk and 468 fab_clk cycles, three reset orders | `make reset-x` |
 
 The cell count is about twice the estimate at either lane count (`runs/synth-1.rst`). `LANES` stays at 2, because one lane misses the sustained bound.
@@ -45,13 +45,15 @@ The cell count is about twice the estimate at either lane count (`runs/synth-1.r
 Open items
 ----------
 
-- Routing convergence. No routed database exists after r3. In r5 the global router's overflow lay entirely on the register-file region's new west edge (x = 130 to 140 um), as in r4 on the old one, and detailed routing was at 273 violations after 21 rounds when stopped (`runs/full-4.rst`). About 2,000 nets cross that edge, two a flop, because the region holds only the flops and the read and write multiplexers lie outside it. The fix that follows is to bring the multiplexers into the region (the register file kept as a hierarchy through synthesis, or the group taking them by their connections), so that only the ports' data and enables cross; it changes synthesis or the floorplan and was not tried.
-- Clock estimate against global routes. The tree is built and repaired with clock wires estimated on M5, while the global router puts them on M4 to M7. On the feature unit's worst hold path the capture clock arrived 35 ps later and the launch clock 34 ps earlier after global routing than after the tree (`runs/full-4.rst`), and the repair after global routing left -19.3 ps on the estimate (RSZ-0064). Clocks on M5 and above, or an estimate on the layers they get, would make the two agree; not tried.
-- Setup at SS, hold at FF, data slew and one clock pin's slew stand in `signoff/pending` with r3's figures. Their fixes (`runs/rc-1.rst`, `runs/full-3.rst`) are not yet judged.
-- The ECO stage on the routed block has not been run to the end in either of its forms: routing the whole block again from its guides (`ECO_WIRES=all`, the default), or only the touched nets (`ECO_WIRES=touched`), the form that stalled at 1,310 violations when it touched hundreds of cells (run r3-eco).
-- The global-route estimate reads the register-file reads 64 to 95 ps optimistic at SS against the extraction, and no layer setting corrects it (`runs/rc-1.rst`). The flow's setup margin of 10 ps does not cover that, so those paths rest on the RTL change and the ECO stage.
-- DRC ran on 101 of the die's 504 windows, as sign-off draws them, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
-- The hand-off views and their Liberty check were built and passed on r3's database only (`runs/handoff.rst`), with one port budget miss there (`s_axis_tvalid`, 13.2 ps at SS). No release has been made.
+- Setup at SS: -23.8 ps on 9 endpoints (TNS -103.2 ps) in r6, from the sequencer's count decode into the output stream's beat multiplexer, whose select drives 24 loads behind one BUFx3. The flow's estimate after global routing read +13.9 ps.
+- Hold at FF: -0.7 ps on one scan shift path (`u_stream_out.beat_data[17]` to the SI pin of `u_feature.normal_band[2]`) in r6.
+- Data slew at SS: 2 pins over 320 ps in r6, worst 348.9 ps at the D pin of `u_wbuf2.wdata_pin[78]`.
+- These three are for the ECO stage with sign-off's parasitics (`ECO_WIRES=touched`, a few tens of cells), which has not yet been run to the end on a routed database; they stand in `signoff/pending` with r6's figures. The earlier form stalled at 1,310 violations when it touched hundreds of cells (run r3-eco).
+- The clock tree is built and repaired with clock wires estimated on M5, while the global router puts them on M4 to M7. In r5 that made the feature unit's hold paths about 60 ps worse after global routing than after the tree (`runs/full-4.rst`); in r6 the misses did not recur, and the cause was not examined further.
+- The global-route estimate read the register-file reads 64 to 95 ps optimistic in r3 (`runs/rc-1.rst`). In r6 the register-file group has +248.2 ps at sign-off, so it no longer binds; the comparison was not repeated on r6.
+- `make check-layout` reports the register-file region's members as "flops"; since r6 they are the 1,280 flops and 4,031 multiplexer gates (5,311 in all).
+- DRC ran on the windows that sign-off draws, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
+- The hand-off views are built from r6 (`make handoff SIGNOFF_VARIANT=r6`); see `runs/handoff.rst` and `doc/integration.rst` for what was built and checked. No release has been made, since the block is not signed off.
 
 RTL and outline
 ---------------
