@@ -3,7 +3,7 @@ Shipki-AEC integration notes
 
 The ``aec`` macro is the echo canceller of the media processor, and the chip places two instances of it. Each is a flat ASAP7 block with its own clock trees, power grid and scan chains. Records enter on a 128-bit AXI4-Stream port at the west edge and leave on one at the east edge, and configuration arrives over an AHB-Lite port at the north edge. ``make handoff`` builds the views below from the routed database and from the sign-off results on that database, and none of them is committed.
 
-The figures in this document come from run r3, the reference database, which is not signed off. Every figure that will change with the release run stands in the table of its topic named after the run.
+The figures in this document come from run r6, the reference database, which is not signed off because setup at SS misses by 23.8 ps on 9 endpoints, hold at FF misses by 0.7 ps on one scan shift path and two pins are over the slew limit at SS. Every figure that will change with the release run stands in the table of its topic named after the run.
 
 Views
 -----
@@ -79,7 +79,7 @@ The block is a rectangle of 275.616 by 171.990 um, fixed at RTL freeze, with its
 
 The pin placer sets the position of each pin along its edge from the placement, so the positions belong to the run.
 
-.. list-table:: Pin positions in run r3
+.. list-table:: Pin positions in run r6, pin centres
    :header-rows: 1
 
    * - Ports
@@ -87,16 +87,16 @@ The pin placer sets the position of each pin along its edge from the placement, 
      - Span (um)
    * - ``s_axis_*``
      - west
-     - y = 61.8 to 98.4
+     - y = 87.3 to 102.8
    * - ``m_axis_*``
      - east
-     - y = 111.8 to 130.8
+     - y = 103.1 to 122.1
    * - AHB-Lite, clocks, resets, ``scan_en``, ``test_mode``
      - north
-     - x = 256.1 to 274.8
+     - x = 183.4 to 274.8
    * - ``scan_in``, ``scan_out``
      - north
-     - x = 18.4 to 272.3
+     - x = 30.5 to 252.2
 
 Power
 -----
@@ -105,7 +105,7 @@ The block has one supply pair. Its supply pins are the full-height straps of the
 
 Sign-off analyses the block's static drop with each rail fed ideally at its 13 straps, so its figure is the drop from the block's pins to its cells. The drop of the top's grid up to those pins adds to it. The specification holds the block to 3% of the supply per rail, and the top must budget the block with that 3% rather than with the measured drop, so the top's own share for the block is the chip's allowance less 3%.
 
-.. list-table:: Power and drop in run r3
+.. list-table:: Power and drop in run r6
    :header-rows: 1
 
    * - Figure
@@ -115,17 +115,17 @@ Sign-off analyses the block's static drop with each rail fed ideally at its 13 s
      - 2.51% (17.6 mV)
      - TT, 0.70 V, the power below
    * - Static drop, VSS
-     - 2.18% (15.3 mV)
+     - 2.28% (16.0 mV)
      - TT, 0.70 V, the power below
    * - Power
-     - 74.0 mW, of it 33.0 mW in the SRAMs
+     - 72.9 mW, of it 33.0 mW in the SRAMs
      - TT, 0.70 V, 25 C, sustained workload of the testbench at 1.06 GHz, without glitch power
    * - Leakage
-     - 1.32 mW
+     - 1.31 mW
      - TT, 0.70 V, 25 C
    * - Leakage
-     - 2.87 mW, of it 1.03 mW in the SRAMs
-     - SS, 0.63 V, 100 C
+     - 2.84 mW, of it 1.03 mW in the SRAMs
+     - SS, 0.63 V, 100 C, from the timing model's session
 
 Clocks
 ------
@@ -155,7 +155,7 @@ The top must bring each clock to its pin. The block builds its own trees from th
 
 The port budgets count from the mean clock arrival at the block's registers. A top register that exchanges data with the block is therefore balanced with it when its clock arrives the mean arrival after the clock at the block's pin. In ``aec_func.sdc`` and ``aec_shift.sdc`` each budget is written as the budget plus the arrival at the register nearest the mean, its late arrival for setup and its early one for hold, as sign-off counts them.
 
-.. list-table:: Clock arrival in run r3, from the clock pin (ps)
+.. list-table:: Clock arrival in run r6, from the clock pin (ps)
    :header-rows: 1
 
    * - Clock
@@ -165,24 +165,26 @@ The port budgets count from the mean clock arrival at the block's registers. A t
      - Reference register, early and late
    * - ``core_clk``
      - SS
-     - 437.9
-     - 39.7
-     - 407.4 and 468.4
+     - 408.2
+     - 26.5
+     - 379.1 and 437.3
    * - ``core_clk``
      - FF
-     - 274.0
-     - 30.0
-     - 255.6 and 292.5
+     - 249.2
+     - 16.7
+     - 232.8 and 265.7
    * - ``fab_clk``
      - SS
-     - 66.6
-     - 1.1
-     - 61.2 and 72.2
+     - 76.5
+     - 2.7
+     - 70.2 and 82.8
    * - ``fab_clk``
      - FF
-     - 39.0
-     - 1.0
-     - 36.0 and 42.0
+     - 44.9
+     - 2.6
+     - 41.4 and 48.3
+
+The port registers above are those of function. In scan shift, where more of them are timed, the ``core_clk`` port registers lie at most 26.5 ps off the mean at SS and 21.3 ps at FF.
 
 Port budgets
 ------------
@@ -227,7 +229,7 @@ Each budget is the time left outside the block, as an input delay before the blo
 
 In scan shift every port has a budget of 1,100 ps on the clock of its domain. In function, ``scan_in`` is captured with a setup of two cycles, because ``scan_en`` is held low and no scan input is selected, and the scan outputs are not timed. The resets are asynchronous, so the top bounds its own part of their wire in the same way. The models give the resets' recovery arc but not their falling edge, which inside the block reaches logic under the ``set_max_delay`` alone.
 
-.. list-table:: Worst port slack in run r3, with the budgets above (ps)
+.. list-table:: Worst port slack in run r6, in function with the budgets above (ps)
    :header-rows: 1
 
    * - Ports
@@ -235,47 +237,47 @@ In scan shift every port has a budget of 1,100 ps on the clock of its domain. In
      - Hold at FF
      - Output hold at SS, output setup at FF (netlist only)
    * - ``s_axis_tdata``
-     - 191.5
-     - 15.2
+     - 286.7
+     - 3.7
      -
    * - ``s_axis_tvalid``
-     - -13.2
-     - 27.5
+     - 33.6
+     - 59.4
      -
    * - ``s_axis_tlast``
-     - 47.9
-     - 29.9
+     - 123.3
+     - 16.2
      -
    * - ``s_axis_tready``
-     - 67.9
-     - 90.3
-     - 169.3, 238.9
+     - 39.5
+     - 86.7
+     - 183.6, 284.0
    * - ``m_axis_tdata``
-     - 27.9
-     - 115.5
-     - 221.4, 180.5
+     - 49.7
+     - 52.7
+     - 114.6, 219.8
    * - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
-     - 53.4
-     - 115.1
-     - 218.2, 205.0
+     - 36.4
+     - 97.4
+     - 185.0, 234.8
    * - AHB-Lite inputs
-     - 866.6
-     - 9.2
+     - 925.7
+     - 8.3
      -
    * - AHB-Lite outputs
-     - 1,099.8
-     - 46.7
-     - 97.3, 1,212.2
+     - 1,072.1
+     - 47.6
+     - 100.2, 1,199.3
    * - ``scan_in``
-     - 424.8
-     - 18.8
+     - 516.9
+     - 12.9
      -
    * - ``core_rst_n``, ``fab_rst_n``
-     - 825.5
+     - 875.1
      -
      -
 
-``s_axis_tvalid`` misses its 380 ps budget at SS in run r3, on its paths to the fill address and data registers of the reference buffers. The sender must deliver it that much earlier until the release run meets the budget.
+Every port meets its budget in run r6. The smallest setup slack at an input is that of ``s_axis_tvalid``, 33.6 ps at SS on its paths to the fill data registers of the reference buffers, and at an output that of ``m_axis_tlast``, 36.4 ps at SS.
 
 Resets
 ------
@@ -308,25 +310,29 @@ The flops are muxed-D scan flops (``SDFHx*``) whose output QN drives the next fl
 
 In scan shift both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are held high. ``scan_en`` is also the test enable of the block's clock gates. While ``test_mode`` is high, the reset pins drive the domain resets directly, and each domain leaves test mode in reset. In function the top must hold ``scan_en`` and ``test_mode`` low, since the block's functional timing assumes both at 0.
 
-.. list-table:: Scan chains in run r3
+.. list-table:: Scan chains in run r6, 14,103 flops in all
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops in each
      - Shifted data
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
-     - ``core_clk``
-     - 930
-     - kept
-   * - 2, 4, 7, 9, 12
+   * - 0 to 10, 13
      - ``core_clk``
      - 931
      - inverted
+   * - 12
+     - ``core_clk``
+     - 941
+     - inverted
    * - 14
      - ``core_clk``
-     - 973
-     - inverted
+     - 932
+     - kept
+   * - 11
+     - ``core_clk``
+     - 966
+     - kept
    * - 15
      - ``fab_clk``
      - 92
