@@ -194,6 +194,16 @@ foreach inst [$block getInsts] {
 # routing layers and resources as in the flow's global route
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
+# a filled input (a second round on an ECO's result) also loses the decaps that fill placed
+set fill_masters $::env(FILL_CELLS)
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+utl::info FLW 959 "$fill_removed fill cells removed"
 global_route -start_incremental
 
 # Case analysis hides the nets of test_mode and scan_en from design repair, and in run r2 left a

@@ -181,3 +181,57 @@ The ``clocks`` and ``electrical`` failures are in part rows of ``signoff/pending
 The worst setup path is no longer a register-file read: ``u_seq.count[2]`` to ``u_stream_out.beat_data[93]``, through the count decode, a BUFx3 with 24 loads and an AO32 of 161 ps. The hold miss is one scan shift path, ``u_stream_out.beat_data[17]`` to the SI pin of ``u_feature.normal_band[2]``; the slew misses are at ``u_wbuf2.wdata_pin[78]`` (348.9 ps) and ``_165048_/Y`` (344.4 ps). All other checks pass: routing, DRC (258 rules), LVS, IR drop (2.51% VDD, 2.28% VSS), port skew (26.5 ps at SS), clock slew (40.6 ps at TT), power (72.9 mW at TT on the workload), the goals with the die area, bench, coverage, mutants, gate-level simulation and equivalence.
 
 The project's own checks on the same database (``make -k -j4 own-checks SIGNOFF_VARIANT=r6``): ``check-layout`` passes (SLVT 19.5%, outline as frozen, register-file group +248.2 ps), ``scan-shift`` passes (16 chains, 14,103 flops, 128 bits through each), ``reset-x`` passes.
+
+ECO on r6
+---------
+
+The ECO stage ran on r6's detail-routed database with sign-off's SS and FF parasitics of r6 (``signoff run --only parasitics -D variant=r6``, then ``make flow-eco FLOW_VARIANT=eco ECO_FROM=r6 ECO_WIRES=touched`` with those SPEF files, 12 threads), so that only the touched nets lost their wires. With sign-off's parasitics it read setup -23.76 ps, hold -0.85 ps and TNS -103.16 ps, as sign-off did. Its log::
+
+    [INFO FLW-0955] port register u_rbuf0.rdata\[2\]$_DFFE_PP_ moved from 453.4 ps to a leaf at 437.4 ps, against a mean of 408.2 ps
+    [INFO RSZ-0038] Inserted 18 buffers in 17 nets.
+    [INFO RSZ-0051] Resized 8 instances: 4 up, 0 up match, 0 down, 4 VT
+    [INFO RSZ-0032] Inserted 306 hold buffers.
+    [INFO FLW-0951] ECO added 324 cells, resized or moved 15, on 692 nets
+    [INFO FLW-0957] wires of 368 nets removed for the detailed route (touched)
+
+Detailed routing with the other wires kept went to no violation after round 6, in 11.3 minutes::
+
+    eco  1796 203 163 12 2 2 0
+
+The whole stage, extraction to GDS, took 20 minutes. The hold repair's 10 ps margin is what added most cells: 303 endpoints lay under it, of which one missed. The ECO counts 402 port registers, the SRAM wrappers' read registers among them, where sign-off's port skew counts 303; it moved one register, 45.2 ps from the mean, while sign-off's port skew over its 303 registers was 26.5 ps before the ECO; whether that register is among sign-off's 303 was not checked.
+
+Sign-off of the ECO's result (``signoff run signoff/aec.toml -D variant=eco -j 8``, 11.3 minutes)::
+
+    FAIL  slack        39 of 42 items passed, 187 s
+    OPEN  electrical   11 of 13 items passed, 183 s
+    FAIL  record       19 of 20 items passed, 0 s
+    SIGNOFF FAIL aec (not signed off): 26 passed; failed: slack, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``slack`` failed only on the three pending rows of r6 under which nothing fails any more, and ``record`` on the setup slack, which ``runs/signoff.csv`` holds from r6 (-23.8 ps; now +5.6 ps). Setup and hold are met in every mode and at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r6
+     - r6 with the ECO
+   * - Setup func SS, TT, FF (ps)
+     - -23.8, +157.5, +216.3
+     - +5.6, +156.1, +216.0
+   * - Hold func SS, TT, FF (ps)
+     - +17.6, +9.1, -0.7
+     - +22.4, +14.7, +8.1
+   * - Hold shift FF (ps)
+     - -0.7
+     - +6.4
+   * - Slew over 320 ps at SS
+     - 2 pins, worst 348.9 ps
+     - 6 pins, worst 405.3 ps
+   * - Placed cells, wire length
+     - 121,251, 743,551 um
+     - 121,575, 746,208 um
+   * - Port skew at SS, clock slew at TT
+     - 26.5 ps, 40.6 ps
+     - 26.7 ps, 40.6 ps
+
+The ECO's slew misses are its own: ``wire17155``, ``wire17161`` and ``wire17162`` are repeaters that its ``repair_design`` inserted, and with the pins they drive (``_168110_/A1`` 405.3 ps, ``_168148_/A1`` 404.7 ps, ``_167268_/B`` 352.4 ps) they are the six pins over. ``repair_design`` warned ``EST-0027 no estimated parasitics. Using wire load models.``: sign-off's SPEF covers the nets as they were, and the repair sized the new nets on wire-load models.
