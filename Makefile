@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 CI_PLACED = build/flow/results/asap7/aec/ci/3_place.odb
 
-.PHONY: all test ci model-test vectors signoff-ci early picture signoff own-checks clean
+.PHONY: all test ci model-test vectors signoff-ci early picture signoff eco-round own-checks clean
 
 all: ci
 
@@ -28,16 +28,16 @@ signoff-ci:
 early: flow-ci
 	signoff run signoff/aec.toml --early $(CI_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# whole sign-off: the flow to GDS, then every check in both modes and every corner, and the
-# project's own checks, which run whatever the verdict so that every miss is listed.
-# SIGNOFF_VARIANT=eco first extracts the routed block with the sign-off command and runs the
-# timing and electrical ECO with those parasitics (variant eco), and signs off its result. The ECO
-# stage now routes the whole block again from its guides and has not yet been run to the end, so
-# the routed block of the flow is the default.
-SIGNOFF_VARIANT ?= base
-# ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all,
-# the default, removes every wire and routes the block again from its guides
-ECO_WIRES ?= all
+# whole sign-off: the flow to GDS, the ECO stage in two rounds, then every check in both modes and
+# every corner, and the project's own checks, which run whatever the verdict so that every miss is
+# listed. Each ECO round extracts its input with the sign-off command and repairs it with those
+# parasitics, touching only the nets it changes: round 1 on the flow's routed block (variant
+# eco1), round 2 on round 1's result (variant eco), for the few nets that round 1's repair sized
+# without parasitics. SIGNOFF_VARIANT=base signs off the flow's routed block alone.
+SIGNOFF_VARIANT ?= eco
+# ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all
+# removes every wire and routes the block again from its guides
+ECO_WIRES ?= touched
 export AEC_ECO_WIRES = $(ECO_WIRES)
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
@@ -45,14 +45,21 @@ SIGNOFF_DB = build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.odb
 SCAN_DB ?= $(SIGNOFF_DB)
 LAYOUT_DB ?= $(SIGNOFF_DB)
 VIEWS_RESULTS ?= build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)
+ECO_DIR = build/flow/results/asap7/aec
+
+# one ECO round: make eco-round ECO_IN=variant ECO_OUT=variant
+eco-round:
+	signoff run signoff/aec.toml --only parasitics -D variant=$(ECO_IN) -j $(SIGNOFF_JOBS) --out build/signoff/extract-$(ECO_IN)
+	test -s build/signoff/extract-$(ECO_IN)/parasitics/SS.spef && test -s build/signoff/extract-$(ECO_IN)/parasitics/FF.spef
+	test -s $(ECO_DIR)/$(ECO_IN)/5_2_route.odb || cp $(ECO_DIR)/$(ECO_IN)/6_1_fill.odb $(ECO_DIR)/$(ECO_IN)/5_2_route.odb
+	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(ECO_OUT) ECO_FROM=$(ECO_IN) \
+	  ECO_SPEF_SLOW=build/signoff/extract-$(ECO_IN)/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/extract-$(ECO_IN)/parasitics/FF.spef
 
 signoff: flow-final
 	mkdir -p build/signoff
 ifeq ($(SIGNOFF_VARIANT),eco)
-	signoff run signoff/aec.toml --only parasitics -D variant=$(ECO_FROM) -j $(SIGNOFF_JOBS) --out build/signoff/extract
-	test -s build/signoff/extract/parasitics/SS.spef && test -s build/signoff/extract/parasitics/FF.spef
-	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(SIGNOFF_VARIANT) ECO_FROM=$(ECO_FROM) \
-	  ECO_SPEF_SLOW=build/signoff/extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/extract/parasitics/FF.spef
+	$(MAKE) --no-print-directory eco-round ECO_IN=base ECO_OUT=eco1
+	$(MAKE) --no-print-directory eco-round ECO_IN=eco1 ECO_OUT=eco
 endif
 	signoff run signoff/aec.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/aec; \
 	  echo $$? > build/signoff/aec.exit
