@@ -235,3 +235,50 @@ Sign-off of the ECO's result (``signoff run signoff/aec.toml -D variant=eco -j 8
      - 26.7 ps, 40.6 ps
 
 The ECO's slew misses are its own: ``wire17155``, ``wire17161`` and ``wire17162`` are repeaters that its ``repair_design`` inserted, and with the pins they drive (``_168110_/A1`` 405.3 ps, ``_168148_/A1`` 404.7 ps, ``_167268_/B`` 352.4 ps) they are the six pins over. ``repair_design`` warned ``EST-0027 no estimated parasitics. Using wire load models.``: sign-off's SPEF covers the nets as they were, and the repair sized the new nets on wire-load models.
+
+ECO round 2
+-----------
+
+A second round on the first round's result, with sign-off's parasitics of that result (variant ``eco2`` then, ``eco`` in the committed Makefile, whose first round is ``eco1``), fixed those six pins::
+
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 5 nets.
+    [INFO RSZ-0032] Inserted 15 hold buffers.
+    [INFO FLW-0951] ECO added 17 cells, resized or moved 5, on 45 nets
+    [INFO FLW-0957] wires of 28 nets removed for the detailed route (touched)
+
+Detailed routing went to no violation after round 5 in 10.7 minutes (277 51 48 4 4 0), and the round took 21 minutes from extraction to GDS. Its sign-off failed only on the pending rows of r6, under which nothing failed any more, and on the record, which still held r6's setup slack::
+
+    FAIL  electrical   13 of 15 items passed, 205 s
+    FAIL  slack        39 of 42 items passed, 206 s
+    FAIL  record       19 of 20 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r6
+     - ECO round 1
+     - ECO round 2
+   * - Setup func SS (ps)
+     - -23.8
+     - +5.6
+     - +13.7
+   * - Hold func FF, shift FF (ps)
+     - -0.7, -0.7
+     - +8.1, +6.4
+     - +8.2, +6.9
+   * - Slew at SS: pins over, worst (ps)
+     - 2, 348.9
+     - 6, 405.3
+     - 0, 272.1
+   * - Cells added
+     -
+     - 324
+     - 17
+   * - Placed cells
+     - 121,251
+     - 121,575
+     - 121,592
+
+The worst setup path is the GRU's registered read select through the read multiplexer, ``u_gru.read_select[10]`` to ``u_gru.g_lane[3].u_lane.operand[3]``, at +13.7 ps; the ``regfile`` group itself, from the register file's flops, has +243.9 ps (``make check-layout``). ``signoff/pending`` was emptied and ``make signoff`` now runs both rounds.

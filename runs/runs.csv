@@ -25,3 +25,5 @@ r4c,b9ec5c9,detailed route,10.3,,-14.6,0,3,,,,,GRT M2 0.35 M4 0.05 M6 0.0 (commi
 r5a,b9ec5c9,global route,,,,66,not run,,,,,region edge off the strap column at x = 136.4 um with 55% density (52.6 um tall); hold margin 20 ps; 13972 hold buffers after the tree; 66 gcells over capacity on the new west edge after 25 rounds; stopped; runs/full-4.rst
 r5,b9ec5c9,detailed route,11.0,,-19.3,0,273,,,,,region 32.2 x 64.3 um at 45% (commit 54b1d63); hold margin 10 ps; GRT estimate WNS and hold; DRT stopped after 21 rounds at 273 violations (eight minutes a round); no routed database; runs/full-4.rst
 r6,b9ec5c9,sign-off after detailed route,-23.8,-103.2,-0.7,0,0,121251,15956.4,57.4,19.5,r5's synthesis; read and write multiplexers in the register-file region (commit e38a36c); GRT clean after 2 rounds; DRT clean after 7 rounds in 23.9 min; SIGNOFF FAIL (slack; clocks and electrical with stale pending rows); runs/full-4.rst
+eco1,b9ec5c9,sign-off after ECO round 1,5.6,,6.4,0,0,121575,15990,57.5,19.5,ECO on r6 with sign-off parasitics; touched nets only; 324 cells; DRT clean after 6 rounds in 11.3 min; 6 slew pins at SS on new repeaters; runs/full-4.rst
+eco,b9ec5c9,sign-off after ECO round 2,13.7,,6.9,0,0,121592,,57.5,19.5,second round on eco1; 17 cells on 45 nets; DRT clean after 5 rounds in 10.7 min; every check met (pending and record rows of r6 aside); runs/full-4.rst

@@ -10,33 +10,33 @@ The routed block of run r6: the macro row along the south edge, the register-fil
 Status
 ------
 
-The design is not signed off. The last whole sign-off in both modes and at every corner is that of run r6 (commit e38a36c, RTL of commit b9ec5c9, flow from synthesis on 12 threads, `runs/full-4.rst`): SIGNOFF FAIL with 25 checks passed, and three left: setup at SS misses by 23.8 ps on 9 endpoints, hold at FF by 0.7 ps on one scan path, and two pins are over the slew limit at SS. The `clocks` and `electrical` checks failed in that run also because `signoff/pending` still held rows of run r3 (clock slew, and data slew at TT and FF) that no longer miss; those rows are removed and the three misses stand there with r6's figures. Routing, DRC, LVS, IR drop, clock slew, port skew, power, coverage, mutants and the die-area goal all pass. The table below gives r6's figures; the own checks ran on the same database.
+The block's last whole sign-off is that of the ECO's second round on run r6 (variant `eco`, RTL of commit b9ec5c9, flow of commit e38a36c on 12 threads, ECO stage of commit 4f882fb, `runs/full-4.rst`): every check in both modes and at every corner is met, with `signoff/pending` empty. The table below gives its figures, and the own checks ran on the same database. That run gave SIGNOFF PASS (28 passed, none open; `signoff run signoff/aec.toml -D variant=eco --record`), and `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` pass on the same database.
 
-Since r3 (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, and the register-file region, whose west edge had been the one congested line of the block, takes its read and write multiplexers in with its flops, off the power straps' column. With that, global routing was clean after 2 rounds in place of 30 and detailed routing after 7 rounds (24 minutes) in place of not converging.
+Since r3 (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, and the register-file region, whose west edge had been the one congested line of the block, takes its read and write multiplexers in with its flops, off the power straps' column. With that, global routing of r6 was clean after 2 rounds in place of 30 and detailed routing after 7 rounds (24 minutes). Sign-off of r6 left setup at SS (-23.8 ps, 9 endpoints), hold at FF (-0.7 ps, one path) and 2 slew pins; the ECO stage, with sign-off's parasitics and only the touched nets rerouted, closed setup and hold in its first round (324 cells) and the 6 slew pins that its own new repeaters had in its second (17 cells).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload`, r6 |
-| Idle latency | at most 2,400 cycles | 2,264 cycles | bench `idle`, r6 |
-| Bench runs | all pass | 15 of 15 items | sign-off `bench`, r6 |
-| Line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off `coverage`, r6 |
-| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) and 100% | sign-off `mutants`, r6; `runs/mutants.rst` |
-| RTL against netlist | equal next states | passes | sign-off `rtl` and `equiv`, r6 |
-| Setup, core_clk at 943 ps | met at SS | -23.8 ps, 9 endpoints, TNS -103.2 ps (func, SS); +157.5 ps TT, +216.3 ps FF; shift +654.8 ps SS | r6 |
-| Hold | met at FF | -0.7 ps, 1 endpoint (func and shift, FF); +17.6 ps SS, +9.1 ps TT | r6 |
-| Data slew | at most 320 ps | 2 pins over at SS, worst 348.9 ps; none at TT and FF | r6 |
-| Clock slew | at most 60 ps at TT | 40.6 ps | r6 |
-| Port skew | 5% of the period (47.2 ps) | 26.5 ps at SS | r6 |
-| Register-file group | own path group, one cycle | +248.2 ps at SS | r6, `make check-layout` |
-| Routing | signals on M7 and below, no violation | 0 violations, 743,551 um, 1,167,751 vias | r6 |
-| DRC | no violation | passes (258 rules) | r6 |
-| LVS | clean | passes | r6 |
-| Static IR drop | 3% per rail | 2.51% VDD, 2.28% VSS | r6 |
-| Power | reported | 72.9 mW at TT on the workload, 33.0 mW of it the SRAMs', 1.3 mW leakage | r6 |
-| Die area | at most 47,403.2 um2 (frozen outline) | 47,403.2 um2 | r6 |
-| Cells | about 54,000 (estimate) | 112,841 at synthesis, 121,251 placed (107,338 logic cells, ceiling 162,000) | r6; `runs/synth-1.rst` |
-| SLVT share | at most 25% of cells | 19.5% | r6, `make check-layout` |
-| Scan | 16 chains, shift through each | 14,103 flops, 128 bits through each chain | r6, `make scan-shift` |
+| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload`, eco |
+| Idle latency | at most 2,400 cycles | 2,264 cycles | bench `idle`, eco |
+| Bench runs | all pass | 15 of 15 items | sign-off `bench`, eco |
+| Line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off `coverage`, eco |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) and 100% | sign-off `mutants`, eco; `runs/mutants.rst` |
+| RTL against netlist | equal next states | passes | sign-off `rtl` and `equiv`, eco |
+| Setup, core_clk at 943 ps | met at SS | +13.7 ps at SS (func), +157.2 ps TT, +216.8 ps FF; shift +654.8 ps SS | eco |
+| Hold | met at FF | +8.2 ps (func) and +6.9 ps (shift) at FF; +22.1 ps SS, +14.6 ps TT | eco |
+| Data slew | at most 320 ps | 0 pins over; worst 272.1 ps at SS | eco |
+| Clock slew | at most 60 ps at TT | 40.6 ps | eco |
+| Port skew | 5% of the period (47.2 ps) | 26.9 ps at SS | eco |
+| Register-file group | own path group, one cycle | +243.9 ps at SS; the block's worst path, +13.7 ps, is the GRU's registered read select into the lane operands | eco, `make check-layout` |
+| Routing | signals on M7 and below, no violation | 0 violations, 746,276 um, 1,171,323 vias | eco |
+| DRC | no violation | passes (258 rules) | eco |
+| LVS | clean | passes | eco |
+| Static IR drop | 3% per rail | 2.51% VDD, 2.28% VSS | eco |
+| Power | reported | 73.0 mW at TT on the workload, 33.0 mW of it the SRAMs', 1.3 mW leakage | eco |
+| Die area | at most 47,403.2 um2 (frozen outline) | 47,403.2 um2 | eco |
+| Cells | about 54,000 (estimate) | 112,841 at synthesis, 121,592 placed (107,338 logic cells, ceiling 162,000) | eco; `runs/synth-1.rst` |
+| SLVT share | at most 25% of cells | 19.5% | eco, `make check-layout` |
+| Scan | 16 chains, shift through each | 14,103 flops, 128 bits through each chain | eco, `make scan-shift` |
 | Scan-in multicycle | no capture from `scan_in` in function | see Open items | `make scan-hold` |
 | Reset | no unknown control output | 1,232 core_clk and 468 fab_clk cycles, three reset orders | `make reset-x` |
 
@@ -45,15 +45,13 @@ The cell count is about twice the estimate at either lane count (`runs/synth-1.r
 Open items
 ----------
 
-- Setup at SS: -23.8 ps on 9 endpoints (TNS -103.2 ps) in r6, from the sequencer's count decode into the output stream's beat multiplexer, whose select drives 24 loads behind one BUFx3. The flow's estimate after global routing read +13.9 ps.
-- Hold at FF: -0.7 ps on one scan shift path (`u_stream_out.beat_data[17]` to the SI pin of `u_feature.normal_band[2]`) in r6.
-- Data slew at SS: 2 pins over 320 ps in r6, worst 348.9 ps at the D pin of `u_wbuf2.wdata_pin[78]`.
-- These three are for the ECO stage with sign-off's parasitics (`ECO_WIRES=touched`, a few tens of cells), which has not yet been run to the end on a routed database; they stand in `signoff/pending` with r6's figures. The earlier form stalled at 1,310 violations when it touched hundreds of cells (run r3-eco).
+- The sign-off of this session was not run from a clean checkout: the flow ran to r6 through the flow's own targets in a variant of its own, and the two ECO rounds through `make flow-eco`, before `make signoff` took its present form (`runs/full-4.rst`). `make signoff` on a clean checkout runs the same stages in variants `base`, `eco1` and `eco`, and was not itself run; whether it repeats the figures exactly is unchecked.
+- The ECO's first round sized new repeaters without parasitics (`EST-0027`, wire-load models), which gave the six slew pins that the second round fixed. The repair of new nets on estimates after a global route would let one round serve; not tried.
 - The clock tree is built and repaired with clock wires estimated on M5, while the global router puts them on M4 to M7. In r5 that made the feature unit's hold paths about 60 ps worse after global routing than after the tree (`runs/full-4.rst`); in r6 the misses did not recur, and the cause was not examined further.
-- The global-route estimate read the register-file reads 64 to 95 ps optimistic in r3 (`runs/rc-1.rst`). In r6 the register-file group has +248.2 ps at sign-off, so it no longer binds; the comparison was not repeated on r6.
+- The block's worst setup path after the ECO, +13.7 ps at SS, runs from the GRU's registered one-hot read select (`u_gru.read_select[10]`) through the register-file read multiplexer to a lane operand; it lies outside the `regfile` group (+243.9 ps), which starts at the register file's flops.
+- The hold repair's 10 ps margin in the ECO added 306 hold buffers for one missing endpoint.
 - `make check-layout` reports the register-file region's members as "flops"; since r6 they are the 1,280 flops and 4,031 multiplexer gates (5,311 in all).
 - DRC ran on the windows that sign-off draws, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
-- The hand-off views are built from r6 (`make handoff SIGNOFF_VARIANT=r6`); see `runs/handoff.rst` and `doc/integration.rst` for what was built and checked. No release has been made, since the block is not signed off.
 
 RTL and outline
 ---------------
