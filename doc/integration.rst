@@ -3,7 +3,7 @@ Shipki-AEC integration notes
 
 The ``aec`` macro is the echo canceller of the media processor, and the chip places two instances of it. Each is a flat ASAP7 block with its own clock trees, power grid and scan chains. Records enter on a 128-bit AXI4-Stream port at the west edge and leave on one at the east edge, and configuration arrives over an AHB-Lite port at the north edge. ``make handoff`` builds the views below from the routed database and from the sign-off results on that database, and none of them is committed.
 
-The figures in this document come from run r6, the reference database, which is not signed off because setup at SS misses by 23.8 ps on 9 endpoints, hold at FF misses by 0.7 ps on one scan shift path and two pins are over the slew limit at SS. Every figure that will change with the release run stands in the table of its topic named after the run.
+The figures in this document come from run r6 before the ECO stage; release 1.0 is that database after the ECO's two rounds (341 cells added), whose views were not compared figure by figure with these. Run r6, which is not signed off because setup at SS misses by 23.8 ps on 9 endpoints, hold at FF misses by 0.7 ps on one scan shift path and two pins are over the slew limit at SS. Every figure that will change with the release run stands in the table of its topic named after the run.
 
 Views
 -----

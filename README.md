@@ -5,12 +5,12 @@ Shipki-AEC is the acoustic echo canceller of a conferencing media processor: a f
 
 ![routed layout](runs/route.png)
 
-The routed block of run r6: the macro row along the south edge, the register-file region (black flops, with its multiplexers in grey) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey.
+The routed block of the release database (run r6 after the two ECO rounds): the macro row along the south edge, the register-file region (black flops, with its multiplexers in grey) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey.
 
 Status
 ------
 
-The block's last whole sign-off is that of the ECO's second round on run r6 (variant `eco`, RTL of commit b9ec5c9, flow of commit e38a36c on 12 threads, ECO stage of commit 4f882fb, `runs/full-4.rst`): every check in both modes and at every corner is met, with `signoff/pending` empty. The table below gives its figures, and the own checks ran on the same database. That run gave SIGNOFF PASS (28 passed, none open; `signoff run signoff/aec.toml -D variant=eco --record`), and `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` pass on the same database.
+The block's last whole sign-off is that of the ECO's second round on run r6 (variant `eco`, RTL of commit b9ec5c9, flow of commit e38a36c on 12 threads, ECO stage of commit 4f882fb, `runs/full-4.rst`): every check in both modes and at every corner is met, with `signoff/pending` empty. The table below gives its figures, and the own checks ran on the same database. That run gave SIGNOFF PASS (28 passed, none open; `signoff run signoff/aec.toml -D variant=eco --record`), and `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` pass on the same database. The release run, `signoff run signoff/aec.toml --release -D variant=eco` on commit 8916e10, gave SIGNOFF PASS (29 passed), and that commit is tagged v1.0 (`runs/release.rst`); `make handoff SIGNOFF_VARIANT=eco` built every view from it and its checks passed.
 
 Since r3 (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, and the register-file region, whose west edge had been the one congested line of the block, takes its read and write multiplexers in with its flops, off the power straps' column. With that, global routing of r6 was clean after 2 rounds in place of 30 and detailed routing after 7 rounds (24 minutes). Sign-off of r6 left setup at SS (-23.8 ps, 9 endpoints), hold at FF (-0.7 ps, one path) and 2 slew pins; the ECO stage, with sign-off's parasitics and only the touched nets rerouted, closed setup and hold in its first round (324 cells) and the 6 slew pins that its own new repeaters had in its second (17 cells).
 
@@ -50,6 +50,7 @@ Open items
 - The clock tree is built and repaired with clock wires estimated on M5, while the global router puts them on M4 to M7. In r5 that made the feature unit's hold paths about 60 ps worse after global routing than after the tree (`runs/full-4.rst`); in r6 the misses did not recur, and the cause was not examined further.
 - The block's worst setup path after the ECO, +13.7 ps at SS, runs from the GRU's registered one-hot read select (`u_gru.read_select[10]`) through the register-file read multiplexer to a lane operand; it lies outside the `regfile` group (+243.9 ps), which starts at the register file's flops.
 - The hold repair's 10 ps margin in the ECO added 306 hold buffers for one missing endpoint.
+- `doc/integration.rst` gives the figures of run r6's views, before the ECO; they were not redone from the release views.
 - `make check-layout` reports the register-file region's members as "flops"; since r6 they are the 1,280 flops and 4,031 multiplexer gates (5,311 in all).
 - DRC ran on the windows that sign-off draws, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
 
