@@ -3,7 +3,7 @@ Shipki-AEC integration notes
 
 The ``aec`` macro is the echo canceller of the media processor, and the chip places two instances of it. Each is a flat ASAP7 block with its own clock trees, power grid and scan chains. Records enter on a 128-bit AXI4-Stream port at the west edge and leave on one at the east edge, and configuration arrives over an AHB-Lite port at the north edge. ``make handoff`` builds the views below from the routed database and from the sign-off results on that database, and none of them is committed.
 
-The figures in this document come from run r6 before the ECO stage; release 1.0 is that database after the ECO's two rounds (341 cells added), whose views were not compared figure by figure with these. Run r6, which is not signed off because setup at SS misses by 23.8 ps on 9 endpoints, hold at FF misses by 0.7 ps on one scan shift path and two pins are over the slew limit at SS. Every figure that will change with the release run stands in the table of its topic named after the run.
+The block is signed off. The figures in this document come from the release run, which is run r6 after the two rounds of the ECO stage (variant ``eco``, 341 cells added). Its sign-off gave SIGNOFF PASS, and the figures are read from its hand-off views and sign-off reports. Each table of figures is named after the run.
 
 Views
 -----
@@ -79,7 +79,7 @@ The block is a rectangle of 275.616 by 171.990 um, fixed at RTL freeze, with its
 
 The pin placer sets the position of each pin along its edge from the placement, so the positions belong to the run.
 
-.. list-table:: Pin positions in run r6, pin centres
+.. list-table:: Pin positions in the release run, pin centres
    :header-rows: 1
 
    * - Ports
@@ -105,7 +105,7 @@ The block has one supply pair. Its supply pins are the full-height straps of the
 
 Sign-off analyses the block's static drop with each rail fed ideally at its 13 straps, so its figure is the drop from the block's pins to its cells. The drop of the top's grid up to those pins adds to it. The specification holds the block to 3% of the supply per rail, and the top must budget the block with that 3% rather than with the measured drop, so the top's own share for the block is the chip's allowance less 3%.
 
-.. list-table:: Power and drop in run r6
+.. list-table:: Power and drop in the release run
    :header-rows: 1
 
    * - Figure
@@ -118,7 +118,7 @@ Sign-off analyses the block's static drop with each rail fed ideally at its 13 s
      - 2.28% (16.0 mV)
      - TT, 0.70 V, the power below
    * - Power
-     - 72.9 mW, of it 33.0 mW in the SRAMs
+     - 73.0 mW, of it 33.0 mW in the SRAMs
      - TT, 0.70 V, 25 C, sustained workload of the testbench at 1.06 GHz, without glitch power
    * - Leakage
      - 1.31 mW
@@ -155,7 +155,7 @@ The top must bring each clock to its pin. The block builds its own trees from th
 
 The port budgets count from the mean clock arrival at the block's registers. A top register that exchanges data with the block is therefore balanced with it when its clock arrives the mean arrival after the clock at the block's pin. In ``aec_func.sdc`` and ``aec_shift.sdc`` each budget is written as the budget plus the arrival at the register nearest the mean, its late arrival for setup and its early one for hold, as sign-off counts them.
 
-.. list-table:: Clock arrival in run r6, from the clock pin (ps)
+.. list-table:: Clock arrival in the release run, from the clock pin (ps)
    :header-rows: 1
 
    * - Clock
@@ -165,26 +165,26 @@ The port budgets count from the mean clock arrival at the block's registers. A t
      - Reference register, early and late
    * - ``core_clk``
      - SS
-     - 408.2
-     - 26.5
-     - 379.1 and 437.3
+     - 408.7
+     - 26.9
+     - 379.2 and 438.2
    * - ``core_clk``
      - FF
-     - 249.2
-     - 16.7
-     - 232.8 and 265.7
+     - 249.6
+     - 17.0
+     - 233.7 and 265.4
    * - ``fab_clk``
      - SS
-     - 76.5
-     - 2.7
-     - 70.2 and 82.8
+     - 76.7
+     - 2.8
+     - 70.4 and 83.0
    * - ``fab_clk``
      - FF
-     - 44.9
-     - 2.6
-     - 41.4 and 48.3
+     - 45.0
+     - 2.7
+     - 41.6 and 48.5
 
-The port registers above are those of function. In scan shift, where more of them are timed, the ``core_clk`` port registers lie at most 26.5 ps off the mean at SS and 21.3 ps at FF.
+The port registers above are those of function. In scan shift, where more of them are timed, the ``core_clk`` port registers lie at most 26.9 ps off the mean at SS and 20.9 ps at FF.
 
 Port budgets
 ------------
@@ -229,7 +229,7 @@ Each budget is the time left outside the block, as an input delay before the blo
 
 In scan shift every port has a budget of 1,100 ps on the clock of its domain. In function, ``scan_in`` is captured with a setup of two cycles, because ``scan_en`` is held low and no scan input is selected, and the scan outputs are not timed. The resets are asynchronous, so the top bounds its own part of their wire in the same way. The models give the resets' recovery arc but not their falling edge, which inside the block reaches logic under the ``set_max_delay`` alone.
 
-.. list-table:: Worst port slack in run r6, in function with the budgets above (ps)
+.. list-table:: Worst port slack in the release run, in function with the budgets above (ps)
    :header-rows: 1
 
    * - Ports
@@ -237,47 +237,47 @@ In scan shift every port has a budget of 1,100 ps on the clock of its domain. In
      - Hold at FF
      - Output hold at SS, output setup at FF (netlist only)
    * - ``s_axis_tdata``
-     - 286.7
-     - 3.7
+     - 206.9
+     - 15.3
      -
    * - ``s_axis_tvalid``
-     - 33.6
-     - 59.4
+     - 33.0
+     - 59.9
      -
    * - ``s_axis_tlast``
-     - 123.3
-     - 16.2
+     - 123.0
+     - 16.6
      -
    * - ``s_axis_tready``
-     - 39.5
-     - 86.7
-     - 183.6, 284.0
+     - 38.1
+     - 86.3
+     - 184.4, 282.5
    * - ``m_axis_tdata``
      - 49.7
-     - 52.7
-     - 114.6, 219.8
+     - 52.3
+     - 115.2, 218.8
    * - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
-     - 36.4
-     - 97.4
-     - 185.0, 234.8
+     - 36.3
+     - 97.2
+     - 185.6, 233.8
    * - AHB-Lite inputs
-     - 925.7
-     - 8.3
+     - 925.8
+     - 8.2
      -
    * - AHB-Lite outputs
-     - 1,072.1
-     - 47.6
-     - 100.2, 1,199.3
+     - 1,071.9
+     - 47.3
+     - 99.9, 1,199.2
    * - ``scan_in``
-     - 516.9
-     - 12.9
+     - 516.1
+     - 13.3
      -
    * - ``core_rst_n``, ``fab_rst_n``
-     - 875.1
+     - 874.8
      -
      -
 
-Every port meets its budget in run r6. The smallest setup slack at an input is that of ``s_axis_tvalid``, 33.6 ps at SS on its paths to the fill data registers of the reference buffers, and at an output that of ``m_axis_tlast``, 36.4 ps at SS.
+Every port meets its budget in the release run. The smallest setup slack at an input is that of ``s_axis_tvalid``, 33.0 ps at SS on its paths to the fill data registers of the reference buffers, and at an output that of ``m_axis_tlast``, 36.3 ps at SS. The smallest hold slack is that of ``ahb_hwdata[29]`` at FF (8.2 ps).
 
 Resets
 ------
@@ -310,7 +310,7 @@ The flops are muxed-D scan flops (``SDFHx*``) whose output QN drives the next fl
 
 In scan shift both clocks run at 100 MHz, and ``scan_en`` and ``test_mode`` are held high. ``scan_en`` is also the test enable of the block's clock gates. While ``test_mode`` is high, the reset pins drive the domain resets directly, and each domain leaves test mode in reset. In function the top must hold ``scan_en`` and ``test_mode`` low, since the block's functional timing assumes both at 0.
 
-.. list-table:: Scan chains in run r6, 14,103 flops in all
+.. list-table:: Scan chains in the release run, 14,103 flops in all
    :header-rows: 1
 
    * - Chains

@@ -58,8 +58,8 @@ Each check that the project writes was run once on an input made bad on purpose,
      - the wire of one routed signal net (``_000000_``) removed from the detail-routed database
      - exit 2, ``FAIL 1 signal nets of two or more pins have no wire, so their parasitics are missing``, the only item that failed
    * - layout check (``make check-layout``), item ``region``
-     - one register-file flop moved 10 um west of its region
-     - exit 2, ``FAIL 1 register file flops outside their region``
+     - the first cell of the register-file group (``_147582_``, a read multiplexer gate) moved 10 um west of its region in a copy of the release database
+     - exit 2, ``FAIL 1 cells of the register file group outside their region`` (``make bad-regfile-region``); the unchanged release database reads ``5311 cells (1280 flops), 0 outside the 32.2 x 64.3 um region``
    * - layout check (``make check-layout``)
      - ``LAYOUT_DB`` naming a file that does not exist
      - exit 2, ``FAIL database .../build/bad/missing-database/3_place.odb not read: ORD-0007``

@@ -1,31 +1,43 @@
-Hand-off views of run r6
-========================
+Hand-off views of the release run
+=================================
 
-``make handoff SIGNOFF_VARIANT=r6 VIEWS_RUN_NAME=r6`` wrote the views of the routed database of run r6 (``build/flow/results/asap7/aec/r6/6_final.odb``, flow of commit e38a36c, RTL of commit b9ec5c9) into ``build/handoff``, with the parasitics and timing that sign-off left for that database in ``build/signoff/aec`` (verdict FAIL). It ran from the working tree of commit 467856b, whose uncommitted changes were documents only (the README, run records and ``signoff/pending``), so the manifest reads "commit 467856b with uncommitted changes". It took 10 minutes, with the timing sessions two at a time on two threads each, beside the project's own checks on the same database. The memory of the sessions was not measured for r6.
+``make handoff SIGNOFF_VARIANT=eco VIEWS_RUN_NAME=eco`` wrote the views of the release database into ``build/handoff``. That database is run r6 after the two rounds of the ECO stage (``build/flow/results/asap7/aec/eco/6_final.odb``), and the views take the parasitics and timing of its recorded sign-off in ``build/signoff/aec`` (SIGNOFF PASS, 28 passed). The release sign-off with ``--release`` on commit 8916e10 judged the same database and GDS, and both reports list the same sha256 for them. The manifest opens with::
 
-Every check passed, and ``signoff/handoff_pending`` needed no row, because no port misses its budget in r6. As before, the libraries were read with the clock-gate condition taken off the clock arcs, as sign-off reads them (``10 clock gate conditions dropped`` in each of the six sequential libraries).
+    aec hand-off views of run eco, commit 8916e10 with uncommitted changes
+    database /work/main/build/flow/results/asap7/aec/eco/6_final.odb, sha256 ce4b70dc7b6fd8e178fc7761c7818b8c44e344a1a08115aeff0f0b41ab9f92f2
+    sign-off /work/main/build/signoff/aec, verdict PASS
+
+The uncommitted changes were the layout picture and the README, which had not been committed when the views were built. The database is the one signed off at 8916e10. The run took about 21 minutes by the times of its files, with the timing sessions two at a time on two threads each, while the release sign-off and a CI run shared the machine. The memory of the sessions was not measured.
+
+Every check passed, and ``signoff/handoff_pending`` needed no row. The libraries were read with the clock-gate condition taken off the combinational clock arcs, as sign-off reads them. The line that ``handoff_libraries.tcl`` prints for this is not kept in the logs, so the copies in ``build/handoff/logs/liberty`` were counted instead. Each of the six sequential libraries holds 30 of the platform's 40 conditions, so 10 were dropped in each.
 
 .. list-table:: Before and after
    :header-rows: 1
 
    * - Figure
-     - Run r3
      - Run r6
+     - Release run
    * - ``core_clk`` reference arrival at SS, early and late (ps)
-     - 407.357 and 468.422
      - 379.132 and 437.254
+     - 379.185 and 438.217
    * - ``s_axis_tvalid`` setup slack at SS (ps)
-     - -13.2
      - 33.6
+     - 33.0
+   * - Smallest port slack (ps)
+     - 3.7, ``s_axis_tdata`` hold at FF
+     - 8.2, ``ahb_hwdata[29]`` hold at FF
    * - Rows in ``signoff/handoff_pending``
-     - 1
+     - 0
      - 0
    * - Port paths as in sign-off's report, function at SS
-     - 332 output, 428 input
      - 332 output, 430 input
+     - 332 output, 408 input
+   * - Largest move of a written table at FF (ps)
+     - 172.1, ``m_axis_tdata``
+     - 172.5, ``m_axis_tdata``
    * - Run time
-     - 10.5 minutes
      - 10 minutes
+     - about 21 minutes
 
 Constraints
 -----------
@@ -40,20 +52,27 @@ The standalone SDC of each mode writes the arrivals at the register nearest the 
      - ``fab_clk`` early and late (ps)
      - Reference registers
    * - SS
-     - 379.132 and 437.254
-     - 70.157 and 82.767
-     - ``u_gru.g_lane[3].u_lane.partial_low[14]``, ``u_ahb.ahb_hrdata[2]``
+     - 379.185 and 438.217
+     - 70.391 and 83.029
+     - ``u_gru.g_lane[3].u_lane.reset_gate[1]``, ``u_ahb.ahb_hrdata[9]``
    * - FF
-     - 232.795 and 265.696
-     - 41.439 and 48.340
-     - ``lanes[1].u_lane.acc_re[0][35]``, ``u_ahb.ahb_hrdata[31]``
+     - 233.741 and 265.418
+     - 41.590 and 48.513
+     - ``u_regfile.entry[317]``, ``u_ahb.ahb_hrdata[9]``
 
-The sessions with the committed SDC repeat sign-off's report of every port path, and in both modes and at both corners the 396 ports that are not clocks have the same slack with the standalone SDC (largest difference 0.001 ps, read from the sessions' tables)::
+In ``aec_func.sdc`` and ``aec_shift.sdc`` they read::
 
-    PASS 332 output and 430 input paths as in timing/func/SS/sta.tsv
-    PASS 332 output and 431 input paths as in timing/func/FF/sta.tsv
-    PASS 364 output and 1179 input paths as in timing/shift/SS/sta.tsv
-    PASS 364 output and 1180 input paths as in timing/shift/FF/sta.tsv
+    set aec_arrival {
+      ss {core_clk {379.185 438.217} fab_clk {70.391 83.029}}
+      ff {core_clk {233.741 265.418} fab_clk {41.590 48.513}}
+    }
+
+The sessions with the committed SDC repeat sign-off's report of every port path. In both modes and at both corners the 396 ports that are not clocks have the same slack with the standalone SDC, with a largest difference of 0.002 ps (shift at FF, read from the sessions' tables). From ``logs/original_*.log`` and ``logs/standalone_*.log``::
+
+    PASS 332 output and 408 input paths as in timing/func/SS/sta.tsv
+    PASS 332 output and 409 input paths as in timing/func/FF/sta.tsv
+    PASS 364 output and 1158 input paths as in timing/shift/SS/sta.tsv
+    PASS 364 output and 1157 input paths as in timing/shift/FF/sta.tsv
     PASS 396 ports at ss within 0.01 ps of original_func_ss.tsv
     PASS 396 ports at ff within 0.01 ps of original_func_ff.tsv
     PASS 396 ports at ss within 0.01 ps of original_shift_ss.tsv
@@ -62,21 +81,29 @@ The sessions with the committed SDC repeat sign-off's report of every port path,
 Timing models and abstract
 --------------------------
 
-The written tables were moved by at most 44.0 ps at SS (the clock-to-output of ``s_axis_tready``) and at FF by up to 172.1 ps toward a shorter clock-to-output (``m_axis_tdata``), apart from the recovery arcs of the resets (379.4 ps at SS). The checks then held every represented slack to the block's within 0.8 ps and within its budget, and the abstract to the outline, pin sides and layers::
+The written tables were moved by at most 44.1 ps at SS (the clock-to-output of ``s_axis_tready``) and at FF by up to 172.5 ps toward a shorter clock-to-output (``m_axis_tdata``), apart from the recovery arcs of the resets (380.1 ps at SS, ``core_rst_n``). The checks then held every represented slack to the block's, with a largest difference of 0.001 ps in ``logs/check_ss.tsv`` and ``logs/check_ff.tsv``, and within its budget. The abstract met the outline, pin sides and layers. From ``logs/check_lef.log``, ``logs/liberty_*.log`` and ``logs/check_*.log``::
 
+    pins     398 signal pins: 131 west, 131 east, 136 north; layers M5 136, M4 262
+    supply   VDD USE POWER, 13 shapes on M9
+    supply   VSS USE GROUND, 13 shapes on M9
+    PASS aec.lef: outline, 398 pins on their sides and layers, supply on M9, M1 to M9 covered
     aec_ss.lib: 1138 tables shifted on 369 ports, 2 checks timed on one side only
     note: port core_rst_n setup at a fall is bounded by a set_max_delay in the block and is not in the model
     note: port fab_rst_n setup at a fall is bounded by a set_max_delay in the block and is not in the model
+    s_axis_tvalid      input  setup       33.0       33.0  s_axis_tvalid
+    m_axis_tlast       output setup       36.3       36.3  m_axis_tlast
     PASS aec_ss.lib: 1138 tables shifted by one amount each, 1220 port checks within 0.8 ps of the block and within budget
+    aec_ff.lib: 1138 tables shifted on 369 ports, 2 checks timed on one side only
+    ahb_hwdata         input  hold         8.2        8.2  ahb_hwdata[29]
+    s_axis_tdata       input  hold        15.3       15.3  s_axis_tdata[46]
     PASS aec_ff.lib: 1138 tables shifted by one amount each, 1220 port checks within 0.8 ps of the block and within budget
-    PASS aec.lef: outline, 398 pins on their sides and layers, supply on M9, M1 to M9 covered
 
-``s_axis_tvalid``, the budget miss of run r3, now has 33.6 ps of setup slack at SS in the model and in the block alike, and the smallest port slack is the hold of ``s_axis_tdata`` at FF (3.7 ps). The model sessions also gave the leakage at SS as 2.840 mW, 1.030 mW of it the SRAMs'.
+``s_axis_tvalid``, the budget miss of run r3, has 33.0 ps of setup slack at SS in the model and in the block alike. The smallest port slack is now the hold of ``ahb_hwdata[29]`` at FF (8.2 ps), which is also the block's worst hold in function at FF in sign-off's report. The hold of ``s_axis_tdata`` at FF, the smallest port slack in r6 (3.7 ps), is 15.3 ps. The model sessions gave the leakage at SS as 2.840 mW, 1.030 mW of it the SRAMs', and at FF as 1.190 mW.
 
 Bad inputs
 ----------
 
-Each check of the hand-off was seen to fail on the bad inputs below on the views of run r3, with the scripts of commit 51fbd48, and these runs were not repeated on r6.
+Each check of the hand-off was seen to fail on the bad inputs below on the views of run r3, run from the working tree of commit 51fbd48, whose hand-off scripts were committed in 44ed937 and have not changed since. These runs were not repeated on r6 or on the release views.
 
 .. list-table::
    :header-rows: 1
@@ -124,4 +151,4 @@ Each check of the hand-off was seen to fail on the bad inputs below on the views
 Not checked
 -----------
 
-No top reads the views yet, so the abstract has met no router and the models no top-level timer other than the check's own. The models are held to the block only with the drivers and loads of the SDC. Their input constraints are scalar, and their clock-to-output tables keep the writer's slope over the load. Output setup at FF and output hold at SS are not in the models. The manifest lists the eight SRAM instances as cells without layout from the database's macro list, but ``aec.gds`` itself was not opened on r6. ``aec.v`` and the chain order are copies of the flow's files, and ``make scan-shift`` shifted 128 bits through each of the 16 chains of the same database in run r6.
+No top reads the views yet, so the abstract has met no router and the models no top-level timer other than the check's own. The models are held to the block only with the drivers and loads of the SDC. Their input constraints are scalar, and their clock-to-output tables keep the writer's slope over the load. Output setup at FF and output hold at SS are not in the models. The manifest lists the eight SRAM instances as cells without layout from the database's macro list. ``aec.gds`` has the sha256 that sign-off judged, but it was not opened for these views. ``aec.v`` and the chain order are copies of the flow's files. ``make scan-shift`` shifted 128 bits through each of the 16 chains of the release database (``build/scan/shift.log``), and the netlist that it wrote from the database is identical to ``aec.v``.

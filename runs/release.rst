@@ -13,6 +13,6 @@ The record check compared the run's figures with ``runs/signoff.csv``, written b
 
 ``.ci/run`` passed on a clean clone of commit 8916e10 with an empty HOME (25.4 minutes, beside the release run and the hand-off).
 
-The figures of ``doc/integration.rst`` come from the views of run r6 before the ECO; the release views differ from them by the ECO's 341 cells, and that document's tables were not redone from the release views. The release run was not started from a clean checkout, and ``make signoff`` in its present form was not itself run (``runs/full-4.rst``).
+The figures of ``doc/integration.rst`` and ``runs/handoff.rst`` come from these release views. The release run was not started from a clean checkout, and ``make signoff`` in its present form was not itself run (``runs/full-4.rst``).
 
 .. image:: route.png

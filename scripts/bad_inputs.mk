@@ -32,7 +32,7 @@ $(eval $(call bad_layout,supply-layer,yes,pins,^FAIL supply pin VDD is on M8))
 $(eval $(call bad_layout,macro-turned,yes,macros,^FAIL macro u_gmem.u_macro is turned R90))
 $(eval $(call bad_layout,wire-removed,yes,regfile,^FAIL [0-9]+ signal nets of two or more pins have no wire))
 $(eval $(call bad_layout,regfile-slack,yes,regfile,^FAIL group regfile has a setup slack of -))
-$(eval $(call bad_layout,regfile-region,yes,region,^FAIL [0-9]+ register file flops outside their region))
+$(eval $(call bad_layout,regfile-region,yes,region,^FAIL [0-9]+ cells of the register file group outside their region))
 
 # The routing layer setting is make's own, so the bad input is a command-line override of it.
 $(eval $(call bad_layout,routing-setting,,layers,^FAIL flow setting MAX_ROUTING_LAYER is M8))

@@ -185,9 +185,9 @@ proc check_pins {block} {
   return $sides
 }
 
-# register file flops inside their region
+# register file group inside its region
 proc check_region {block} {
-  set figures [dict create flops 0 outside 0 width 0.0 height 0.0]
+  set figures [dict create members 0 flops 0 outside 0 width 0.0 height 0.0]
   set region [$block findRegion regfile]
   check {$region ne "NULL"} "no register file region"
   if {$region eq "NULL"} {
@@ -199,7 +199,10 @@ proc check_region {block} {
   dict set figures height [expr {double([$boundary getDY]) / $dbu}]
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
-      dict incr figures flops
+      dict incr figures members
+      if {[[$inst getMaster] isSequential]} {
+        dict incr figures flops
+      }
       set box [$inst getBBox]
       if {[$box xMin] < [$boundary xMin] || [$box xMax] > [$boundary xMax]
           || [$box yMin] < [$boundary yMin] || [$box yMax] > [$boundary yMax]} {
@@ -209,7 +212,7 @@ proc check_region {block} {
   }
   dict with figures {
     check {$flops > 0} "register file region holds no flops"
-    check {$outside == 0} "$outside register file flops outside their region"
+    check {$outside == 0} "$outside cells of the register file group outside their region"
   }
   return $figures
 }

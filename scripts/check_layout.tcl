@@ -220,7 +220,7 @@ item regfile {
 item region {
   set region [check_region $block]
   dict with region {
-    format "%d flops, %d outside the %.1f x %.1f um region" $flops $outside $width $height
+    format "%d cells (%d flops), %d outside the %.1f x %.1f um region" $members $flops $outside $width $height
   }
 }
 

@@ -50,8 +50,6 @@ Open items
 - The clock tree is built and repaired with clock wires estimated on M5, while the global router puts them on M4 to M7. In r5 that made the feature unit's hold paths about 60 ps worse after global routing than after the tree (`runs/full-4.rst`); in r6 the misses did not recur, and the cause was not examined further.
 - The block's worst setup path after the ECO, +13.7 ps at SS, runs from the GRU's registered one-hot read select (`u_gru.read_select[10]`) through the register-file read multiplexer to a lane operand; it lies outside the `regfile` group (+243.9 ps), which starts at the register file's flops.
 - The hold repair's 10 ps margin in the ECO added 306 hold buffers for one missing endpoint.
-- `doc/integration.rst` gives the figures of run r6's views, before the ECO; they were not redone from the release views.
-- `make check-layout` reports the register-file region's members as "flops"; since r6 they are the 1,280 flops and 4,031 multiplexer gates (5,311 in all).
 - DRC ran on the windows that sign-off draws, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
 
 RTL and outline
@@ -110,7 +108,7 @@ Sign-off and the project's own checks
 
     make signoff
 
-rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. It then runs the whole sign-off, `signoff run signoff/aec.toml -D variant=base`, in both modes and at every corner, and the project's own checks. `SIGNOFF_VARIANT=eco` first extracts the routed block with `signoff run --only parasitics`, runs the ECO stage with those parasitics (variant `eco`, `flow/eco.tcl`) and signs off its result; that path has not been run to the end on the current flow (see Open items). `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `signoff/pending` with their figures.
+rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in two rounds (`flow/eco.tcl`). Each round extracts its input with `signoff run --only parasitics`, repairs setup, hold and slew with those parasitics, and reroutes only the nets that it touched: round 1 on `base` (variant `eco1`), round 2 on round 1's result (variant `eco`), for the few new nets that round 1 sized without parasitics. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `SIGNOFF_VARIANT=base` signs off the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `signoff/pending` with their figures.
 
 The project's own checks run after the sign-off whatever its verdict, for what the command does not measure:
 
@@ -126,8 +124,8 @@ Each was seen to fail on a bad input (`runs/checks.rst`). `scripts/rc_compare.tc
 Hand-off
 --------
 
-    make handoff VIEWS_RESULTS=build/flow/results/asap7/aec/base VIEWS_RUN_NAME=NAME
+    make handoff VIEWS_RUN_NAME=NAME
 
-runs after `make signoff` and builds the views for chip integration into `build/handoff`: the GDS, the abstract LEF, the scan-inserted netlist with its chain order, sign-off's SPEF at SS and FF, a stand-alone SDC for each mode, Liberty at SS and FF with its own check against the routed block and the port budgets, and a manifest naming the commit, the run and the database of each view. It needs `$FLOW_HOME` from the environment and fails if the database is not the one that sign-off judged. `doc/integration.rst` describes the views and what the top must supply.
+runs after `make signoff` and builds the views of its database (variant `eco`, or `SIGNOFF_VARIANT`'s) for chip integration into `build/handoff`: the GDS, the abstract LEF, the scan-inserted netlist with its chain order, sign-off's SPEF at SS and FF, a stand-alone SDC for each mode, Liberty at SS and FF with its own check against the routed block and the port budgets, and a manifest naming the commit, the run and the database of each view. It needs `$FLOW_HOME` from the environment and fails if the database is not the one that sign-off judged. `doc/integration.rst` describes the views and what the top must supply.
 
 The block is flat, with no partitions, so flat timing across a hierarchy has nothing to join, and no partition views are written.
