@@ -3,7 +3,7 @@ Shipki-AEC integration notes
 
 The ``aec`` macro is the echo canceller of the media processor, and the chip places two instances of it. Each is a flat ASAP7 block with its own clock trees, power grid and scan chains. Records enter on a 128-bit AXI4-Stream port at the west edge and leave on one at the east edge, and configuration arrives over an AHB-Lite port at the north edge. ``make handoff`` builds the views below from the routed database and from the sign-off results on that database, and none of them is committed.
 
-The block is signed off. The figures in this document come from the release run, which is run r6 after the two rounds of the ECO stage (variant ``eco``, 341 cells added). Its sign-off gave SIGNOFF PASS, and the figures are read from its hand-off views and sign-off reports. Each table of figures is named after the run.
+The block is signed off. The figures in this document come from the release run, which is run r6 after the two rounds of the ECO stage (variant ``eco``, 341 cells added). Its sign-off gave SIGNOFF PASS, and the figures are read from its hand-off views and sign-off reports. ``make signoff`` on a clean checkout (run c2) gave the same database byte for byte, and ``make handoff`` the same views. Each table of figures is named after the run.
 
 Views
 -----

@@ -27,3 +27,5 @@ r5,b9ec5c9,detailed route,11.0,,-19.3,0,273,,,,,region 32.2 x 64.3 um at 45% (co
 r6,b9ec5c9,sign-off after detailed route,-23.8,-103.2,-0.7,0,0,121251,15956.4,57.4,19.5,r5's synthesis; read and write multiplexers in the register-file region (commit e38a36c); GRT clean after 2 rounds; DRT clean after 7 rounds in 23.9 min; SIGNOFF FAIL (slack; clocks and electrical with stale pending rows); runs/full-4.rst
 eco1,b9ec5c9,sign-off after ECO round 1,5.6,,6.4,0,0,121575,15990,57.5,19.5,ECO on r6 with sign-off parasitics; touched nets only; 324 cells; DRT clean after 6 rounds in 11.3 min; 6 slew pins at SS on new repeaters; runs/full-4.rst
 eco,b9ec5c9,sign-off after ECO round 2,13.7,,6.9,0,0,121592,,57.5,19.5,second round on eco1; 17 cells on 45 nets; DRT clean after 5 rounds in 10.7 min; every check met (pending and record rows of r6 aside); runs/full-4.rst
+c1,b9ec5c9,sign-off after ECO round 2,13.7,0,6.9,0,0,121592,15991,57.5,19.5,make signoff on a clean clone of 72f83e6 (no locked limits beside it: lock not applicable); SIGNOFF PASS 28; eco database byte-identical to the release; 1 h 46 min; runs/clean-1.rst
+c2,b9ec5c9,sign-off after ECO round 2,13.7,0,6.9,0,0,121592,15991,57.5,19.5,make signoff on a clean clone of b7c5e3e with the locked limits compared; SIGNOFF PASS 29; eco database byte-identical to the release; own checks and make handoff pass; 1 h 52 min; runs/clean-1.rst

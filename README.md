@@ -10,46 +10,46 @@ The routed block of the release database (run r6 after the two ECO rounds): the 
 Status
 ------
 
-The block's last whole sign-off is that of the ECO's second round on run r6 (variant `eco`, RTL of commit b9ec5c9, flow of commit e38a36c on 12 threads, ECO stage of commit 4f882fb, `runs/full-4.rst`): every check in both modes and at every corner is met, with `signoff/pending` empty. The table below gives its figures, and the own checks ran on the same database. That run gave SIGNOFF PASS (28 passed, none open; `signoff run signoff/aec.toml -D variant=eco --record`), and `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` pass on the same database. The release run, `signoff run signoff/aec.toml --release -D variant=eco` on commit 8916e10, gave SIGNOFF PASS (29 passed), and that commit is tagged v1.0 (`runs/release.rst`); `make handoff SIGNOFF_VARIANT=eco` built every view from it and its checks passed.
+The block is signed off. `make signoff` on a clean checkout of commit b7c5e3e, with an empty build folder and an empty HOME (run c2, `runs/clean-1.rst`), built the block from synthesis through the flow (variant `base`, RTL of commit b9ec5c9, 12 threads) and the ECO stage's two rounds (variants `eco1` and `eco`) in 1 h 52 min, and its sign-off of `eco` gave SIGNOFF PASS with the locked limits compared (29 passed, none open, `signoff/pending` empty). `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` passed on the same database. Its routed database is byte for byte the release database of run r6 after the ECO (`runs/full-4.rst`), and its figures equal those in `runs/signoff.csv`, so the table below holds for both. The release run, `signoff run signoff/aec.toml --release -D variant=eco` on commit 8916e10, gave SIGNOFF PASS (29 passed), and that commit is tagged v1.0 (`runs/release.rst`). `make handoff` built every view from run c2's database and its checks passed (`runs/clean-1.rst`).
 
 Since r3 (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, and the register-file region, whose west edge had been the one congested line of the block, takes its read and write multiplexers in with its flops, off the power straps' column. With that, global routing of r6 was clean after 2 rounds in place of 30 and detailed routing after 7 rounds (24 minutes). Sign-off of r6 left setup at SS (-23.8 ps, 9 endpoints), hold at FF (-0.7 ps, one path) and 2 slew pins; the ECO stage, with sign-off's parasitics and only the touched nets rerouted, closed setup and hold in its first round (324 cells) and the 6 slew pins that its own new repeaters had in its second (17 cells).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload`, eco |
-| Idle latency | at most 2,400 cycles | 2,264 cycles | bench `idle`, eco |
-| Bench runs | all pass | 15 of 15 items | sign-off `bench`, eco |
-| Line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off `coverage`, eco |
-| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) and 100% | sign-off `mutants`, eco; `runs/mutants.rst` |
-| RTL against netlist | equal next states | passes | sign-off `rtl` and `equiv`, eco |
-| Setup, core_clk at 943 ps | met at SS | +13.7 ps at SS (func), +157.2 ps TT, +216.8 ps FF; shift +654.8 ps SS | eco |
-| Hold | met at FF | +8.2 ps (func) and +6.9 ps (shift) at FF; +22.1 ps SS, +14.6 ps TT | eco |
-| Data slew | at most 320 ps | 0 pins over; worst 272.1 ps at SS | eco |
-| Clock slew | at most 60 ps at TT | 40.6 ps | eco |
-| Port skew | 5% of the period (47.2 ps) | 26.9 ps at SS | eco |
-| Register-file group | own path group, one cycle | +243.9 ps at SS; the block's worst path, +13.7 ps, is the GRU's registered read select into the lane operands | eco, `make check-layout` |
-| Routing | signals on M7 and below, no violation | 0 violations, 746,276 um, 1,171,323 vias | eco |
-| DRC | no violation | passes (258 rules) | eco |
-| LVS | clean | passes | eco |
-| Static IR drop | 3% per rail | 2.51% VDD, 2.28% VSS | eco |
-| Power | reported | 73.0 mW at TT on the workload, 33.0 mW of it the SRAMs', 1.3 mW leakage | eco |
-| Die area | at most 47,403.2 um2 (frozen outline) | 47,403.2 um2 | eco |
-| Cells | about 54,000 (estimate) | 112,841 at synthesis, 121,592 placed (107,338 logic cells, ceiling 162,000) | eco; `runs/synth-1.rst` |
-| SLVT share | at most 25% of cells | 19.5% | eco, `make check-layout` |
-| Scan | 16 chains, shift through each | 14,103 flops, 128 bits through each chain | eco, `make scan-shift` |
-| Scan-in multicycle | no capture from `scan_in` in function | see Open items | `make scan-hold` |
-| Reset | no unknown control output | 1,232 core_clk and 468 fab_clk cycles, three reset orders | `make reset-x` |
+| Sustained frame | at most 2,048 cycles | 1,992 cycles | bench `workload`, c2 |
+| Idle latency | at most 2,400 cycles | 2,264 cycles | bench `idle`, c2 |
+| Bench runs | all pass | 15 of 15 items | sign-off `bench`, c2 |
+| Line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off `coverage`, c2 |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30) and 100% | sign-off `mutants`, c2; `runs/mutants.rst` |
+| RTL against netlist | equal next states | passes | sign-off `rtl` and `equiv`, c2 |
+| Setup, core_clk at 943 ps | met at SS | +13.7 ps at SS (func), +157.2 ps TT, +216.8 ps FF; shift +654.8 ps SS | c2 |
+| Hold | met at FF | +8.2 ps (func) and +6.9 ps (shift) at FF; +22.1 ps SS, +14.6 ps TT | c2 |
+| Data slew | at most 320 ps | 0 pins over; worst 272.1 ps at SS | c2 |
+| Clock slew | at most 60 ps at TT | 40.6 ps | c2 |
+| Port skew | 5% of the period (47.2 ps) | 26.9 ps at SS | c2 |
+| Register-file group | own path group, one cycle | +243.9 ps at SS; the block's worst path, +13.7 ps, is the GRU's registered read select into the lane operands | c2, `make check-layout` |
+| Routing | signals on M7 and below, no violation | 0 violations, 746,276 um, 1,171,323 vias | c2 |
+| DRC | no violation | passes (258 rules) | c2 |
+| LVS | clean | passes | c2 |
+| Static IR drop | 3% per rail | 2.51% VDD, 2.28% VSS | c2 |
+| Power | reported | 73.0 mW at TT on the workload, 33.0 mW of it the SRAMs', 1.3 mW leakage | c2 |
+| Die area | at most 47,403.2 um2 (frozen outline) | 47,403.2 um2 | c2 |
+| Cells | about 54,000 (estimate) | 112,841 at synthesis, 121,592 placed (107,338 logic cells, ceiling 162,000) | c2; `runs/synth-1.rst` |
+| SLVT share | at most 25% of cells | 19.5% | c2, `make check-layout` |
+| Scan | 16 chains, shift through each | 14,103 flops, 128 bits through each chain | c2, `make scan-shift` |
+| Scan-in multicycle | no capture from `scan_in` in function | 14,103 flops alike with `scan_in` quiet and toggling, 14,106 SE pins at 0 | c2, `make scan-hold` |
+| Reset | no unknown control output | 1,232 core_clk and 468 fab_clk cycles, three reset orders | c2, `make reset-x` |
 
 The cell count is about twice the estimate at either lane count (`runs/synth-1.rst`). `LANES` stays at 2, because one lane misses the sustained bound.
 
 Open items
 ----------
 
-- The sign-off of this session was not run from a clean checkout: the flow ran to r6 through the flow's own targets in a variant of its own, and the two ECO rounds through `make flow-eco`, before `make signoff` took its present form (`runs/full-4.rst`). `make signoff` on a clean checkout runs the same stages in variants `base`, `eco1` and `eco`, and was not itself run; whether it repeats the figures exactly is unchecked.
 - The ECO's first round sized new repeaters without parasitics (`EST-0027`, wire-load models), which gave the six slew pins that the second round fixed. The repair of new nets on estimates after a global route would let one round serve; not tried.
 - The clock tree is built and repaired with clock wires estimated on M5, while the global router puts them on M4 to M7. In r5 that made the feature unit's hold paths about 60 ps worse after global routing than after the tree (`runs/full-4.rst`); in r6 the misses did not recur, and the cause was not examined further.
 - The block's worst setup path after the ECO, +13.7 ps at SS, runs from the GRU's registered one-hot read select (`u_gru.read_select[10]`) through the register-file read multiplexer to a lane operand; it lies outside the `regfile` group (+243.9 ps), which starts at the register file's flops.
-- The hold repair's 10 ps margin in the ECO added 306 hold buffers for one missing endpoint.
+- The ECO's hold repair keeps a margin of 10 ps, and in round 1 that added 306 hold buffers where sign-off had one endpoint short (-0.7 ps). The margin is kept because hold inside a block can read several picoseconds worse in the top's flat timing than in the block's own; the block's smallest hold slack is +6.9 ps. A smaller margin was not tried.
+- Two mutants survive the design's own bench (16 and 20 of the draw). Neither changes an output under any input, as worked through against the RTL in `runs/mutants.rst`; sign-off's proof did not decide them within its time.
 - DRC ran on the windows that sign-off draws, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
 
 RTL and outline
@@ -101,7 +101,7 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the extra bench that probes the complex lanes' clock gate), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. A clean checkout passed it on this machine with an empty HOME at commit dc7290d in 735 s (`.ci/run`); the commits after it change the region's density, the hold margin, the ECO stage and documents.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the extra bench that probes the complex lanes' clock gate), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. A clean checkout of commit b7c5e3e passed it on this machine with an empty HOME in 682 s (`.ci/run`); the commits after it change only records and documents.
 
 Sign-off and the project's own checks
 -------------------------------------
