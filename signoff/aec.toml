@@ -83,3 +83,8 @@ reason = "held in fab_clk from the request toggle until the acknowledge returns,
 scheme = "qualified"
 from = ["u_ahb.reply_data_held", "u_ahb.reply_error_held"]
 reason = "held in core_clk from the acknowledge toggle until the next request, and taken in fab_clk only on the synchronized acknowledge"
+
+# power on the workload at TT, 10% below release 1.0's 72.96 mW
+[[goal]]
+figure = "power_mw"
+max = 65.7

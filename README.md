@@ -10,7 +10,7 @@ The routed block of the release database (run r6 after the two ECO rounds): the 
 Status
 ------
 
-The block is signed off. `make signoff` on a clean checkout of commit b7c5e3e, with an empty build folder and an empty HOME (run c2, `runs/clean-1.rst`), built the block from synthesis through the flow (variant `base`, RTL of commit b9ec5c9, 12 threads) and the ECO stage's two rounds (variants `eco1` and `eco`) in 1 h 52 min, and its sign-off of `eco` gave SIGNOFF PASS with the locked limits compared (29 passed, none open, `signoff/pending` empty). `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` passed on the same database. Its routed database is byte for byte the release database of run r6 after the ECO (`runs/full-4.rst`), and its figures equal those in `runs/signoff.csv`, so the table below holds for both. The release run, `signoff run signoff/aec.toml --release -D variant=eco` on commit 8916e10, gave SIGNOFF PASS (29 passed), and that commit is tagged v1.0 (`runs/release.rst`). `make handoff` built every view from run c2's database and its checks passed (`runs/clean-1.rst`).
+The block is signed off. `make signoff` on a clean checkout of commit b7c5e3e, with an empty build folder and an empty HOME (run c2, `runs/clean-1.rst`), built the block from synthesis through the flow (variant `base`, RTL of commit b9ec5c9, 12 threads) and the ECO stage's two rounds (variants `eco1` and `eco`) in 1 h 52 min, and its sign-off of `eco` gave SIGNOFF PASS with the locked limits compared (29 passed, none open, `signoff/pending` empty at the time). `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` passed on the same database. Its routed database is byte for byte the release database of run r6 after the ECO (`runs/full-4.rst`), and its figures equal those in `runs/signoff.csv`, so the table below holds for both. The release run, `signoff run signoff/aec.toml --release -D variant=eco` on commit 8916e10, gave SIGNOFF PASS (29 passed), and that commit is tagged v1.0 (`runs/release.rst`). `make handoff` built every view from run c2's database and its checks passed (`runs/clean-1.rst`).
 
 Since r3 (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, and the register-file region, whose west edge had been the one congested line of the block, takes its read and write multiplexers in with its flops, off the power straps' column. With that, global routing of r6 was clean after 2 rounds in place of 30 and detailed routing after 7 rounds (24 minutes). Sign-off of r6 left setup at SS (-23.8 ps, 9 endpoints), hold at FF (-0.7 ps, one path) and 2 slew pins; the ECO stage, with sign-off's parasitics and only the touched nets rerouted, closed setup and hold in its first round (324 cells) and the 6 slew pins that its own new repeaters had in its second (17 cells).
 
@@ -89,7 +89,7 @@ Layout of the repository
 | `constraints/` | SDC for the modes `func` and `shift`, and the register-file path group |
 | `flow/` | ORFS configuration and hooks from synthesis to the ECO on the routed block |
 | `scripts/` | the project's own checks, the parasitic comparison, the hand-off views and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits, the pending list and the known misses of the timing models |
+| `signoff/` | the sign-off configuration, the locked limits and the known misses of the timing models |
 
 Tools
 -----
@@ -108,7 +108,7 @@ Sign-off and the project's own checks
 
     make signoff
 
-rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in two rounds (`flow/eco.tcl`). Each round extracts its input with `signoff run --only parasitics`, repairs setup, hold and slew with those parasitics, and reroutes only the nets that it touched: round 1 on `base` (variant `eco1`), round 2 on round 1's result (variant `eco`), for the few new nets that round 1 sized without parasitics. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `SIGNOFF_VARIANT=base` signs off the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `signoff/pending` with their figures.
+rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in two rounds (`flow/eco.tcl`). Each round extracts its input with `signoff run --only parasitics`, repairs setup, hold and slew with those parasitics, and reroutes only the nets that it touched: round 1 on `base` (variant `eco1`), round 2 on round 1's result (variant `eco`), for the few new nets that round 1 sized without parasitics. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `SIGNOFF_VARIANT=base` signs off the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
 
 The project's own checks run after the sign-off whatever its verdict, for what the command does not measure:
 
