@@ -118,3 +118,98 @@ Second review
      - serious
      - Writes to staged registers get ERROR while a commit is pending, and ``COMMIT_PENDING`` is readable.
      - ``ahb``, ``config``
+
+Review of the clock gating plan
+-------------------------------
+
+The clock gating plan of release 1.1 (Shipki-AEC clock gating) was reviewed against the requirements and the architecture alone. Its findings and their outcome follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A feature gate open only in the filter pass would stop before the last band logarithms and the writes of x, and leave a write enable frozen high.
+     - serious
+     - No change to the design. The feature gate is open from the frame start until the feature unit is done, after its last write into entries 0 to 3, and the plan's table now says so.
+     - ``workload``, ``idle`` (every output beat against the model)
+   * - G2
+     - Lane and GRU gates closing before their pipelines drain would lose the last weight row or fire frozen valid bits at the next frame.
+     - moderate
+     - No change to the design. The lanes' gate is open up to ``drain_start``, which follows the last weight write, and the GRU gate until the GRU is done. The plan's table now says so.
+     - ``idle`` (records from idle), ``workload``, lane clock probe
+   * - G3
+     - An ``ICGx1`` on a macro clock pin of 25 fF gives about 290 ps of transition at SS.
+     - moderate
+     - The tree builder buffers every gated net, the macros' too, and the clock slew is judged at sign-off.
+     - sign-off ``timing`` (clock slew), run r7's tree report
+   * - G4
+     - An ``ICGx1`` cannot drive 64 to 265 flops directly.
+     - moderate
+     - Every gated net gets a subtree from the tree builder, as the three gates of release 1.0 did.
+     - sign-off slew and capacitance checks, run r7's tree report
+   * - G5
+     - A macro clock one gate delay after the ungated leaves would need hold padding on every macro input pin.
+     - moderate
+     - The request registers are behind their own gate and subtree, so they launch no earlier than the macro's clock. Only ``enable_pin`` stays on the ungated clock.
+     - sign-off hold at FF, hold buffer count of run r7
+   * - G6
+     - A core reset in the cycle after a request could still access the macro, while the text said no access happens during a reset.
+     - moderate
+     - The plan and the specification now state that an access registered before the first reset edge is carried out at it. A GRU memory row is written whole or not at all, as the interface description states for a core reset during an AHB write.
+     - ``core_reset_ahb`` (row read back whole), gate probe in ``core_reset_in``
+   * - G7
+     - Hanging the macro clock pins on the register tree after the tree build would bypass the gates.
+     - minor
+     - The flow no longer moves the macro clock pins, and stops before the tree build unless each macro is clocked from its own wrapper's gate (``flow/cts_pre.tcl``).
+     - run r7's tree build
+   * - G8
+     - The enable paths of the new gates have no stated budget against the gates' earlier clocks.
+     - minor
+     - Sign-off times every gate's enable at SS. A budget per gate is not written.
+     - sign-off ``timing`` (clock gating checks)
+   * - G9
+     - Gates held open change no function, so only a probe can catch them, and a probe that names internal paths cannot run on a netlist.
+     - moderate
+     - The gate probe is an extra bench, which the mutants and coverage checks run. It finds gates and macros through bound cell and model names, and it was seen to fail on three bad inputs.
+     - ``make bad-gate-probe``, sign-off ``mutants``
+   * - G10
+     - The architecture says every gate is forced open in reset, while the new gates are not.
+     - minor
+     - The plan states that only gates whose registers take a reset are forced open. The reset synchronizer holds the domain reset for at least two edges.
+     - ``make reset-x``
+   * - G11
+     - ``read_pending`` was not defined, and the kit's macro models drive unknown data on an edge without chip enable.
+     - minor
+     - ``read_pending`` is the registered ``enable_pin & ~write_pin``. With the macro gate the macro sees no edge without chip enable.
+     - gate probe (macro edges against chip enable)
+   * - G12
+     - In scan shift the open macro gates let shifting flops write the macros.
+     - minor
+     - Stated in the plan and the interface description. Macro contents are undefined after test mode, as in release 1.0.
+     - not tested
+   * - G13
+     - The reset term in the enables of the three gates of release 1.0 could give a runt pulse.
+     - minor
+     - No change. The domain reset is driven from a plain flop after the synchronizer (finding S1), so it changes after a clock edge.
+     - not re-examined
+   * - G14
+     - The rules for the four select copies were not stated.
+     - minor
+     - The copies share the ungated clock and the reset, and a keep attribute holds them apart.
+     - 48 select flops in run r7's synthesized netlist
+   * - G15
+     - An AHB read-modify-write of the GRU memory at the GRU phase start could mix rows.
+     - minor
+     - No change. The GRU phase starts only once the configuration unit is idle, so a read-modify-write that began before it completes first.
+     - ``config``, ``core_reset_ahb``
+   * - G16
+     - The first frame after a core reset could read entries 4 to 7 before they are written.
+     - minor
+     - No change. A frame's GRU phase waits until its hidden state has been copied into entries 4 to 7.
+     - ``core_reset_in``, ``workload``
