@@ -80,6 +80,7 @@ include tb/reset.mk
 include scripts/scan.mk
 include scripts/layout.mk
 include scripts/bad_inputs.mk
+include scripts/gate_probe.mk
 include scripts/power.mk
 include scripts/views.mk
 include flow/flow.mk

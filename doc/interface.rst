@@ -322,3 +322,10 @@ Each reset pin is asserted asynchronously into a two-flop synchronizer of its do
 A core reset during a transfer that waits for the core ends it with ERROR. A write that the core had already performed when the reset arrived stays done, and a GRU memory row is either the old or the new one, never a mix.
 
 After a core reset is released, the core raises ``core_ready`` once it has seen the request low, and the slave sees it two ``fab_clk`` cycles later. Transfers get ERROR until then, which is within ten ``fab_clk`` cycles of the release.
+
+Clock gates
+~~~~~~~~~~~
+
+The clocks of the SRAM macros, of the memory wrappers' request and read data registers and of each register-file entry are stopped in the cycles in which these do not act (Shipki-AEC specification, Memories and Register file). The gates change nothing that is seen at the ports. A wrapper's gates are enabled by its registered chip enable, its request of the cycle and its registered read flag, and an entry's gate by the decode of the two write ports. Unlike the gates of the complex lanes, the feature unit and the GRU lanes, they are not forced open during a core reset. From the second edge after the core domain reset asserts, no macro is read or written and no register-file entry loads, so the SRAM contents are kept. A fab reset reaches none of these gates.
+
+While ``scan_en`` is high every clock gate of the block is open, so every gated flop shifts and each macro's clock pin sees every edge.

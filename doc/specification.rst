@@ -370,6 +370,32 @@ Every macro sits behind a wrapper that registers address, control and write data
      - GRU weights and biases
      - see below
 
+Each wrapper has three clock gates, so that the macro's clock pin and the wrapper's registers see a clock edge only in the cycles in which they act.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enable
+     - Edges passed in a core reset
+   * - ``u_macro_gate``
+     - the macro's ``clk`` pin, directly
+     - ``enable_pin``, the registered chip enable
+     - at most the first edge after the domain reset asserts, which clears ``enable_pin``
+   * - ``u_request_gate``
+     - ``write_pin``, ``addr_pin`` and ``wdata_pin``
+     - ``en``, the request of the cycle
+     - at most the first, which clears every register that ``en`` is decoded from
+   * - ``u_read_gate``
+     - ``rdata_channel``
+     - ``read_pending``
+     - at most the first two, after which ``read_pending`` is clear
+
+The macro therefore sees a rising edge in exactly the cycles in which its chip enable is high, which are the only edges at which it reads or writes. The request registers load in the cycles with a request, and the read data register loads in the cycle after a read, so the three-cycle read latency and the data at the wrapper's ports are those of an ungated wrapper. ``enable_pin``, with its reset, and ``read_pending`` stay on ``core_clk``.
+
+The gated registers take no reset, because none is read before a request has loaded it. In a core reset the macro can be accessed only at the first edge after the domain reset asserts, for a request made before that, and it keeps its contents. A fab reset does not reach these gates. While ``scan_en`` is high every gate is open, so the gated registers shift and the macro's clock pin sees every edge.
+
 GRU memory layout
 ~~~~~~~~~~~~~~~~~
 
@@ -409,7 +435,13 @@ The eight GRU lanes take one input a cycle, broadcast to all of them, and each l
 Register file
 ~~~~~~~~~~~~~
 
-The register file holds 20 entries of 64 bits in flops, with three read ports and two write ports. A read is one cycle from its flops to the operand registers of the lanes, and these paths are timed as the path group ``regfile``. The GRU registers the entry select of read port a and the byte select of the operand one-hot, in the cycle before the read, so that the read cycle holds only the and-or trees from the entries to the lanes.
+The register file holds 20 entries of 64 bits in flops, with three read ports and two write ports. A read is one cycle from its flops to the operand registers of the lanes, and these paths are timed as the path group ``regfile``. The GRU registers the entry select of read port a and the byte select of the operand one-hot, in the cycle before the read, so that the read cycle holds only the and-or trees from the entries to the lanes. The entry select is held in four copies, which load the same value in every cycle, and copy c drives the trees of bits 16c to 16c + 15 of the port. The copies are kept as separate registers through synthesis.
+
+Each entry is clocked through its own gate, ``u_regfile.entries[e].u_gate``, which is open when either write port addresses the entry::
+
+    enable[e] = (write_en_a && write_addr_a == e) || (write_en_b && write_addr_b == e)
+
+The entry loads the data of port a when port a addresses it and the data of port b otherwise, so port a takes priority when both ports write one entry. The entries take no reset, and their gates are not forced open in a core reset. The first edge after the core domain reset asserts clears both write enables, so no entry loads after it, and every entry is written by its frame before it is read. A fab reset does not reach the register file. While ``scan_en`` is high every gate is open and the entries shift.
 
 .. list-table::
    :header-rows: 1

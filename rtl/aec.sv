@@ -303,33 +303,36 @@ module aec #(
   end
 
   aec_sram_256x128 u_wbuf0 (
-    .clk   (core_clk),
-    .rst   (core_reset),
-    .en    (weight_buffers[0].en),
-    .write (weight_buffers[0].fill_select || weight_buffers[0].write_select),
-    .addr  (weight_buffers[0].addr),
-    .wdata (weight_buffers[0].write_select ? weight_row : weight_fill_data),
-    .rdata (weight_rdata[0])
+    .clk         (core_clk),
+    .rst         (core_reset),
+    .test_enable (scan_en),
+    .en          (weight_buffers[0].en),
+    .write       (weight_buffers[0].fill_select || weight_buffers[0].write_select),
+    .addr        (weight_buffers[0].addr),
+    .wdata       (weight_buffers[0].write_select ? weight_row : weight_fill_data),
+    .rdata       (weight_rdata[0])
   );
 
   aec_sram_256x128 u_wbuf1 (
-    .clk   (core_clk),
-    .rst   (core_reset),
-    .en    (weight_buffers[1].en),
-    .write (weight_buffers[1].fill_select || weight_buffers[1].write_select),
-    .addr  (weight_buffers[1].addr),
-    .wdata (weight_buffers[1].write_select ? weight_row : weight_fill_data),
-    .rdata (weight_rdata[1])
+    .clk         (core_clk),
+    .rst         (core_reset),
+    .test_enable (scan_en),
+    .en          (weight_buffers[1].en),
+    .write       (weight_buffers[1].fill_select || weight_buffers[1].write_select),
+    .addr        (weight_buffers[1].addr),
+    .wdata       (weight_buffers[1].write_select ? weight_row : weight_fill_data),
+    .rdata       (weight_rdata[1])
   );
 
   aec_sram_256x128 u_wbuf2 (
-    .clk   (core_clk),
-    .rst   (core_reset),
-    .en    (weight_buffers[2].en),
-    .write (weight_buffers[2].fill_select || weight_buffers[2].write_select),
-    .addr  (weight_buffers[2].addr),
-    .wdata (weight_buffers[2].write_select ? weight_row : weight_fill_data),
-    .rdata (weight_rdata[2])
+    .clk         (core_clk),
+    .rst         (core_reset),
+    .test_enable (scan_en),
+    .en          (weight_buffers[2].en),
+    .write       (weight_buffers[2].fill_select || weight_buffers[2].write_select),
+    .addr        (weight_buffers[2].addr),
+    .wdata       (weight_buffers[2].write_select ? weight_row : weight_fill_data),
+    .rdata       (weight_rdata[2])
   );
 
   // reference buffers: fill and compute reads
@@ -342,23 +345,25 @@ module aec #(
   end
 
   aec_sram_256x128 u_rbuf0 (
-    .clk   (core_clk),
-    .rst   (core_reset),
-    .en    (reference_buffers[0].fill_select || (row_read && compute_bank == 1'b0)),
-    .write (reference_buffers[0].fill_select),
-    .addr  (reference_buffers[0].fill_select ? reference_fill_addr : row_addr),
-    .wdata (reference_fill_data),
-    .rdata (reference_rdata[0])
+    .clk         (core_clk),
+    .rst         (core_reset),
+    .test_enable (scan_en),
+    .en          (reference_buffers[0].fill_select || (row_read && compute_bank == 1'b0)),
+    .write       (reference_buffers[0].fill_select),
+    .addr        (reference_buffers[0].fill_select ? reference_fill_addr : row_addr),
+    .wdata       (reference_fill_data),
+    .rdata       (reference_rdata[0])
   );
 
   aec_sram_256x128 u_rbuf1 (
-    .clk   (core_clk),
-    .rst   (core_reset),
-    .en    (reference_buffers[1].fill_select || (row_read && compute_bank == 1'b1)),
-    .write (reference_buffers[1].fill_select),
-    .addr  (reference_buffers[1].fill_select ? reference_fill_addr : row_addr),
-    .wdata (reference_fill_data),
-    .rdata (reference_rdata[1])
+    .clk         (core_clk),
+    .rst         (core_reset),
+    .test_enable (scan_en),
+    .en          (reference_buffers[1].fill_select || (row_read && compute_bank == 1'b1)),
+    .write       (reference_buffers[1].fill_select),
+    .addr        (reference_buffers[1].fill_select ? reference_fill_addr : row_addr),
+    .wdata       (reference_fill_data),
+    .rdata       (reference_rdata[1])
   );
 
   // bin buffers: fill, reads of {P, D} or {n, m, E}, and the residual write-back
@@ -382,23 +387,25 @@ module aec #(
   end
 
   aec_sram_128x64 u_bbuf0 (
-    .clk   (core_clk),
-    .rst   (core_reset),
-    .en    (bin_buffers[0].fill_select || bin_buffers[0].read_select || bin_buffers[0].write_select),
-    .write (bin_buffers[0].fill_select || bin_buffers[0].write_select),
-    .addr  (({7{bin_buffers[0].fill_select}} & bin_fill_addr) | ({7{bin_buffers[0].read_select}} & bin_addr) | ({7{bin_buffers[0].write_select}} & residual_bin)),
-    .wdata (bin_buffers[0].fill_select ? bin_fill_data : residual_word),
-    .rdata (bin_rdata[0])
+    .clk         (core_clk),
+    .rst         (core_reset),
+    .test_enable (scan_en),
+    .en          (bin_buffers[0].fill_select || bin_buffers[0].read_select || bin_buffers[0].write_select),
+    .write       (bin_buffers[0].fill_select || bin_buffers[0].write_select),
+    .addr        (({7{bin_buffers[0].fill_select}} & bin_fill_addr) | ({7{bin_buffers[0].read_select}} & bin_addr) | ({7{bin_buffers[0].write_select}} & residual_bin)),
+    .wdata       (bin_buffers[0].fill_select ? bin_fill_data : residual_word),
+    .rdata       (bin_rdata[0])
   );
 
   aec_sram_128x64 u_bbuf1 (
-    .clk   (core_clk),
-    .rst   (core_reset),
-    .en    (bin_buffers[1].fill_select || bin_buffers[1].read_select || bin_buffers[1].write_select),
-    .write (bin_buffers[1].fill_select || bin_buffers[1].write_select),
-    .addr  (({7{bin_buffers[1].fill_select}} & bin_fill_addr) | ({7{bin_buffers[1].read_select}} & bin_addr) | ({7{bin_buffers[1].write_select}} & residual_bin)),
-    .wdata (bin_buffers[1].fill_select ? bin_fill_data : residual_word),
-    .rdata (bin_rdata[1])
+    .clk         (core_clk),
+    .rst         (core_reset),
+    .test_enable (scan_en),
+    .en          (bin_buffers[1].fill_select || bin_buffers[1].read_select || bin_buffers[1].write_select),
+    .write       (bin_buffers[1].fill_select || bin_buffers[1].write_select),
+    .addr        (({7{bin_buffers[1].fill_select}} & bin_fill_addr) | ({7{bin_buffers[1].read_select}} & bin_addr) | ({7{bin_buffers[1].write_select}} & residual_bin)),
+    .wdata       (bin_buffers[1].fill_select ? bin_fill_data : residual_word),
+    .rdata       (bin_rdata[1])
   );
 
   // read data follow the buffer that was read three cycles earlier
@@ -772,7 +779,7 @@ module aec #(
   );
 
   // port b serves the gru in its phase and the update after it, and port c serves the output unit at the update start
-  logic [19:0] rf_read_select_a;
+  logic [3:0][19:0] rf_read_select_a;
   logic [63:0] rf_read_data_a;
   logic [4:0]  gru_rf_read_addr_b;
   logic        gru_write_en;
@@ -781,6 +788,7 @@ module aec #(
 
   aec_regfile u_regfile (
     .clk          (core_clk),
+    .test_enable  (scan_en),
     .read_select_a (rf_read_select_a),
     .read_addr_b  (update_active ? step_addr : gru_rf_read_addr_b),
     .read_addr_c  (stream_port ? stream_rf_addr : gain_addr),
@@ -822,13 +830,14 @@ module aec #(
   );
 
   aec_sram_256x256 u_gmem (
-    .clk   (core_clk),
-    .rst   (core_reset),
-    .en    (gru_running ? gru_gmem_en : config_gmem_en),
-    .write (!gru_running && config_gmem_write),
-    .addr  (gru_running ? gru_gmem_addr : config_gmem_addr),
-    .wdata (config_gmem_wdata),
-    .rdata (gmem_rdata)
+    .clk         (core_clk),
+    .rst         (core_reset),
+    .test_enable (scan_en),
+    .en          (gru_running ? gru_gmem_en : config_gmem_en),
+    .write       (!gru_running && config_gmem_write),
+    .addr        (gru_running ? gru_gmem_addr : config_gmem_addr),
+    .wdata       (config_gmem_wdata),
+    .rdata       (gmem_rdata)
   );
 
 endmodule

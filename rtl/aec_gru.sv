@@ -5,7 +5,7 @@ module aec_gru (
   input  logic         start,
   input  logic [4:0]   gate_shift,
   input  logic [4:0]   dense_shift,
-  output logic [19:0]  rf_read_select_a,
+  output logic [3:0][19:0] rf_read_select_a,
   input  logic [63:0]  rf_read_data_a,
   output logic [4:0]   rf_read_addr_b,
   input  logic [63:0]  rf_read_data_b,
@@ -95,22 +95,29 @@ module aec_gru (
   // the lane operand registers only the and-or trees are left (run r3 missed that path by 84 ps
   // at SS with the address decoded in the cycle of the read).
   // the lanes register the operand byte and their strobes themselves
-  logic [11:0] read_select;
   logic [7:0]  operand_select;
   logic [7:0]  operand_next;
   logic [1:0]  start_next;
   logic [1:0]  save_next;
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      read_select <= 12'd1;
-    else if (dense_issue)
-      read_select <= 12'd1 << (4'd8 + 4'(issue[4:3]));
-    else
-      read_select <= 12'd1 << issue[5:3];
-  end
+  // The entry select is held in four copies, each driving the and-or trees of 16 bits of the port,
+  // because one flop for all 64 bits left a buffer tree on the block's worst path. The copies are
+  // kept, since synthesis would merge registers that load the same value.
+  for (genvar copy = 0; copy < 4; copy++) begin : read_select_copies
+    logic [11:0] read_select;
 
-  assign rf_read_select_a = {8'd0, read_select};
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        read_select <= 12'd1;
+      else if (dense_issue)
+        read_select <= 12'd1 << (4'd8 + 4'(issue[4:3]));
+      else
+        read_select <= 12'd1 << issue[5:3];
+    end
+
+    assign rf_read_select_a[copy] = {8'd0, read_select};
+  end
 
   always_ff @(posedge clk) begin
     operand_select <= 8'd1 << issue[2:0];

@@ -1,6 +1,7 @@
 module aec_sram_256x256 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         en,
   input  logic         write,
   input  logic [7:0]   addr,
@@ -13,8 +14,33 @@ module aec_sram_256x256 (
   logic [7:0]   addr_pin;
   logic [255:0] wdata_pin;
   logic         read_pending;
+  logic         macro_clk;
+  logic         request_clk;
+  logic         read_clk;
   logic [255:0] macro_rdata;
   logic [255:0] rdata_channel;
+
+  // clock gates
+  aec_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (enable_pin),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  aec_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (en),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  aec_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
 
   // request registers beside the macro pins
   always_ff @(posedge clk) begin
@@ -25,14 +51,14 @@ module aec_sram_256x256 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     write_pin <= write;
     addr_pin <= addr;
     wdata_pin <= wdata;
   end
 
   fakeram7_256x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable_pin),
     .we_in   (write_pin),
     .addr_in (addr_pin),
@@ -41,12 +67,11 @@ module aec_sram_256x256 (
   );
 
   // read data register in the channel
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     read_pending <= enable_pin & ~write_pin;
-    if (read_pending) begin
-      rdata_channel <= macro_rdata;
-    end
-  end
+
+  always_ff @(posedge read_clk)
+    rdata_channel <= macro_rdata;
 
   assign rdata = rdata_channel;
 

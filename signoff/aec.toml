@@ -27,6 +27,13 @@ defines = ["LANE_CLOCK_PROBE"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=idle", "+test=core_reset_in"]
 
+# the testbench again with probes bound into the memory wrappers' and the register file's clock gates
+[[extra_bench]]
+top = "aec_tb"
+files = ["tb/aec_tb.sv", "tb/aec_gate_probe.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=idle", "+test=core_reset_in"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.sv"]
