@@ -109,13 +109,14 @@ Flops are swapped for muxed-D scan flops after the floorplan (``flow/scan_swap.t
 Clocks
 ------
 
-``core_clk`` clocks everything but the AHB slave, which runs on ``fab_clk``. Three clock gates, one each for the complex lanes, the feature unit and the GRU lanes, stop their units outside their phases. The complex lanes' gate is open in the filter pass and in the update up to ``drain_start``, the feature unit's in the filter pass and the GRU lanes' in the GRU phase, and every gate is forced open while the core domain is in reset. Flat synthesis gives one gate to each enable, so the GRU gate drives all eight GRU lanes.
+``core_clk`` clocks everything but the AHB slave, which runs on ``fab_clk``. Three clock gates, one each for the complex lanes, the feature unit and the GRU lanes, stop their units outside their phases, and every one of them is forced open while the core domain is in reset. Flat synthesis gives one gate to each enable, so the GRU gate drives all eight GRU lanes. Each memory wrapper adds three gates, for the macro's clock pin, the request registers and the read data register, and each register-file entry one, 47 gates in all (Shipki-AEC clock gating).
 
 The tree is built by the flow's tree builder from BUFx12, BUFx8 and BUFx4 cells in LVT (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
 
-- The SRAM clock pins are taken off ``core_clk`` before the tree is built, so that the builder does not give the macros a tree of their own. Afterwards each is connected to the nearest leaf net of the register tree that carries no other macro, so that a macro is clocked with the flops around it. Two SRAM clock pins on one leaf raised the clock slew of its flops to 74.6 ps at TT in run r2, over the limit of 60 ps.
-- Clock wires are estimated with the resistance and capacitance of M5, and clocks are routed on M4 to M7. The platform's default estimate is about 2.7 times M5's resistance.
-- The builder puts its own non-default rule on the 31 root and trunk nets (run r1).
+- Leaves are BUFx8 cells driving up to 30 sinks within 50 um, and the builder adds no dummy loads. With the buffer list alone it had driven every leaf with a BUFx12 of about 12 sinks and balanced the gated trees with 1,081 dummy loads (``runs/clock-1.rst``).
+- Each SRAM clock pin is driven by its wrapper's macro gate, and the builder buffers the gated net like any other. The flow stops before the tree build if a macro is clocked from anywhere else.
+- Clock wires are estimated per direction from the lengths of release 1.0's routed tree on M4 to M7, which come within 4% of M5's values, and clocks are routed on M4 to M7 (``flow/clock_wires.tcl``). The platform's default estimate is about 2.7 times M5's resistance.
+- The builder puts its own non-default rule on the root and trunk nets (run r1).
 - After the tree, a flop whose clock pin lies more than 50 um from the driver of its clock net moves to the nearest leaf net of the same tree, behind the same clock gate. In run r3 the builder had hung ``lanes[0].u_lane.estimate[2]`` on an upper net of the complex lanes' tree, 125 um from its buffer, which gave 95.2 ps of clock slew at TT. The lanes' estimate registers are placed by the feature unit, which reads them, about 130 um east of their lane, so their leaves lie there too.
 - The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival at the registers. Setup and hold are then repaired at both corners.
 

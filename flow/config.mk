@@ -65,9 +65,15 @@ export AEC_REPORTS = $(REPORTS_DIR)
 # the detailed improver moves register file flops out of their region
 export ENABLE_DPO = 0
 
-# clock tree: SRAM clock pins on the register tree, clock wires estimated on M5, repair after the
-# tree with the constraints sourced again
+# clock tree: clock wires estimated on the routed tree's layers, repair after the tree with the
+# constraints sourced again. Leaves are BUFx8 driving up to 30 sinks within 50 um, in place of the
+# BUFx12 leaves with about 12 sinks that the builder chose from its buffer list, and no dummy loads:
+# on release 1.0's placement that took the tree from 1,424 buffers and 1,081 dummy loads to 560
+# buffers (runs/clock-1.rst).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list {$(CTS_BUF_LIST)} \
+  -sink_clustering_buffer BUFx8_ASAP7_75t_L -sink_clustering_size 30 -sink_clustering_max_diameter 50
+export AEC_CLOCK_WIRES = $(AEC_ROOT)/flow/clock_wires.tcl
 export PRE_CTS_TCL = $(AEC_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AEC_ROOT)/flow/cts_post.tcl

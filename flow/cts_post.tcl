@@ -1,61 +1,6 @@
-# After the clock tree: SRAM clock pins onto the register tree, the constraints again with the
-# tree built, then setup and hold repair at both corners and legalization.
+# After the clock tree: far sinks onto a nearer leaf, the constraints again with the tree built,
+# then setup and hold repair at both corners and legalization.
 set block [ord::get_db_block]
-
-# leaf nets of the ungated core_clk tree: driven by a tree buffer, with flop clock pins (the
-# clock gates hang on a tree of their own)
-proc aec_leaf_nets {block} {
-  set leaves {}
-  foreach net [$block getNets] {
-    if {![string match clknet_*core_clk* [$net getName]]} {
-      continue
-    }
-    set driver NULL
-    set sinks 0
-    foreach it [$net getITerms] {
-      if {[$it isOutputSignal]} {
-        set driver $it
-      } elseif {[[[$it getInst] getMaster] isSequential] && [$it isClocked] \
-        && ![string match ICG* [[[$it getInst] getMaster] getName]]} {
-        incr sinks
-      }
-    }
-    if {$driver ne "NULL" && $sinks > 0} {
-      lappend leaves [list $net $driver]
-    }
-  }
-  return $leaves
-}
-
-set leaves [aec_leaf_nets $block]
-if {![llength $leaves]} {
-  utl::error FLW 945 "no leaf nets of the core_clk tree found"
-}
-# one macro a leaf, since two SRAM clock pins on one leaf broke the clock slew limit (run r2)
-set used {}
-foreach name $::aec_macro_clocks {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] ok px py
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net driver
-    if {[$net getName] in $used} {
-      continue
-    }
-    lassign [$driver getAvgXY] ok dx dy
-    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
-    }
-  }
-  $pin connect $best
-  lappend used [$best getName]
-  utl::info FLW 946 [format "%s clk on %s, %.1f um from its driver" $name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
-}
 
 # Far sinks: the tree builder can hang a lone flop on an upper level of a gated tree far from it
 # (lanes[0].u_lane.estimate[2], 125 um from its BUFx12, 95 ps of clock slew at TT in run r3).
@@ -87,7 +32,7 @@ proc aec_flop_clock_pins {net} {
   set pins {}
   foreach it [$net getITerms] {
     set master [[$it getInst] getMaster]
-    if {![$it isOutputSignal] && [$master isSequential] && [$it isClocked] \
+    if {![$it isOutputSignal] && [$master isSequential] && [$it isClocked] && ![$master isBlock] \
       && ![string match ICG* [$master getName]]} {
       lappend pins $it
     }
@@ -162,7 +107,7 @@ utl::info FLW 949 "$moved far clock sinks moved to a nearer leaf of their tree"
 
 # the constraints again, now with the tree built, so that port budgets follow it
 set ::clock_tree_built 1
-set_wire_rc -clock -layer M5
+source $::env(AEC_CLOCK_WIRES)
 source $::env(AEC_SDC)
 source $::env(AEC_GROUPS)
 # scan_en is left free in the flow, so that the shift paths get hold repair too. Its 1.1 ns budget

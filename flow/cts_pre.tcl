@@ -1,9 +1,9 @@
-# Before the clock tree: estimate clock wires on M5, where the tree is routed (M4 to M7), and take
-# the SRAM clock pins off core_clk so that the tree builder does not give them a macro tree of
-# their own; cts_post.tcl hangs each on the nearest leaf of the register tree.
-set_wire_rc -clock -layer M5
+# Before the clock tree: clock wires estimated on the layers that the routed tree uses, and a check
+# that every SRAM clock pin hangs on its wrapper's clock gate, which stops the macro's clock in the
+# cycles without an access. The tree builder sees each gate as a sink of core_clk.
+source $::env(AEC_CLOCK_WIRES)
 
-set ::aec_macro_clocks {}
+set macros 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -12,14 +12,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 941 "macro [$inst getName] has no connected clk pin"
   }
-  set net [$iterm getNet]
-  if {[$net getName] ne "core_clk"} {
-    utl::error FLW 942 "macro [$inst getName] is clocked by [$net getName], not core_clk"
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [[$other getInst] getName]
+    }
   }
-  lappend ::aec_macro_clocks [$inst getName]
-  $iterm disconnect
+  regsub {\.u_macro$} [$inst getName] {.u_macro_gate.u_icg} gate
+  if {$driver ne $gate} {
+    utl::error FLW 942 "macro [$inst getName] is clocked from '$driver', not from $gate"
+  }
+  incr macros
 }
-if {[llength $::aec_macro_clocks] != 8} {
-  utl::error FLW 943 "expected 8 macro clock pins, found [llength $::aec_macro_clocks]"
+if {$macros != 8} {
+  utl::error FLW 943 "expected 8 macro clock pins, found $macros"
 }
-utl::info FLW 944 "took [llength $::aec_macro_clocks] SRAM clock pins off core_clk for the tree build"
+utl::info FLW 944 "$macros SRAM clock pins, each on its wrapper's clock gate"

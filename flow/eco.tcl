@@ -33,7 +33,7 @@ proc leaf_arrivals {block} {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[$master isSequential] && [$iterm isClocked] && ![$master isBlock]} {
+      } elseif {[$master isSequential] && [$iterm isClocked] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         set sink $iterm
       }
     }

@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.15
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
+source $::env(AEC_CLOCK_WIRES)
 
 # the repair after global routing works on the worst tenth of the failing endpoints only
 set ::env(TNS_END_PERCENT) 10

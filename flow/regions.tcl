@@ -11,7 +11,7 @@ set regfile_flops {}
 set flop_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match u_regfile* [$inst getName]] && [$master isSequential]} {
+  if {[string match u_regfile* [$inst getName]] && [$master isSequential] && ![string match ICG* [$master getName]]} {
     lappend regfile_flops $inst
     set flop_area [expr {$flop_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   }

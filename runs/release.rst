@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-``signoff run signoff/aec.toml --release -D variant=eco -j 8`` on commit 8916e10, the database of the ECO's second round on run r6 (``build/flow/results/asap7/aec/eco/6_final.odb``), tagged v1.0::
+``signoff run signoff/aec.toml --release -D variant=eco -j 8`` on commit 8916e10, the database of the ECO's second round on run r6 (``build/flow/results/asap7/aec/eco/6_final.odb``). Release 1.0 is that commit::
 
     SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
