@@ -132,7 +132,7 @@ The flow's final extraction is sign-off's: both use OpenRCX with the platform's 
 ``make signoff SIGNOFF_VARIANT=eco`` extracts the routed block with the sign-off command, and the ECO stage (``flow/eco.tcl``, variant ``eco``) reads those parasitics at the slow and fast corners and repairs the detail-routed database before fill:
 
 - Port registers whose clock arrives more than 44 ps from the mean arrival at SS (the limit is 5% of the period, 47 ps) move to a leaf of their own tree, within 40 um, that arrives nearer the mean.
-- Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free. The margins are 15% for slew, 10% for capacitance, 12 ps for setup and 10 ps for hold.
+- Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free. The margins are 15% for slew, 10% for capacitance, 12 ps for setup and 10 ps for hold. Of the hold margin, 3.6 ps is measured on run c3: the first round ended at +10.0 ps on the parasitics it repaired with, the same block read +9.5 ps with sign-off's extraction after the reroute, and sign-off, one corner a session, read the final block 3.1 ps below the ECO's own session (+6.9 ps against +10.0 ps). The other 6.4 ps is kept for the top's flat timing, which reads hold inside a block a few picoseconds worse than the block's own timing and was not run here.
 - Cells that the repair did not add or resize are locked during legalization.
 - The detailed router routes every net again from its guide, whether or not it has wires, and in run r3-eco the wires that were kept conflicted with the new ones and left 1,310 violations after nine rounds. The stage therefore removes every signal and clock wire and routes the whole block again from the guides, which are new only for the touched nets, and then fills.
 

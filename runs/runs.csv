@@ -29,3 +29,4 @@ eco1,b9ec5c9,sign-off after ECO round 1,5.6,,6.4,0,0,121575,15990,57.5,19.5,ECO 
 eco,b9ec5c9,sign-off after ECO round 2,13.7,,6.9,0,0,121592,,57.5,19.5,second round on eco1; 17 cells on 45 nets; DRT clean after 5 rounds in 10.7 min; every check met (pending and record rows of r6 aside); runs/full-4.rst
 c1,b9ec5c9,sign-off after ECO round 2,13.7,0,6.9,0,0,121592,15991,57.5,19.5,make signoff on a clean clone of 72f83e6 (no locked limits beside it: lock not applicable); SIGNOFF PASS 28; eco database byte-identical to the release; 1 h 46 min; runs/clean-1.rst
 c2,b9ec5c9,sign-off after ECO round 2,13.7,0,6.9,0,0,121592,15991,57.5,19.5,make signoff on a clean clone of b7c5e3e with the locked limits compared; SIGNOFF PASS 29; eco database byte-identical to the release; own checks and make handoff pass; 1 h 52 min; runs/clean-1.rst
+c3,b9ec5c9,sign-off after ECO round 2,13.7,0,6.9,0,0,121592,15991,57.5,19.5,make signoff on a clean clone of 3c310fb; SIGNOFF PASS 29; eco database byte-identical to the release (sha256 ce4b70dc7b6fd8e1...); power by kind and group in runs/power-1.rst

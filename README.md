@@ -73,6 +73,7 @@ Documents
 | `doc/schedule.rst` | frame schedule and cycle budget, from the RTL's pipeline depths |
 | `doc/floorplan.rst` | outline, macro row, register-file region, pins, power grid, scan, clock tree, routing, the ECO on the routed block and the timing exceptions |
 | `doc/interface.rst` | ports, records, register map, reset behaviour, and the outcome wherever requests meet |
+| `doc/clock_gating.rst` | the clock gates, what each serves, its enable, and what it does in reset and in scan shift |
 | `doc/integration.rst` | what the top-level team needs: views, pins, supplies, clocks, budgets, resets, streams, scan and the estimated figures |
 | `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -83,12 +84,12 @@ Layout of the repository
 | Folder | Content |
 | --- | --- |
 | `rtl/` | the design, one module per file; top `aec` |
-| `tb/` | the self-checking testbench `aec_tb`, the four-state reset check, the gate-level scan testbench, behavioural models of the three SRAM macros and of the clock gate cell |
+| `tb/` | the self-checking testbench `aec_tb`, the probe of the clock gates, the four-state reset check, the gate-level scan testbench, behavioural models of the three SRAM macros and of the clock gate cell, and `tb/pending`, the list of open items |
 | `model/` | the bit-exact reference model of one channel-frame and the generator of the test cases |
 | `tests/cases/` | test vectors written by the generator (committed with it) |
 | `constraints/` | SDC for the modes `func` and `shift`, and the register-file path group |
 | `flow/` | ORFS configuration and hooks from synthesis to the ECO on the routed block |
-| `scripts/` | the project's own checks, the parasitic comparison, the hand-off views and the layout picture |
+| `scripts/` | the project's own checks, the parasitic comparison, the clock tree and power reports, the hand-off views and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the known misses of the timing models |
 
 Tools
