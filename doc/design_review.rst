@@ -146,18 +146,18 @@ The clock gating plan of release 1.1 (Shipki-AEC clock gating) was reviewed agai
    * - G3
      - An ``ICGx1`` on a macro clock pin of 25 fF gives about 290 ps of transition at SS.
      - moderate
-     - The tree builder buffers every gated net, the macros' too, and the clock slew is judged at sign-off.
-     - sign-off ``timing`` (clock slew), run r7's tree report
+     - Open. The plan expected the tree builder to buffer each macro's gated net, but in run r7 it left all eight macro gates driving their clock pins directly. The macro gate needs a stronger cell (``ICGx4`` or larger) or a clock buffer after it.
+     - run r7's tree report (``make clock-tree``), ``tb/pending``
    * - G4
      - An ``ICGx1`` cannot drive 64 to 265 flops directly.
      - moderate
-     - Every gated net gets a subtree from the tree builder, as the three gates of release 1.0 did.
-     - sign-off slew and capacitance checks, run r7's tree report
+     - Every gated net of the registers gets a subtree from the tree builder, as the three gates of release 1.0 did (run r7: 47 gates, 942 buffers in all).
+     - run r7's tree report; sign-off's slew checks not yet run on release 1.1
    * - G5
      - A macro clock one gate delay after the ungated leaves would need hold padding on every macro input pin.
      - moderate
      - The request registers are behind their own gate and subtree, so they launch no earlier than the macro's clock. Only ``enable_pin`` stays on the ungated clock.
-     - sign-off hold at FF, hold buffer count of run r7
+     - hold buffers after the tree (run r7: 6,656, release 1.0: 5,883); sign-off hold not yet run on release 1.1
    * - G6
      - A core reset in the cycle after a request could still access the macro, while the text said no access happens during a reset.
      - moderate
@@ -167,12 +167,12 @@ The clock gating plan of release 1.1 (Shipki-AEC clock gating) was reviewed agai
      - Hanging the macro clock pins on the register tree after the tree build would bypass the gates.
      - minor
      - The flow no longer moves the macro clock pins, and stops before the tree build unless each macro is clocked from its own wrapper's gate (``flow/cts_pre.tcl``).
-     - run r7's tree build
+     - run r7's tree build (FLW-0944, 8 macros on their gates)
    * - G8
      - The enable paths of the new gates have no stated budget against the gates' earlier clocks.
      - minor
      - Sign-off times every gate's enable at SS. A budget per gate is not written.
-     - sign-off ``timing`` (clock gating checks)
+     - sign-off ``timing`` (clock gating checks), not yet run on release 1.1
    * - G9
      - Gates held open change no function, so only a probe can catch them, and a probe that names internal paths cannot run on a netlist.
      - moderate
@@ -202,7 +202,7 @@ The clock gating plan of release 1.1 (Shipki-AEC clock gating) was reviewed agai
      - The rules for the four select copies were not stated.
      - minor
      - The copies share the ungated clock and the reset, and a keep attribute holds them apart.
-     - 48 select flops in run r7's synthesized netlist
+     - 48 select flops in run r7's synthesized netlist (four copies of 12)
    * - G15
      - An AHB read-modify-write of the GRU memory at the GRU phase start could mix rows.
      - minor

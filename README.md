@@ -10,9 +10,34 @@ The routed block of the release database (run r6 after the two ECO rounds): the 
 Status
 ------
 
-The block is signed off. `make signoff` on a clean checkout of commit b7c5e3e, with an empty build folder and an empty HOME (run c2, `runs/clean-1.rst`), built the block from synthesis through the flow (variant `base`, RTL of commit b9ec5c9, 12 threads) and the ECO stage's two rounds (variants `eco1` and `eco`) in 1 h 52 min, and its sign-off of `eco` gave SIGNOFF PASS with the locked limits compared (29 passed, none open, `signoff/pending` empty at the time). `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` passed on the same database. Its routed database is byte for byte the release database of run r6 after the ECO (`runs/full-4.rst`), and its figures equal those in `runs/signoff.csv`, so the table below holds for both. The release run, `signoff run signoff/aec.toml --release -D variant=eco` on commit 8916e10, gave SIGNOFF PASS (29 passed), and that commit is tagged v1.0 (`runs/release.rst`). `make handoff` built every view from run c2's database and its checks passed (`runs/clean-1.rst`).
+Release 1.0, commit 8916e10, is signed off (`runs/release.rst`). Run c3 rebuilt it on this machine from a clean checkout of commit 3c310fb with an empty build folder: its routed database is byte for byte the release database, and its sign-off gave SIGNOFF PASS with 29 checks passed (`runs/power-1.rst`). The targets table below holds for it.
 
-Since r3 (`runs/rc-1.rst`, `runs/full-3.rst`, `runs/full-4.rst`): the register-file reads lose their address decoder, a flop that the tree builder hangs far from its driver moves to a nearer leaf of its tree, the flow repairs slew and setup with margins that the parasitic comparison supports, and the register-file region, whose west edge had been the one congested line of the block, takes its read and write multiplexers in with its flops, off the power straps' column. With that, global routing of r6 was clean after 2 rounds in place of 30 and detailed routing after 7 rounds (24 minutes). Sign-off of r6 left setup at SS (-23.8 ps, 9 endpoints), hold at FF (-0.7 ps, one path) and 2 slew pins; the ECO stage, with sign-off's parasitics and only the touched nets rerouted, closed setup and hold in its first round (324 cells) and the 6 slew pins that its own new repeaters had in its second (17 cells).
+Release 1.1, the commits after 3c310fb, recovers power at the same clock, outline, pins and limits, and is not signed off. Each SRAM macro's clock, each memory wrapper's request and read data registers and each register-file entry now stop in the cycles in which they do not act (`doc/clock_gating.rst`), and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads (`runs/clock-1.rst`). The RTL passes the bench, coverage and mutants, and a probe of the new gates. Its first full run, r7 (`make signoff` on a clean clone of commit 9c7a225), got through placement, the clock tree and global routing, but detailed routing had not converged when the session ended (7,875 violations after six rounds, against 13 for release 1.0), and the tree left the macro gates driving their macros directly. Nothing of release 1.1 has been judged by sign-off after placement, its power included. `tb/pending` lists what is known to be open, and `runs/full-5.rst` records the run.
+
+Power by kind and by group is made by `make power-table` from a sign-off run (`scripts/power_table.py`), the clock gates' share of the workload's cycles by `make clock-activity`, and the clock tree's buffers, leaves and arrivals by `make clock-tree`.
+
+Releases
+--------
+
+| Figure | Release 1.0 (run c3) | Release 1.1 (run r7, not signed off) |
+| --- | --- | --- |
+| Power at TT on the workload | 72.96 mW | not measured; about 54 mW estimated from the macros' measured clock shares (`tb/pending`) |
+| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | not measured |
+| Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | not measured; clocks run in 12.2% to 20.6% of the cycles (`make clock-activity`) |
+| Leakage at TT | 1.31 mW | not measured |
+| Static IR drop, VDD and VSS | 2.51% and 2.28% | not measured |
+| `core_clk` insertion delay at SS, mean | 436.7 ps with sign-off's SPEF (sign-off's clock arrival 408.7 ps); 480.8 ps on the placement estimate after the tree | 496.4 ps on the placement estimate after the tree |
+| Clock buffers (dummy loads) | 1,424 (1,081) | 942 (0) after the tree |
+| Cells at synthesis, placed | 112,841, 121,592 | 113,385, 119,769 after placement |
+| Flops behind a clock gate | 7,606 of 14,107 | 11,004 of 14,143 |
+| Setup WNS, SS | +13.7 ps | +9.3 ps after the tree's repair, +10.0 ps after global routing's (estimates) |
+| Hold WNS, FF | +6.9 ps | +4.9 ps after the tree's repair, -6.9 ps after global routing's (estimates) |
+| Frame, idle latency | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles (bench on the RTL) |
+
+Release 1.0's figures are those of run c3's sign-off, equal to run c2's, and its tree figures come from `make clock-tree` on its databases. Release 1.1's tree and timing figures come from run r7's logs and its `4_cts.odb`, its cell and flop counts from the same run, and its bench figures from `signoff run --only design,bench` on its RTL.
+
+Targets of release 1.0
+----------------------
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,17 +70,26 @@ The cell count is about twice the estimate at either lane count (`runs/synth-1.r
 Open items
 ----------
 
-- The ECO's first round sized new repeaters without parasitics (`EST-0027`, wire-load models), which gave the six slew pins that the second round fixed. The repair of new nets on estimates after a global route would let one round serve; not tried.
-- The clock tree is built and repaired with clock wires estimated on M5, while the global router puts them on M4 to M7. In r5 that made the feature unit's hold paths about 60 ps worse after global routing than after the tree (`runs/full-4.rst`); in r6 the misses did not recur, and the cause was not examined further.
-- The block's worst setup path after the ECO, +13.7 ps at SS, runs from the GRU's registered one-hot read select (`u_gru.read_select[10]`) through the register-file read multiplexer to a lane operand; it lies outside the `regfile` group (+243.9 ps), which starts at the register file's flops.
-- The ECO's hold repair keeps a margin of 10 ps, and in round 1 that added 306 hold buffers where sign-off had one endpoint short (-0.7 ps). The margin is kept because hold inside a block can read several picoseconds worse in the top's flat timing than in the block's own; the block's smallest hold slack is +6.9 ps. A smaller margin was not tried.
-- Two mutants survive the design's own bench (16 and 20 of the draw). Neither changes an output under any input, as worked through against the RTL in `runs/mutants.rst`; sign-off's proof did not decide them within its time.
+Release 1.1:
+
+- It is not signed off. Run r7 stopped in detailed routing with 7,875 violations after six rounds. Its placement came out 9.6% longer than release 1.0's and global routing needed 11 extra rounds; the likely cause is that the placer pulls together the flops of each new gated clock net, which for a register-file entry spreads across the region that the read trees want arranged by bit (`runs/full-5.rst`).
+- The tree builder left the eight macro gates (`ICGx1`) driving their 25 fF macro clock pins directly, which will break the clock slew limit. The macro gate needs a stronger cell or a clock buffer after it (review finding G3).
+- The register-file entries' gates sit on the builder's shallow tree for gates and macros, and their subtrees make the entries' clocks arrive 40 to 110 ps after the GRU lane operands that read them, so the skew after the tree rose to 172.7 ps.
+- Hold moved by 57 ps between the tree's repair and global routing in r7, with the clock wires already estimated on the routed tree's layers, so the shift that r5 showed does not come from the clock layer estimate. Its cause was not found.
+- The power target, the record of figures and the release run wait for a routed and signed-off database. `make handoff` and `--release` were not run on release 1.1.
+- The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`); a smaller margin was not tried.
+
+Release 1.0, unchanged:
+
+- The ECO's first round sizes new repeaters without parasitics (`EST-0027`), so a second round is needed.
+- One mutant survives the design's own bench (17 of the current draw, 16 of release 1.0's), argued to change no output in `runs/mutants.rst`.
 - DRC ran on the windows that sign-off draws, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
+- Reproducibility was checked at 12 threads only.
 
 RTL and outline
 ---------------
 
-The RTL was frozen at commit fe53380. One change followed, for the setup miss of run r3 at SS (`runs/rc-1.rst`): the GRU now registers the entry select of register-file read port a and the byte select of the operand one-hot (commit b9ec5c9), so the address decoder is no longer inside the read cycle. All eleven bench runs, coverage and the mutants were run again on it. The outline is fixed in `flow/config.mk` at the freeze figures, and `make check-layout` fails on any other:
+The RTL was frozen at commit fe53380. One change followed, for the setup miss of run r3 at SS (`runs/rc-1.rst`): the GRU now registers the entry select of register-file read port a and the byte select of the operand one-hot (commit b9ec5c9), so the address decoder is no longer inside the read cycle. All eleven bench runs, coverage and the mutants were run again on it. Release 1.1 adds the clock gates of the memory wrappers and the register file and four copies of the GRU's port-a entry select (`doc/clock_gating.rst`), with the bench, coverage and mutants run again on it. The outline is fixed in `flow/config.mk` at the freeze figures, and `make check-layout` fails on any other:
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 | --- | --- | --- | --- |
@@ -102,7 +136,7 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the extra bench that probes the complex lanes' clock gate), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. A clean checkout of commit b7c5e3e passed it on this machine with an empty HOME in 682 s (`.ci/run`); the commits after it change only records and documents.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` with an empty HOME passed on a clean clone of commit 5c01de6 in 1,772 s, with `SIGNOFF_JOBS=2` while run r7 was routing; the commits after it change only records and documents.
 
 Sign-off and the project's own checks
 -------------------------------------
