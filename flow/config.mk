@@ -77,6 +77,7 @@ export AEC_CLOCK_WIRES = $(AEC_ROOT)/flow/clock_wires.tcl
 export PRE_CTS_TCL = $(AEC_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(AEC_ROOT)/flow/cts_post.tcl
+export AEC_MACRO_CLOCKS = $(AEC_ROOT)/flow/macro_clocks.tcl
 
 # routing on M2 to M7, clocks on M4 to M7
 export MIN_ROUTING_LAYER = M2

@@ -1,4 +1,5 @@
-# After the clock tree: far sinks onto a nearer leaf, the constraints again with the tree built,
+# After the clock tree: far sinks onto a nearer leaf, a buffer at each SRAM clock pin, the
+# constraints again with the tree built,
 # then setup and hold repair at both corners and legalization.
 set block [ord::get_db_block]
 
@@ -104,6 +105,9 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 949 "$moved far clock sinks moved to a nearer leaf of their tree"
+
+# a clock buffer beside each SRAM clock pin, behind the wrapper's gate
+source $::env(AEC_MACRO_CLOCKS)
 
 # the constraints again, now with the tree built, so that port budgets follow it
 set ::clock_tree_built 1

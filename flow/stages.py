@@ -22,7 +22,8 @@ STAGES = [
     ("place", ["flow/scan_stitch.tcl", "flow/place_checks.tcl", "flow/scan_enable.tcl",
                "flow/place_repair.tcl", "flow/place_report.tcl", "constraints/groups.sdc"],
      ["3_*", "scan_chains.txt"]),
-    ("cts", ["flow/cts_pre.tcl", "flow/cts_post.tcl"], ["4_*"]),
+    ("cts", ["flow/cts_pre.tcl", "flow/cts_post.tcl", "flow/clock_wires.tcl", "flow/macro_clocks.tcl"],
+     ["4_*"]),
     ("route", ["flow/grt_pre.tcl"], ["5_*", "route.guide"]),
     ("final", ["flow/final_pre.tcl"], ["6_1_*", "log:6_report.log", "6_final*"]),
 ]

@@ -788,7 +788,6 @@ module aec #(
 
   aec_regfile u_regfile (
     .clk          (core_clk),
-    .test_enable  (scan_en),
     .read_select_a (rf_read_select_a),
     .read_addr_b  (update_active ? step_addr : gru_rf_read_addr_b),
     .read_addr_c  (stream_port ? stream_rf_addr : gain_addr),

@@ -1,6 +1,5 @@
 module aec_regfile (
   input  logic             clk,
-  input  logic             test_enable,
   input  logic [3:0][19:0] read_select_a,
   input  logic [4:0]       read_addr_b,
   input  logic [4:0]       read_addr_c,
@@ -20,27 +19,18 @@ module aec_regfile (
   // packed rather than unpacked, so synthesis keeps plain flops and infers no memory
   logic [ENTRIES-1:0][63:0] entry;
 
-  // write ports, a over b, each entry on its own gated clock
-  for (genvar e = 0; e < ENTRIES; e++) begin : entries
-    logic        write_a;
-    logic        write_b;
-    logic        entry_clk;
-    logic [63:0] data;
-
-    assign write_a = write_en_a && write_addr_a == 5'(e);
-    assign write_b = write_en_b && write_addr_b == 5'(e);
-
-    aec_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_a || write_b),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk)
-      data <= write_a ? write_data_a : write_data_b;
-
-    assign entry[e] = data;
+  // write ports, a over b. The entries stay on the block clock: a gate for each entry, tried for
+  // this release (run r7), made the entries' clocks arrive 40 to 110 ps after their writers', and
+  // the hold buffers that this took crowded the register file's region until detailed routing
+  // failed there, for a row of the power table (the register file) that holds 1.63 mW of 72.96
+  // (Clock gating, Register file).
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (write_en_a && write_addr_a == 5'(e))
+        entry[e] <= write_data_a;
+      else if (write_en_b && write_addr_b == 5'(e))
+        entry[e] <= write_data_b;
+    end
   end
 
   // read ports as one-hot and-or trees; port a comes one-hot from its register, one copy for each 16 bits

@@ -7,7 +7,7 @@ GATE_PROBE_RUNS ?= workload idle core_reset_in
 GATE_PROBE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 GATE_PROBE_MODELS := $(wildcard tb/sram/*.sv) $(wildcard tb/cells/*.sv)
 GATE_PROBE_BENCH := tb/aec_tb.sv tb/aec_gate_probe.sv
-GATE_PROBE_CASES := gate-macro-open gate-entry-open gate-request-late
+GATE_PROBE_CASES := gate-macro-open gate-read-open gate-request-late
 
 .PHONY: bad-gate-probe $(addprefix bad-,$(GATE_PROBE_CASES))
 
@@ -17,11 +17,11 @@ gate_edit.gate-macro-open := /u_macro_gate (/,/);/ s/(enable_pin)/(1'b1)/
 gate_item.gate-macro-open := u_gmem
 gate_line.gate-macro-open := u_gmem\.u_macro_gate: macro clock runs in cycle [0-9]+ with ce_in low
 
-# every register-file entry gate always open
-gate_file.gate-entry-open := rtl/aec_regfile.sv
-gate_edit.gate-entry-open := /u_gate (/,/);/ s/(write_a || write_b)/(1'b1)/
-gate_item.gate-entry-open := entries
-gate_line.gate-entry-open := u_regfile\.entries\[[0-9]+\]\.u_gate passes cycle [0-9]+(, edge [0-9]+ of a core reset| with the block idle)
+# read data gate of the G memory always open
+gate_file.gate-read-open := rtl/aec_sram_256x256.sv
+gate_edit.gate-read-open := /u_read_gate (/,/);/ s/(read_pending)/(1'b1)/
+gate_item.gate-read-open := u_gmem
+gate_line.gate-read-open := u_gmem\.u_read_gate passes cycle [0-9]+
 
 # request gate of the G memory one cycle late, on the registered enable
 gate_file.gate-request-late := rtl/aec_sram_256x256.sv

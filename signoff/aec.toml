@@ -27,7 +27,7 @@ defines = ["LANE_CLOCK_PROBE"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=idle", "+test=core_reset_in"]
 
-# the testbench again with probes bound into the memory wrappers' and the register file's clock gates
+# the testbench again with probes bound into the memory wrappers' clock gates and their macros
 [[extra_bench]]
 top = "aec_tb"
 files = ["tb/aec_tb.sv", "tb/aec_gate_probe.sv"]

@@ -1,14 +1,12 @@
 package aec_gate_probe_state;
 
   localparam int WRAPPERS = 8;
-  localparam int ENTRIES = 20;
 
   // registered probes
   int macro_probes [WRAPPERS] = '{default: 0};
   int macro_gate_probes [WRAPPERS] = '{default: 0};
   int request_probes [WRAPPERS] = '{default: 0};
   int read_probes [WRAPPERS] = '{default: 0};
-  int entry_probes [ENTRIES] = '{default: 0};
   int misplaced_probes = 0;
   int other_gates = 0;
 
@@ -16,13 +14,11 @@ package aec_gate_probe_state;
   int macro_gate_edges [WRAPPERS] = '{default: 0};
   int request_edges [WRAPPERS] = '{default: 0};
   int read_edges [WRAPPERS] = '{default: 0};
-  int entry_edges [ENTRIES] = '{default: 0};
 
   // edges in the cycles that were judged
   int macro_judged [WRAPPERS] = '{default: 0};
   int request_judged [WRAPPERS] = '{default: 0};
   int read_judged [WRAPPERS] = '{default: 0};
-  int entry_judged [ENTRIES] = '{default: 0};
 
   // consecutive core_clk edges at which the core domain was in reset, 1 at the first
   int reset_edges = 0;
@@ -68,35 +64,6 @@ package aec_gate_probe_state;
       end
     end
     return -1;
-  endfunction
-
-  // The index may reach a netlist as entries[3], entries\[3\] or entries_3_.
-  function automatic int entry_of(input string path);
-    int index;
-    int skipped;
-    int digits;
-    int value;
-    index = find(path, "u_regfile", 0);
-    if (index >= 0)
-      index = find(path, "entries", index);
-    if (index < 0)
-      return -1;
-    index += 7;
-    skipped = 0;
-    while (index < path.len() && !is_digit(path[index]) && skipped < 8) begin
-      index++;
-      skipped++;
-    end
-    digits = 0;
-    value = 0;
-    while (index < path.len() && is_digit(path[index])) begin
-      value = value * 10 + int'(path[index]) - int'("0");
-      index++;
-      digits++;
-    end
-    if (skipped == 0 || digits == 0 || find(path, "u_gate", index) < 0 || value >= ENTRIES)
-      return -1;
-    return value;
   endfunction
 
 endpackage
@@ -218,7 +185,7 @@ module aec_clock_gate_probe (
 
   import aec_gate_probe_state::*;
 
-  typedef enum int {OTHER, MACRO, REQUEST, READ, ENTRY} kind_t;
+  typedef enum int {OTHER, MACRO, REQUEST, READ} kind_t;
 
   kind_t kind = OTHER;
   int index = -1;
@@ -233,22 +200,19 @@ module aec_clock_gate_probe (
       kind = REQUEST;
     else if (find(path, "u_read_gate", 0) >= 0)
       kind = READ;
-    else if (find(path, "u_regfile", 0) >= 0 && find(path, "u_gate", 0) >= 0)
-      kind = ENTRY;
-    index = kind == ENTRY ? entry_of(path) : wrapper_of(path);
+    index = wrapper_of(path);
 
     if (kind == OTHER)
       other_gates++;
     else if (index < 0) begin
       misplaced_probes++;
       kind = OTHER;
-      aec_tb.note($sformatf("clock gate %m has no wrapper or entry in its name"));
+      aec_tb.note($sformatf("clock gate %m has no wrapper in its name"));
     end else
       case (kind)
         MACRO: macro_gate_probes[index]++;
         REQUEST: request_probes[index]++;
         READ: read_probes[index]++;
-        ENTRY: entry_probes[index]++;
         default: ;
       endcase
   end
@@ -258,7 +222,6 @@ module aec_clock_gate_probe (
       MACRO: macro_gate_edges[index]++;
       REQUEST: request_edges[index]++;
       READ: read_edges[index]++;
-      ENTRY: entry_edges[index]++;
       default: ;
     endcase
 
@@ -268,52 +231,19 @@ module aec_gate_checker;
 
   import aec_gate_probe_state::*;
 
-  int entry_seen [ENTRIES] = '{default: 0};
-  int frame_edges [ENTRIES] = '{default: 0};
-  int frame = 0;
-  longint frame_start = 0;
   int judged_cycles = 0;
   int reset_cycles = 0;
   int resets = 0;
   int idle_cycles = 0;
-  int gap_cycles = 0;
 
   // The bench's own model of the synchronized reset, sampled before each edge.
   always @(posedge aec_tb.core_clk)
     reset_edges <= aec_tb.core_in_reset ? reset_edges + 1 : 0;
 
-  // Writes per frame of each entry in the workload, where a frame runs from one output
-  // record's first beat to the next. Every frame writes x, h', gains and step sizes once
-  // before its update. The hidden state of record k + 1 is copied once frame k's combine
-  // is done, so the first frame also holds the copy of record 0, and the last one none.
-  function automatic int frame_writes(input int entry, input int number, input int frames);
-    if (number >= frames)
-      return 0;
-    if (entry >= 4 && entry <= 7) begin
-      if (number == 0)
-        return frames >= 2 ? 2 : 1;
-      return number + 1 < frames ? 1 : 0;
-    end
-    return 1;
-  endfunction
-
-  task automatic close_frame(input int frames);
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (frame_edges[entry] != frame_writes(entry, frame, frames))
-        aec_tb.fail($sformatf("u_regfile.entries[%0d].u_gate has %0d edges in frame %0d (cycles %0d to %0d), expected %0d",
-                              entry, frame_edges[entry], frame, frame_start, aec_tb.core_cycle,
-                              frame_writes(entry, frame, frames)));
-      frame_edges[entry] = 0;
-    end
-    frame++;
-    frame_start = aec_tb.core_cycle;
-  endtask
-
-  // register-file entry gates
+  // cycles judged, for the notes at the end of the run
   always @(negedge aec_tb.core_clk) begin
     bit judging;
     bit idle;
-    int step;
     judging = aec_tb.core_judge && !aec_tb.finished;
     // no complete record waits for its output and none is being received
     idle = aec_tb.expected_records.size() == 0 && !(aec_tb.sending && aec_tb.send_beat > 0);
@@ -326,29 +256,7 @@ module aec_gate_checker;
         resets++;
       if (idle && reset_edges == 0)
         idle_cycles++;
-      if (aec_tb.test_name == "idle" && aec_tb.outputs_done == 1 && idle)
-        gap_cycles++;
     end
-
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      step = entry_edges[entry] - entry_seen[entry];
-      entry_seen[entry] = entry_edges[entry];
-      if (judging) begin
-        entry_judged[entry] += step;
-        frame_edges[entry] += step;
-        if (step > 1)
-          aec_tb.fail($sformatf("u_regfile.entries[%0d].u_gate has %0d edges in cycle %0d", entry, step, aec_tb.core_cycle));
-        else if (step == 1 && reset_edges >= 2)
-          aec_tb.fail($sformatf("u_regfile.entries[%0d].u_gate passes cycle %0d, edge %0d of a core reset",
-                                entry, aec_tb.core_cycle, reset_edges));
-        else if (step == 1 && idle && reset_edges != 1)
-          aec_tb.fail($sformatf("u_regfile.entries[%0d].u_gate passes cycle %0d with the block idle", entry, aec_tb.core_cycle));
-      end
-    end
-
-    // the beat with m_axis_tuser is taken at the next rising edge
-    if (judging && aec_tb.test_name == "workload" && aec_tb.m_axis_tvalid === 1'b1 && aec_tb.m_axis_tuser === 1'b1)
-      close_frame(aec_tb.good_count);
   end
 
   task automatic check_count(input string what, input int found, input int expected);
@@ -362,12 +270,10 @@ module aec_gate_checker;
     int macro_gates;
     int requests;
     int reads;
-    int entries;
     macros = 0;
     macro_gates = 0;
     requests = 0;
     reads = 0;
-    entries = 0;
 
     for (int wrapper = 0; wrapper < WRAPPERS; wrapper++) begin
       macros += macro_probes[wrapper];
@@ -387,43 +293,21 @@ module aec_gate_checker;
           aec_tb.fail($sformatf("%s.u_read_gate never passed an edge", wrapper_name(wrapper)));
       end
     end
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      entries += entry_probes[entry];
-      if (entry_probes[entry] != 1)
-        aec_tb.fail($sformatf("%0d clock gates probed as u_regfile.entries[%0d].u_gate, expected 1", entry_probes[entry], entry));
-      else if (entry_judged[entry] == 0)
-        aec_tb.fail($sformatf("u_regfile.entries[%0d].u_gate never passed an edge", entry));
-    end
     check_count("macros", macros, WRAPPERS);
     check_count("u_macro_gate cells", macro_gates, WRAPPERS);
     check_count("u_request_gate cells", requests, WRAPPERS);
     check_count("u_read_gate cells", reads, WRAPPERS);
-    check_count("register-file entry gates", entries, ENTRIES);
     if (misplaced_probes > 0)
-      aec_tb.fail($sformatf("%0d memory gates or macros with no wrapper or entry in their names", misplaced_probes));
+      aec_tb.fail($sformatf("%0d memory gates or macros with no wrapper in their names", misplaced_probes));
 
-    // every frame of the workload, and every record of the idle run once from end to end
-    if (aec_tb.test_name == "workload") begin
-      close_frame(aec_tb.good_count);
-      if (frame != aec_tb.good_count + 1)
-        aec_tb.fail($sformatf("%0d frames closed by m_axis_tuser, expected %0d", frame - 1, aec_tb.good_count));
-    end
-    if (aec_tb.test_name == "idle") begin
-      for (int entry = 0; entry < ENTRIES; entry++)
-        if (entry_judged[entry] != aec_tb.good_count)
-          aec_tb.fail($sformatf("u_regfile.entries[%0d].u_gate has %0d edges for %0d records, expected one a record",
-                                entry, entry_judged[entry], aec_tb.good_count));
-      if (gap_cycles < 100)
-        aec_tb.fail($sformatf("only %0d idle cycles judged between output record 0 and record 1", gap_cycles));
-    end
     // the power-on reset is judged only from its seventh edge
     if (aec_tb.test_name == "core_reset_in" && resets == 0)
       aec_tb.fail("no core reset judged from its first edge");
 
-    aec_tb.note($sformatf("gate probe: %0d macros, %0d macro, %0d request, %0d read and %0d entry gates, %0d other gates",
-                          macros, macro_gates, requests, reads, entries, other_gates));
-    aec_tb.note($sformatf("gate probe: %0d cycles judged, %0d in core reset (%0d resets, %0d macros accessed at their first edge), %0d idle, %0d between records 0 and 1",
-                          judged_cycles, reset_cycles, resets, macros_at_reset, idle_cycles, gap_cycles));
+    aec_tb.note($sformatf("gate probe: %0d macros, %0d macro, %0d request and %0d read gates, %0d other gates",
+                          macros, macro_gates, requests, reads, other_gates));
+    aec_tb.note($sformatf("gate probe: %0d cycles judged, %0d in core reset (%0d resets, %0d macros accessed at their first edge) and %0d idle",
+                          judged_cycles, reset_cycles, resets, macros_at_reset, idle_cycles));
   end
 
 endmodule
