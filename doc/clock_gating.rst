@@ -57,18 +57,18 @@ Each of the eight memory wrappers (``aec_sram_256x128``, ``aec_sram_128x64`` and
 
 ``read_pending`` is the registered ``enable_pin & ~write_pin``. The macro therefore sees a rising edge exactly in the cycles in which its chip enable is high, which are the only edges at which it reads or writes. An edge with the chip enable low does nothing in the macro, so the memory contents, the read data at the macro's output and the wrapper's three-cycle read latency are those of release 1.0. The request registers load exactly in the cycles with a request and are read by the macro only in the cycle after one, when ``enable_pin`` is set. The read data register loads exactly in the cycle after a read, as before. ``enable_pin`` and ``read_pending`` stay on the ungated clock, because they must follow their inputs in every cycle.
 
-The enable of ``u_macro_gate`` leaves a flop of the wrapper and reaches the gate within the wrapper's channel. An ``ICGx1`` cannot drive the macro's clock pin (25 fF) within the clock slew limit. The plan relied on the tree builder to buffer the gated net, as it buffers the nets behind every other gate, but in run r7 it did not, so the macro gate still needs a stronger cell or a clock buffer after it. The request registers are behind their own gate and subtree, so their clock is not earlier than the macro's, and the hold margin at the macro's pins is kept. ``en`` is decoded from the sequencer's registered phase and address state in the cycle of the request, and it must meet the setup of ``u_request_gate`` at SS against that gate's clock, which arrives earlier than the clock of the registers behind it.
+The enable of ``u_macro_gate`` leaves a flop of the wrapper and reaches the gate within the wrapper's channel. An ``ICGx1`` cannot drive the macro's clock pin (25 fF) within the clock slew limit. The plan relied on the tree builder to buffer the gated net, as it buffers the nets behind every other gate, but in run r7 it did not: the gate drove its pin alone, with 178 to 185 ps of slew at TT against the limit of 60 ps. The flow therefore puts one ``BUFx8`` beside each macro's clock pin after the tree is built (``flow/macro_clocks.tcl``), which on r7's tree gave 24 ps. The request registers are behind their own gate and subtree, so their clock is not earlier than the macro's, and the hold margin at the macro's pins is kept. ``en`` is decoded from the sequencer's registered phase and address state in the cycle of the request, and it must meet the setup of ``u_request_gate`` at SS against that gate's clock, which arrives earlier than the clock of the registers behind it.
 
 No register behind a memory wrapper's gate takes a reset. The request and read data registers are only read after a request has loaded them. A core reset clears ``enable_pin`` at the first edge after the domain reset asserts, and ``read_pending`` one edge later. An access that was registered before that first edge is therefore carried out at it, and after it the macro is neither written nor read, so its contents are kept as the interface description states. The reset synchronizer holds the domain reset for at least two edges, so ``read_pending`` is always cleared. A fab reset alone does not reach these gates. In scan shift the macros' clocks run while their chip enable, write enable and address come from shifting flops, so the macro contents are undefined after test mode, as in release 1.0. While the configuration unit accesses the GRU memory over AHB, that access is a request like any other, so the macro clock of G runs in its read and write cycles only.
 
 Register file
 -------------
 
-Each of the 20 entries has one gate, ``u_regfile.entries[e].u_gate``, which serves the entry's 64 flops. Its enable is high when either write port addresses the entry::
+The plan gave each of the 20 entries its own gate, ``u_regfile.entries[e].u_gate``, open when either write port addressed the entry. Run r7 built it (``runs/full-5.rst``), and it was taken out again, so the entries are clocked by ``core_clk`` in every cycle, as in release 1.0:
 
-    enable[e] = (write_en_a && write_addr_a == e) || (write_en_b && write_addr_b == e)
-
-Port a still takes priority over port b in the entry's data multiplexer. The write enables and addresses come from registers of the GRU, the feature unit, the sequencer and the stream input, so each enable is a decode of registered state. The entries take no reset, so these gates are not forced open in reset. A core reset stops the writers, and every entry is written again by its frame before it is read, as the register-file map states.
+- The power table of release 1.0 puts 1.63 mW of 72.96 in the register file, so the gates could recover about that and the share of the leaf buffers that serve its 1,280 flops.
+- The tree builder hung each entry's gate on its shallow tree for gates and macros, and the entries' clocks then arrived 40 to 110 ps after the clocks of the registers that write them. Hold repair put 1,948 buffers along the edges of the register file's region, against 320 in release 1.0.
+- All 7,875 violations left after six rounds of detailed routing lay in and beside that region, where release 1.0 routed clean.
 
 GRU read select
 ---------------

@@ -326,6 +326,6 @@ After a core reset is released, the core raises ``core_ready`` once it has seen 
 Clock gates
 ~~~~~~~~~~~
 
-The clocks of the SRAM macros, of the memory wrappers' request and read data registers and of each register-file entry are stopped in the cycles in which these do not act (Shipki-AEC specification, Memories and Register file). The gates change nothing that is seen at the ports. A wrapper's gates are enabled by its registered chip enable, its request of the cycle and its registered read flag, and an entry's gate by the decode of the two write ports. Unlike the gates of the complex lanes, the feature unit and the GRU lanes, they are not forced open during a core reset. From the second edge after the core domain reset asserts, no macro is read or written and no register-file entry loads, so the SRAM contents are kept. A fab reset reaches none of these gates.
+The clocks of the SRAM macros and of the memory wrappers' request and read data registers are stopped in the cycles in which these do not act (Shipki-AEC specification, Memories). The gates change nothing that is seen at the ports. A wrapper's gates are enabled by its registered chip enable, its request of the cycle and its registered read flag. Unlike the gates of the complex lanes, the feature unit and the GRU lanes, they are not forced open during a core reset. From the second edge after the core domain reset asserts, no macro is read or written, so the SRAM contents are kept. A fab reset reaches none of these gates.
 
 While ``scan_en`` is high every clock gate of the block is open, so every gated flop shifts and each macro's clock pin sees every edge.

@@ -380,7 +380,7 @@ Each wrapper has three clock gates, so that the macro's clock pin and the wrappe
      - Enable
      - Edges passed in a core reset
    * - ``u_macro_gate``
-     - the macro's ``clk`` pin, directly
+     - the macro's ``clk`` pin, through one clock buffer beside the pin
      - ``enable_pin``, the registered chip enable
      - at most the first edge after the domain reset asserts, which clears ``enable_pin``
    * - ``u_request_gate``
@@ -437,11 +437,7 @@ Register file
 
 The register file holds 20 entries of 64 bits in flops, with three read ports and two write ports. A read is one cycle from its flops to the operand registers of the lanes, and these paths are timed as the path group ``regfile``. The GRU registers the entry select of read port a and the byte select of the operand one-hot, in the cycle before the read, so that the read cycle holds only the and-or trees from the entries to the lanes. The entry select is held in four copies, which load the same value in every cycle, and copy c drives the trees of bits 16c to 16c + 15 of the port. The copies are kept as separate registers through synthesis.
 
-Each entry is clocked through its own gate, ``u_regfile.entries[e].u_gate``, which is open when either write port addresses the entry::
-
-    enable[e] = (write_en_a && write_addr_a == e) || (write_en_b && write_addr_b == e)
-
-The entry loads the data of port a when port a addresses it and the data of port b otherwise, so port a takes priority when both ports write one entry. The entries take no reset, and their gates are not forced open in a core reset. The first edge after the core domain reset asserts clears both write enables, so no entry loads after it, and every entry is written by its frame before it is read. A fab reset does not reach the register file. While ``scan_en`` is high every gate is open and the entries shift.
+The entries are clocked by ``core_clk`` in every cycle, and each entry loads through its own write multiplexer when a write port addresses it, port a before port b. They take no reset: every entry is written by its frame before it is read.
 
 .. list-table::
    :header-rows: 1

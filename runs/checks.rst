@@ -22,8 +22,8 @@ Each check that the project writes was run once on an input made bad on purpose,
      - 14 single faults in copies of the RTL (ports not gated by reset, commit copied early, GRU memory access not waiting for the GRU phase, the holding-register flag ignored, the staged-write ERROR removed, RUN or the working set surviving a core reset, the in-reset hold of the AHB slave removed, RUN ignored or stopping a record in progress, BUSY without the drain, one address bit ignored) and one flipped bit in an expected beat
      - each fault caught by the run meant for it; the flipped bit reported with its record, beat and cycle
    * - clock gate probe (``tb/aec_gate_probe.sv``, ``make bad-gate-probe``)
-     - a copy of the RTL with one line changed: the GRU memory's macro gate enabled always, every register-file entry gate enabled always, and the GRU memory's request gate enabled by ``enable_pin`` in place of ``en``
-     - each caught in all three runs of the extra bench, e.g. ``u_gmem.u_macro_gate: macro clock runs in cycle 7 with ce_in low``, ``u_regfile.entries[0].u_gate passes cycle 7, edge 7 of a core reset`` and ``u_gmem.u_request_gate stops cycle 90 before a chip enable``
+     - a copy of the RTL with one line changed: the GRU memory's macro gate enabled always, its read data gate enabled always, and its request gate enabled by ``enable_pin`` in place of ``en``
+     - each caught in all three runs of the extra bench, e.g. ``u_gmem.u_macro_gate: macro clock runs in cycle 7 with ce_in low``, ``u_gmem.u_read_gate passes cycle 7 after no macro read`` and ``u_gmem.u_request_gate stops cycle 90 before a chip enable``
    * - four-state reset check (``make reset-x``)
      - ``RESET_FAULT=1``, a copy of ``aec_stream_out.sv`` in which ``drain_en`` has lost its reset
      - exit 2, ``FAIL reset-x: 3 of 3 reset orders failed`` (2,444 unknown values in the order ``together`` alone); the unchanged RTL passes with 1,232 core_clk and 468 fab_clk cycles checked

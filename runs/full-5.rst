@@ -80,3 +80,30 @@ Outcome
 -------
 
 The session ended while detailed routing was still running, so release 1.1 has no routed database, no ECO and no sign-off yet. Every miss that is known stands in ``tb/pending``. The next run should give the macro gates a stronger cell, keep the gated clock nets out of the placer's wire length or gate the register file by groups of flops that lie together, and be judged at global routing before detailed routing starts.
+
+Where detailed routing failed
+-----------------------------
+
+The router's report after round 5 (``5_route_drc.rpt-5.rpt``) was read after the run. All 7,875 violations lie between x = 130 and 180 um and y = 90 and 150 um, in and beside the register file's region (x = 136.4 to 168.6 um, y = 87.1 to 151.4 um): end-of-line keep-outs on M2 to M4 (2,867), shorts on M2 to M4 (2,132), spacing (969) and cut spacing. ``scripts/region_census.tcl`` counted the cells around the region in the global-route databases of both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (y = 90 to 140 um)
+     - Release 1.0 (run c3)
+     - Release 1.1 (run r7)
+   * - x = 128 to 137 um, west of the region: hold buffers, cell density, signal pins
+     - 172, 0.69, 7,568
+     - 949, 0.81, 8,953
+   * - x = 137 to 160 um, in the region: cell density, signal pins
+     - 0.53, 15,747
+     - 0.44, 12,174
+   * - x = 160 to 180 um, the region's east end and the channel: hold buffers, cell density, signal pins
+     - 148, 0.50, 12,456
+     - 999, 0.61, 15,103
+
+The region itself was emptier than in release 1.0, since the gated entries need no write multiplexer. The hold buffers that the late entry clocks called for could not enter the region, and 1,948 of them stood along its two edges, against 320 in release 1.0. The crowding there, not the placement's wire length, is what detailed routing could not clear. The wire length by driver in the placements (an own count of each net's half-perimeter) rose by 57,000 um, spread over the whole block: 24,000 um on nets of unnamed logic, 21,000 um on the placer's repair buffers and 5,500 um on the register file's own outputs.
+
+The macro clock pins were timed on r7's tree (``4_cts.odb``) in an OpenSTA session with the TT Liberty, the flow's SDC and placement parasitics: 178 to 185 ps of slew on each of the eight pins, against 60 ps. With ``flow/macro_clocks.tcl`` sourced on the same tree, each pin had 24 ps and each buffer's input 13 to 19 ps.
+
+Both faults are removed in the next run: the register-file entries go back to the block clock (``doc/clock_gating.rst``, Register file), and the flow puts a ``BUFx8`` beside each macro's clock pin after the tree.
