@@ -238,6 +238,7 @@ foreach inst $locked {
 
 # cells added, resized or moved
 set touched [dict create]
+set changed_insts {}
 set added 0
 set changed 0
 foreach inst [$block getInsts] {
@@ -251,6 +252,7 @@ foreach inst [$block getInsts] {
   } else {
     incr added
   }
+  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -262,6 +264,56 @@ foreach net $moved_clock_pins {
   dict set touched [$net getName] $net
 }
 utl::info FLW 951 "ECO added $added cells, resized or moved $changed, on [dict size $touched] nets"
+
+# The neighbours of each added, resized or moved cell, in its row and the rows above and below and
+# within 1.5 um: their nets are routed again too. A new cell beside an old pin can leave the pin's
+# old wire without an access point, and the router then stops (DRT-1231, run r8's first ECO round
+# on u_wbuf2.addr_pin[6]'s SE pin).
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round(1.5 * $dbu)}]
+set reach_y [expr {round(0.27 * $dbu)}]
+set bucket [expr {10 * $dbu}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+}
+set neighbours [dict create]
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $buckets "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $buckets "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set neighbour_nets 0
+foreach inst [dict values $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr neighbour_nets
+    }
+  }
+}
+utl::info FLW 960 "$neighbour_nets more nets of [dict size $neighbours] cells beside the changed ones routed again"
 
 # AEC_ECO_WIRES = all (the default): the router routes every net again from its guide, whether or
 # not it has wires, and an old wire that it keeps conflicts with the new ones. With only the touched
@@ -295,7 +347,59 @@ foreach net $nets {
 utl::info FLW 957 "wires of $removed nets removed for the detailed route ($wires_mode)"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1
+# Should the router still find a pin without an access point (DRT-1231), that pin's net loses its
+# wires as well and the route is run again, at most three times. The pin is read from the log.
+proc aec_pins_without_access {} {
+  # the log reaches its file through a pipe: give it a moment
+  after 2000
+  set pins {}
+  set log [file join $::env(LOG_DIR) eco.log]
+  if {![file exists $log]} {
+    return $pins
+  }
+  set file [open $log]
+  foreach line [split [read $file] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+set attempt 0
+set done_pins {}
+while {1} {
+  incr attempt
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 \
+      -drc_report_iter_step 4 -verbose 1} message]} {
+    break
+  }
+  set pins {}
+  foreach pin [aec_pins_without_access] {
+    if {$pin ni $done_pins} {
+      lappend pins $pin
+    }
+  }
+  if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+    utl::error FLW 961 "detailed route of the ECO failed in attempt $attempt: $message"
+  }
+  foreach pin $pins {
+    lappend done_pins $pin
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+      utl::error FLW 962 "pin $pin of DRT-1231 not found"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 963 "pin $pin had no access point: wires of [$net getName] removed, route attempt [expr {$attempt + 1}]"
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
