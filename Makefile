@@ -33,7 +33,8 @@ early: flow-ci
 # listed. Each ECO round extracts its input with the sign-off command and repairs it with those
 # parasitics, touching only the nets it changes: round 1 on the flow's routed block (variant
 # eco1), round 2 on round 1's result (variant eco), for the few nets that round 1's repair sized
-# without parasitics. SIGNOFF_VARIANT=base signs off the flow's routed block alone.
+# without parasitics. SIGNOFF_VARIANT=eco1 signs off round 1's result, and SIGNOFF_VARIANT=base the
+# flow's routed block alone.
 SIGNOFF_VARIANT ?= eco
 # ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all
 # removes every wire and routes the block again from its guides
@@ -57,8 +58,10 @@ eco-round:
 
 signoff: flow-final
 	mkdir -p build/signoff
-ifeq ($(SIGNOFF_VARIANT),eco)
+ifneq ($(filter eco eco1,$(SIGNOFF_VARIANT)),)
 	$(MAKE) --no-print-directory eco-round ECO_IN=base ECO_OUT=eco1
+endif
+ifeq ($(SIGNOFF_VARIANT),eco)
 	$(MAKE) --no-print-directory eco-round ECO_IN=eco1 ECO_OUT=eco
 endif
 	signoff run signoff/aec.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/aec; \
