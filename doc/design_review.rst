@@ -146,18 +146,18 @@ The clock gating plan of release 1.1 (Shipki-AEC clock gating) was reviewed agai
    * - G3
      - An ``ICGx1`` on a macro clock pin of 25 fF gives about 290 ps of transition at SS.
      - moderate
-     - Open. The plan expected the tree builder to buffer each macro's gated net, but in run r7 it left all eight macro gates driving their clock pins directly. The macro gate needs a stronger cell (``ICGx4`` or larger) or a clock buffer after it.
-     - run r7's tree report (``make clock-tree``), ``tb/pending``
+     - The tree builder left all eight macro gates driving their pins directly in run r7 (178 to 185 ps of slew at TT). The flow now puts a ``BUFx8`` beside each macro clock pin after the tree (``flow/macro_clocks.tcl``).
+     - run r8's sign-off: no macro clock pin among the clock slew misses
    * - G4
      - An ``ICGx1`` cannot drive 64 to 265 flops directly.
      - moderate
-     - Every gated net of the registers gets a subtree from the tree builder, as the three gates of release 1.0 did (run r7: 47 gates, 942 buffers in all).
-     - run r7's tree report; sign-off's slew checks not yet run on release 1.1
+     - Every gated net of the registers gets a subtree from the tree builder, as the three gates of release 1.0 did (run r8: 27 gates, 800 buffers in all). Open: 100 read data flops behind the wrappers' read gates lie up to 58 um from their leaf, at up to 167.8 ps of clock slew.
+     - run r8's sign-off (``clocks``), ``tb/pending``
    * - G5
      - A macro clock one gate delay after the ungated leaves would need hold padding on every macro input pin.
      - moderate
      - The request registers are behind their own gate and subtree, so they launch no earlier than the macro's clock. Only ``enable_pin`` stays on the ungated clock.
-     - hold buffers after the tree (run r7: 6,656, release 1.0: 5,883); sign-off hold not yet run on release 1.1
+     - run r8: 4,129 hold buffers after the tree (release 1.0: 5,883); macro clock pins 400 to 441 ps against 521 ps for the other sinks; hold met at every corner in sign-off (+0.03 ps at FF)
    * - G6
      - A core reset in the cycle after a request could still access the macro, while the text said no access happens during a reset.
      - moderate
@@ -172,7 +172,7 @@ The clock gating plan of release 1.1 (Shipki-AEC clock gating) was reviewed agai
      - The enable paths of the new gates have no stated budget against the gates' earlier clocks.
      - minor
      - Sign-off times every gate's enable at SS. A budget per gate is not written.
-     - sign-off ``timing`` (clock gating checks), not yet run on release 1.1
+     - run r8's sign-off (``slack``): no gate's enable among the misses
    * - G9
      - Gates held open change no function, so only a probe can catch them, and a probe that names internal paths cannot run on a netlist.
      - moderate

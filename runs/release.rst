@@ -16,3 +16,8 @@ The record check compared the run's figures with ``runs/signoff.csv``, written b
 The figures of ``doc/integration.rst`` and ``runs/handoff.rst`` come from these release views. The release run was not started from a clean checkout, and ``make signoff`` in its present form was not itself run (``runs/full-4.rst``).
 
 .. image:: route.png
+
+Release 1.1
+===========
+
+Not released. Run r8 measured its power at 43.79 mW by sign-off, but that sign-off failed on four outputs' setup, eight data slew pins and the clock slew of 100 flops (``runs/full-6.rst``), and neither ``--release`` nor ``make handoff`` was run on it.

@@ -12,29 +12,29 @@ Status
 
 Release 1.0, commit 8916e10, is signed off (`runs/release.rst`). Run c3 rebuilt it on this machine from a clean checkout of commit 3c310fb with an empty build folder: its routed database is byte for byte the release database, and its sign-off gave SIGNOFF PASS with 29 checks passed (`runs/power-1.rst`). The targets table below holds for it.
 
-Release 1.1, the commits after 3c310fb, recovers power at the same clock, outline, pins and limits, and is not signed off. Each SRAM macro's clock, each memory wrapper's request and read data registers and each register-file entry now stop in the cycles in which they do not act (`doc/clock_gating.rst`), and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads (`runs/clock-1.rst`). The RTL passes the bench, coverage and mutants, and a probe of the new gates. Its first full run, r7 (`make signoff` on a clean clone of commit 9c7a225), got through placement, the clock tree and global routing, but detailed routing had not converged when the session ended (7,875 violations after six rounds, against 13 for release 1.0), and the tree left the macro gates driving their macros directly. Nothing of release 1.1 has been judged by sign-off after placement, its power included. `tb/pending` lists what is known to be open, and `runs/full-5.rst` records the run.
+Release 1.1, the commits after 3c310fb, recovers power at the same clock, outline, pins and limits, and is not signed off. Each SRAM macro's clock and each memory wrapper's request and read data registers now stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. A gate for each register-file entry was built and taken out again, because its late clocks crowded the register file's region with hold buffers until detailed routing failed there (run r7, `runs/full-5.rst`). Run r8 (`runs/full-6.rst`) took commit 8893aec from a clean checkout through routing and the ECO's first round, with two fixes of the flow committed and pulled on the way (commits 8a4690f and b037fc6). Sign-off of that database measured 43.79 mW on the workload at TT, against 72.96 mW for release 1.0 and a goal of 65.7 mW (`runs/power-2.rst`), with routing, DRC, LVS, IR drop, bench, coverage, mutants, equivalence and the gate-level runs passing. It failed on four outputs' setup (-73.2 ps at SS), eight data slew pins and the clock slew of 100 read data flops (167.8 ps at TT); the ECO's second round, which repairs the first two, was stopped when the machine ran out of memory. `tb/pending` lists these three items.
 
 Power by kind and by group is made by `make power-table` from a sign-off run (`scripts/power_table.py`), the clock gates' share of the workload's cycles by `make clock-activity`, and the clock tree's buffers, leaves and arrivals by `make clock-tree`.
 
 Releases
 --------
 
-| Figure | Release 1.0 (run c3) | Release 1.1 (run r7, not signed off) |
+| Figure | Release 1.0 (run c3) | Release 1.1 (run r8, first ECO round, not signed off) |
 | --- | --- | --- |
-| Power at TT on the workload | 72.96 mW | not measured; about 54 mW estimated from the macros' measured clock shares (`tb/pending`) |
-| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | not measured |
-| Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | not measured; clocks run in 12.2% to 20.6% of the cycles (`make clock-activity`) |
-| Leakage at TT | 1.31 mW | not measured |
-| Static IR drop, VDD and VSS | 2.51% and 2.28% | not measured |
-| `core_clk` insertion delay at SS, mean | 436.7 ps with sign-off's SPEF (sign-off's clock arrival 408.7 ps); 480.8 ps on the placement estimate after the tree | 496.4 ps on the placement estimate after the tree |
-| Clock buffers (dummy loads) | 1,424 (1,081) | 942 (0) after the tree |
-| Cells at synthesis, placed | 112,841, 121,592 | 113,385, 119,769 after placement |
-| Flops behind a clock gate | 7,606 of 14,107 | 11,004 of 14,143 |
-| Setup WNS, SS | +13.7 ps | +9.3 ps after the tree's repair, +10.0 ps after global routing's (estimates) |
-| Hold WNS, FF | +6.9 ps | +4.9 ps after the tree's repair, -6.9 ps after global routing's (estimates) |
-| Frame, idle latency | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles (bench on the RTL) |
+| Power at TT on the workload | 72.96 mW | 43.79 mW (goal 65.7 mW, met) |
+| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.47, 12.74, 11.59 mW |
+| Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.98 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles |
+| Leakage at TT | 1.31 mW | 1.31 mW |
+| Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.23% |
+| `core_clk` insertion delay at SS, mean | 436.7 ps with sign-off's SPEF (sign-off's clock arrival 408.7 ps) | 521.3 ps with sign-off's SPEF (sign-off's clock arrival 489.0 ps) |
+| Clock buffers (dummy loads) | 1,424 (1,081) | 800 (0), 8 of them at the macro clock pins |
+| Cells at synthesis, placed | 112,841, 121,592 | 112,779, 118,752 |
+| Flops behind a clock gate | 7,606 of 14,107 | 9,724 of 14,143 |
+| Setup WNS, SS | +13.7 ps | -73.2 ps on four outputs; internal paths met |
+| Hold WNS, FF | +6.9 ps | +0.03 ps |
+| Frame, idle latency | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles |
 
-Release 1.0's figures are those of run c3's sign-off, equal to run c2's, and its tree figures come from `make clock-tree` on its databases. Release 1.1's tree and timing figures come from run r7's logs and its `4_cts.odb`, its cell and flop counts from the same run, and its bench figures from `signoff run --only design,bench` on its RTL.
+Release 1.0's figures are those of run c3's sign-off, equal to run c2's, and its tree figures come from `make clock-tree` on its databases. Release 1.1's figures come from run r8's sign-off of its first ECO round's database (commit 5b81e26 holds them), its tree figures from `make clock-tree` on that database with the sign-off's SPEF (`runs/clock-2.rst`), and its flops behind a gate are the sinks behind each gate in that tree report (release 1.0: the three gates of the lanes, the feature unit and the GRU).
 
 Targets of release 1.0
 ----------------------
@@ -72,12 +72,12 @@ Open items
 
 Release 1.1:
 
-- It is not signed off. Run r7 stopped in detailed routing with 7,875 violations after six rounds. Its placement came out 9.6% longer than release 1.0's and global routing needed 11 extra rounds; the likely cause is that the placer pulls together the flops of each new gated clock net, which for a register-file entry spreads across the region that the read trees want arranged by bit (`runs/full-5.rst`).
-- The tree builder left the eight macro gates (`ICGx1`) driving their 25 fF macro clock pins directly, which will break the clock slew limit. The macro gate needs a stronger cell or a clock buffer after it (review finding G3).
-- The register-file entries' gates sit on the builder's shallow tree for gates and macros, and their subtrees make the entries' clocks arrive 40 to 110 ps after the GRU lane operands that read them, so the skew after the tree rose to 172.7 ps.
-- Hold moved by 57 ps between the tree's repair and global routing in r7, with the clock wires already estimated on the routed tree's layers, so the shift that r5 showed does not come from the clock layer estimate. Its cause was not found.
-- The power target, the record of figures and the release run wait for a routed and signed-off database. `make handoff` and `--release` were not run on release 1.1.
-- The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`); a smaller margin was not tried.
+- It is not signed off. Sign-off of run r8's first ECO round failed on four outputs' setup at SS (-73.2 ps, `m_axis_tdata[58]` and three more) and on eight data slew pins, all on nets that the ECO routed again beside its changes without repairing them. The second ECO round repaired them in its estimate (+13.9 ps) but was stopped by the machine's memory, because sign-off ran beside its router.
+- Clock slew: 100 read data flops behind the wrappers' read gates see up to 167.8 ps at TT, against 60 ps. The tree builder's leaves left some of them 54 to 58 um from their driver along their macro's edge; the tree stage must reach them, which no ECO round does.
+- Hold at FF is +0.03 ps on the first round's database, with no margin for the top's flat timing.
+- The clock tree grew deeper: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins, against 436.7 ps and 84.8 ps, because the builder balances every branch to the latest gated one (`runs/clock-2.rst`).
+- `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` ran on the first round's database after the session's sign-off (`runs/full-6.rst`); `make handoff` and `--release` were not run on release 1.1.
+- The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`).
 
 Release 1.0, unchanged:
 
