@@ -110,3 +110,7 @@ Figures of the first round's sign-off, with release 1.0's:
 The hold slack at FF, +0.03 ps, leaves no margin for the top's flat timing, which reads hold inside a block 4 to 6 ps worse.
 
 Not run on release 1.1: the second ECO round to its end, ``make scan-shift``, ``make scan-hold``, ``make reset-x`` and ``make check-layout`` on a routed database, ``make handoff`` and ``--release``.
+
+.. image:: route-1.1.png
+
+The first ECO round's database of run r8, drawn by ``scripts/layout_picture.py`` from a DEF that ``scripts/write_def.tcl`` wrote: the macro row along the south edge, the register-file region (black flops) between the complex lanes and the GRU lanes, each unit's flops coloured and the unnamed logic in grey.
