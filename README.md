@@ -136,7 +136,7 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` with an empty HOME passed on a clean clone of commit 5c01de6 in 1,772 s, with `SIGNOFF_JOBS=2` while run r7 was routing; the commits after it change only records and documents.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` with an empty HOME passed on a clean clone of commit 5b81e26 in 1,498 s, with `SIGNOFF_JOBS=4` beside the own checks of run r8; the commits after it change only records, documents and a picture.
 
 Sign-off and the project's own checks
 -------------------------------------
