@@ -109,7 +109,14 @@ Figures of the first round's sign-off, with release 1.0's:
 
 The hold slack at FF, +0.03 ps, leaves no margin for the top's flat timing, which reads hold inside a block 4 to 6 ps worse.
 
-Not run on release 1.1: the second ECO round to its end, ``make scan-shift``, ``make scan-hold``, ``make reset-x`` and ``make check-layout`` on a routed database, ``make handoff`` and ``--release``.
+The project's own checks then ran on the same database (``make -k own-checks SIGNOFF_VARIANT=eco1`` in the run's clone), and all passed:
+
+- ``make reset-x``: 1,232 core_clk and 468 fab_clk cycles in three reset orders, no unknown control output.
+- ``make scan-shift``: 16 chains, 14,139 flops, 128 bits shifted through each chain.
+- ``make scan-hold``: 14,139 flops alike after 16 capture cycles with ``scan_in`` quiet and toggling, 14,166 scan enable pins at 0.
+- ``make check-layout``: 7 items; SLVT 20.2% of logic cells, outline as frozen, the register-file group's worst setup slack +41.5 ps at SS (release 1.0: +243.9 ps for the old group; the block's worst path, the select into the operands, was +13.7 ps), 5,305 cells in the region and none outside.
+
+Not run on release 1.1: the second ECO round to its end, ``make handoff`` and ``--release``.
 
 .. image:: route-1.1.png
 

@@ -76,7 +76,7 @@ Release 1.1:
 - Clock slew: 100 read data flops behind the wrappers' read gates see up to 167.8 ps at TT, against 60 ps. The tree builder's leaves left some of them 54 to 58 um from their driver along their macro's edge; the tree stage must reach them, which no ECO round does.
 - Hold at FF is +0.03 ps on the first round's database, with no margin for the top's flat timing.
 - The clock tree grew deeper: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins, against 436.7 ps and 84.8 ps, because the builder balances every branch to the latest gated one (`runs/clock-2.rst`).
-- `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` ran on the first round's database after the session's sign-off (`runs/full-6.rst`); `make handoff` and `--release` were not run on release 1.1.
+- `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` pass on the first round's database (register-file group +41.5 ps at SS, SLVT 20.2%; `runs/full-6.rst`); `make handoff` and `--release` were not run on release 1.1.
 - The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`).
 
 Release 1.0, unchanged:
