@@ -151,7 +151,7 @@ Clocks
 
 The top must bring each clock to its pin. The block builds its own trees from there, and the uncertainty above is assumed on every path inside the block and at its ports, at both corners.
 
-``core_clk`` and ``fab_clk`` are asynchronous to each other. The only crossing is the AHB-Lite handshake inside the block, where the request, the acknowledge and the core's ready level pass through two-flop synchronizers while the address, data and reply registers are held stable. The block bounds each crossing path by a ``set_max_delay`` of 943 ps that ignores clock latency, with no hold check. Each port belongs to one of the clocks, so the block needs no timed path between them at the top.
+``core_clk`` and ``fab_clk`` are asynchronous to each other. The only crossing is the AHB-Lite handshake inside the block. The request, the acknowledge, the core's ready level and the slave's copy of that level, which returns to ``core_clk`` (``u_sync_ready_return``), pass through two-flop synchronizers while the address, data and reply registers are held stable. The block bounds each crossing path by a ``set_max_delay`` of 943 ps that ignores clock latency, with no hold check. Each port belongs to one of the clocks, so the block needs no timed path between them at the top.
 
 The port budgets count from the mean clock arrival at the block's registers. A top register that exchanges data with the block is therefore balanced with it when its clock arrives the mean arrival after the clock at the block's pin. In ``aec_func.sdc`` and ``aec_shift.sdc`` each budget is written as the budget plus the arrival at the register nearest the mean, its late arrival for setup and its early one for hold, as sign-off counts them.
 
@@ -290,9 +290,9 @@ Each reset pin is asserted asynchronously and released through a two-flop synchr
    * - Reset
      - Outcome
    * - ``core_rst_n`` alone
-     - The frame in flight and any record being received or sent are discarded. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the edge at which the domain reset asserts. The configuration returns to its reset values and the run bit is cleared, while the SRAM contents, the GRU memory among them, are kept. AHB-Lite transfers end with ERROR. After the release, ``s_axis_tready`` stays low until software sets the run bit again.
+     - The frame in flight, any received record that waits for compute, and any record being received or sent are discarded. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the edge at which the domain reset asserts. The configuration returns to its reset values and the run bit is cleared, while the SRAM contents, the GRU memory among them, are kept. AHB-Lite transfers end with ERROR. After the release, ``s_axis_tready`` stays low until software sets the run bit again.
    * - ``fab_rst_n`` alone
-     - The AHB-Lite slave returns to idle and no request reaches the core. Streaming goes on.
+     - The AHB-Lite slave returns to idle. A transfer under way when the reset asserts gets no response and may or may not be carried out. A GRU memory row is then the old or the new one, never a mix. Streaming goes on.
 
 A record cut short on the output by a core reset is recognized by the receiver from ``m_axis_tuser`` at the next record's first beat. The full behaviour, including transfers that meet a reset, is given in the interface description (Shipki-AEC interface, section Resets).
 

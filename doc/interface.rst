@@ -219,7 +219,7 @@ Register map
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``RUN``; bit 1 ``COMMIT`` (write 1 to request, reads 1 while pending)
+     - bit 0 ``RUN``; bit 1 ``COMMIT`` (write 1 to request, 0 leaves a pending commit in place; reads 1 while pending)
    * - 0x0008
      - ``STATUS``
      - RO
@@ -305,7 +305,7 @@ Where requests meet
 Resets
 ------
 
-Each reset pin is asserted asynchronously into a two-flop synchronizer of its domain, followed by two more flops, so that both the assertion and the release of a domain reset fall on a clock edge of that domain. The domain reset is therefore asserted from the second edge after the pin falls and released from the fourth edge after it rises. While ``test_mode`` is high, the reset pins drive the domain resets directly and the synchronizers are held asserted, so each domain leaves test mode in reset and is released four edges later.
+Each reset pin is asserted asynchronously into a two-flop synchronizer of its domain, followed by two more flops, so that both the assertion and the release of a domain reset fall on a clock edge of that domain. The domain reset is therefore asserted from the second edge after the pin falls and released from the fourth edge after it rises. A reset pin may be pulsed for any length of at least one cycle of its clock, and the domain reset then lasts at least two cycles of that clock. A shorter pulse does the same unless it ends just before a rising edge, within a flop's clear-to-output and setup time, where the domain reset may last one cycle or not assert at all. While ``test_mode`` is high, the reset pins drive the domain resets directly and the synchronizers are held asserted, so each domain leaves test mode in reset and is released four edges later.
 
 .. list-table::
    :header-rows: 1
@@ -313,15 +313,15 @@ Each reset pin is asserted asynchronously into a two-flop synchronizer of its do
    * - Reset
      - Outcome
    * - Core alone
-     - The frame in flight and any record being received or sent are discarded. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the edge at which the domain reset asserts. Configuration and counters return to their reset values, ``RUN`` is cleared, and the SRAM contents (GRU memory included) are kept. AHB transfers get ERROR. After the release, ``s_axis_tready`` stays low until ``RUN`` is set again.
+     - The frame in flight, any received record that waits for compute, and any record being received or sent are discarded. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the edge at which the domain reset asserts. Configuration and counters return to their reset values, ``RUN`` is cleared, and the SRAM contents (GRU memory included) are kept. AHB transfers get ERROR. After the release, ``s_axis_tready`` stays low until ``RUN`` is set again.
    * - Fabric alone
-     - The slave returns to idle, and no request reaches the core. A transfer under way when the reset asserts is dropped, and ``ahb_hreadyout`` is high during the reset. A transfer whose address phase is taken while the fabric domain is in reset (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high) is held with ``ahb_hreadyout`` low and ends with ERROR after the release. Streaming goes on.
+     - The slave returns to idle. A transfer under way when the reset asserts gets no response and may or may not be carried out. A GRU memory row is then the old or the new one, never a mix. ``ahb_hreadyout`` is high from the edge after the domain reset asserts. A transfer whose address phase is taken while the fabric domain is in reset (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high) is held with ``ahb_hreadyout`` low and ends with ERROR after the release. The first transfer after the release waits for a GRU memory access that the core is still serving, at most until its GRU phase ends. Streaming goes on.
    * - Both
      - As both rows above.
 
 A core reset during a transfer that waits for the core ends it with ERROR. A write that the core had already performed when the reset arrived stays done, and a GRU memory row is either the old or the new one, never a mix.
 
-After a core reset is released, the core raises ``core_ready`` once it has seen the request low, and the slave sees it two ``fab_clk`` cycles later. Transfers get ERROR until then, which is within ten ``fab_clk`` cycles of the release.
+A core reset clears ``core_ready`` at the first edge after the domain reset asserts. After the release the core raises it again only once it has seen the request low and has seen, through a second synchronizer back to ``core_clk``, that the slave's copy of ``core_ready`` is low. Every core reset, however short, is therefore seen by the slave before the core serves again. Transfers get ERROR until the slave sees ``core_ready`` high, which is within ten ``fab_clk`` cycles after the core domain reset is released.
 
 Clock gates
 ~~~~~~~~~~~

@@ -52,6 +52,7 @@ module aec_ahb (
 
   logic        request_synced;
   logic        core_ready;
+  logic        ready_returned;
   logic        serving;
   logic        dropped;
   logic        ack_level;
@@ -68,7 +69,7 @@ module aec_ahb (
 
   // No reset, so that an address phase taken while the fab domain is in reset is held
   // and answered with ERROR after the release. A transfer already under way when the
-  // reset asserts is dropped. The if-else form clears an unknown power-up value in RTL
+  // reset asserts gets no response. The if-else form clears an unknown power-up value in RTL
   // simulation, where an interconnect would clear it through ahb_hready.
   always_ff @(posedge fab_clk) begin
     if ((fab_reset && address_taken) || (taken_in_reset && !ahb_hready)) begin
@@ -183,13 +184,23 @@ module aec_ahb (
     .q   (request_synced)
   );
 
+  // the fab side's view of core_ready, returned to the core
+  aec_sync u_sync_ready_return (
+    .clk (core_clk),
+    .d   (ready_synced),
+    .q   (ready_returned)
+  );
+
   assign serve_start = core_ready && request_synced && !ack_level && !serving;
   assign reply_accept = reply && request_synced && !dropped;
 
+  // After a core reset, the core serves again only once the fab side has seen core_ready low,
+  // so that every core reset, however short, ends a waiting transfer with ERROR, and once the
+  // request has fallen.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       core_ready <= 1'b0;
-    end else if (!request_synced) begin
+    end else if (!request_synced && !ready_returned) begin
       core_ready <= 1'b1;
     end
   end

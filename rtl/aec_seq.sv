@@ -236,7 +236,8 @@ module aec_seq #(
     end
   end
 
-  assign drain_busy = tail || draining;
+  // the last update slot counts too, since compute_busy is already low in it
+  assign drain_busy = frame_end || tail || draining;
   assign lane_enable = state == FILTER || state == UPDATE || tail;
 
   // records take the weight buffers in turn and the two banks of reference and bin buffers alternately
