@@ -74,12 +74,12 @@ The block has one supply pair, VDD and VSS (``flow/pdn.tcl``). Signals use M1 to
      - 0.12
      - 5.4
 
-The vias between M6 and M7 and between M8 and M9 use a cut pitch of 0.078 and 0.114 um, because the default via arrays break the spacing rules of the deck. The static drop has not been analysed yet.
+The vias between M6 and M7 and between M8 and M9 use a cut pitch of 0.078 and 0.114 um, because the default via arrays break the spacing rules of the deck. Sign-off measured a static drop of 1.23% on the worst rail for the first ECO round of run r8 (variant ``eco1``), against the specification's 3% per rail. The figure is an estimate, because the SRAMs' share of the power rests on their typical-only views.
 
 Routing
 -------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7 (``flow/config.mk``). Global routing keeps more of the horizontal layers' tracks than of the vertical ones (``flow/grt_pre.tcl``), because the east-west traffic crosses the macro row on M6 only and leaves the register-file region westward and eastward on M2 and M4:
+Signals are routed on M2 to M7 and clocks on M4 to M7 (``flow/config.mk``). Global routing holds back part of each layer's capacity (``flow/grt_pre.tcl``). M2 gives up the most, for pin access. M4 and M6 give up the least, because the east-west traffic crosses the macro row on M6 only and leaves the register-file region westward and eastward on M2 and M4:
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ Signals are routed on M2 to M7 and clocks on M4 to M7 (``flow/config.mk``). Glob
      - 25%
      - 5%
      - 20%
-     - 5%
+     - 0%
      - 15%
 
 These adjustments are set just before global routing, so that the placer's routability model keeps the platform's flat 25%. The register-file region's west edge is the most crowded line of the block, because its flops pile up against it on the side of the complex lanes. Up to run r4 the power grid's M5 straps at x = 141.8 to 142.1 um, with their via stacks from M2, ran along it too. With 15% held back on M4 and 10% on M6, run r3 ended global routing with 46 horizontal overflow there. M4 and M6 carry no pin access, so they now keep nearly all their tracks.
@@ -109,7 +109,7 @@ Flops are swapped for muxed-D scan flops after the floorplan (``flow/scan_swap.t
 Clocks
 ------
 
-``core_clk`` clocks everything but the AHB slave, which runs on ``fab_clk``. Three clock gates, one each for the complex lanes, the feature unit and the GRU lanes, stop their units outside their phases, and every one of them is forced open while the core domain is in reset. Flat synthesis gives one gate to each enable, so the GRU gate drives all eight GRU lanes. Each memory wrapper adds three gates, for the macro's clock pin, the request registers and the read data register, and each register-file entry one, 47 gates in all (Shipki-AEC clock gating).
+``core_clk`` clocks everything but the AHB slave, which runs on ``fab_clk``. Three clock gates, one each for the complex lanes, the feature unit and the GRU lanes, stop their units outside their phases, and every one of them is forced open while the core domain is in reset. Flat synthesis gives one gate to each enable, so the GRU gate drives all eight GRU lanes. Each of the eight memory wrappers adds three gates, for the macro's clock pin, the request registers and the read data register, 27 gates in all (Shipki-AEC clock gating).
 
 The tree is built by the flow's tree builder from BUFx12, BUFx8 and BUFx4 cells in LVT (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
 
@@ -129,14 +129,15 @@ Closure on the routed block
 
 The flow's final extraction is sign-off's: both use OpenRCX with the platform's rules and cut resistances, and the SPEF files of run r3 differed only in their date line. The estimates before detailed routing are another matter. Against the extraction of r3, the global-route estimate read the register-file reads into the GRU lanes 64 to 95 ps optimistic at SS and the register-file scan paths 6 to 15 ps optimistic in hold at FF, while the layer values themselves agree within a few percent (``runs/rc-1.rst``). The error is local to the register-file region's west edge, so the flow repairs with margins (slew to 75% of the limit, setup with 10 ps in hand) rather than with changed layer values, and leaves the rest to an ECO stage on the routed database.
 
-``make signoff SIGNOFF_VARIANT=eco`` extracts the routed block with the sign-off command, and the ECO stage (``flow/eco.tcl``, variant ``eco``) reads those parasitics at the slow and fast corners and repairs the detail-routed database before fill:
+Each round of the ECO stage (``flow/eco.tcl``) extracts its input with the sign-off command, reads those parasitics at the slow and fast corners and repairs the detail-routed database before fill:
 
 - Port registers whose clock arrives more than 44 ps from the mean arrival at SS (the limit is 5% of the period, 47 ps) move to a leaf of their own tree, within 40 um, that arrives nearer the mean.
+- The repair uses the cells that the flow's stages use, without the weak ``xp`` and ``x1p`` cells.
 - Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free. The margins are 15% for slew, 10% for capacitance, 12 ps for setup and 10 ps for hold. Of the hold margin, 3.6 ps is measured on run c3: the first round ended at +10.0 ps on the parasitics it repaired with, the same block read +9.5 ps with sign-off's extraction after the reroute, and sign-off, one corner a session, read the final block 3.1 ps below the ECO's own session (+6.9 ps against +10.0 ps). The other 6.4 ps is kept for the top's flat timing, which reads hold inside a block a few picoseconds worse than the block's own timing and was not run here.
 - Cells that the repair did not add or resize are locked during legalization.
-- The detailed router routes every net again from its guide, whether or not it has wires, and in run r3-eco the wires that were kept conflicted with the new ones and left 1,310 violations after nine rounds. The stage therefore removes every signal and clock wire and routes the whole block again from the guides, which are new only for the touched nets, and then fills.
+- The wires of every net that the repair touched are removed, and so are those of the cells beside each changed cell (within 0.5 um in its row, and abutting it in the rows above and below), because a new cell can leave an old pin's wire without an access point. Detailed routing then routes them again from new guides. Should the router still find a pin without an access point (DRT-1231), that pin's net loses its wires as well and the route runs again, at most four times in all. ``ECO_WIRES=all`` removes every signal and clock wire instead and routes the whole block again.
 
-The ECO stage in this form has not yet been run on a routed database, so ``make signoff`` judges the routed block of the flow (variant ``base``) unless ``SIGNOFF_VARIANT=eco`` is given.
+``make signoff`` runs the flow to GDS and then the ECO stage in two rounds, round 1 on the flow's routed block (variant ``eco1``) and round 2 on round 1's result (variant ``eco``), each repairing with the parasitics that sign-off extracted from its input. It then signs off variant ``eco`` and runs the project's own checks. ``SIGNOFF_VARIANT=eco1`` signs off round 1's result instead, and ``SIGNOFF_VARIANT=base`` the flow's routed block.
 
 Timing exceptions
 -----------------
@@ -157,7 +158,7 @@ Every exception stands in the constraints with its reason. Those inside one cloc
      - the chains' last flops carry functional data with ``scan_en`` low, and the scan outputs are timed in ``shift``
    * - both
      - ``set_max_delay`` of 943 ps with ``-ignore_clock_latency`` and no hold check between ``core_clk`` and ``fab_clk``
-     - the AHB request, acknowledge and ``core_ready`` levels pass through two-flop synchronizers, and the address, data and reply registers are held stable from before the request is raised until the other side has seen it
+     - the AHB request, acknowledge and ``core_ready`` levels, and the slave's copy of ``core_ready`` on its way back to ``core_clk`` (``u_sync_ready_return``), pass through two-flop synchronizers, and the address, data and reply registers are held stable from before the request is raised until the other side has seen it
    * - ``func``
      - ``set_max_delay`` of 943 ps from ``core_rst_n`` and ``fab_rst_n``, no hold check
      - the reset pins are asynchronous and reach only the reset synchronizers' clears

@@ -65,7 +65,7 @@ Targets of release 1.0
 | Scan-in multicycle | no capture from `scan_in` in function | 14,103 flops alike with `scan_in` quiet and toggling, 14,106 SE pins at 0 | c2, `make scan-hold` |
 | Reset | no unknown control output | 1,232 core_clk and 468 fab_clk cycles, three reset orders | c2, `make reset-x` |
 
-The cell count is about twice the estimate at either lane count (`runs/synth-1.rst`). `LANES` stays at 2, because one lane misses the sustained bound.
+The cell count is about twice the estimate at either lane count (`runs/synth-1.rst`). `LANES` stays at 2, because one lane takes 3,016 cycles a frame, which is within the sustained bound of 1,024 + 2,048 / L = 3,072 cycles but misses the planned 2,048 cycles that about 4,100 streams need.
 
 Open items
 ----------
