@@ -63,6 +63,7 @@ foreach net [$block getNets] {
   }
 }
 set moved 0
+set far_pins [dict create]
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} {
     continue
@@ -93,8 +94,9 @@ foreach net [$block getNets] {
       }
     }
     if {$best eq "NULL" || $best_distance > $reach} {
-      utl::warn FLW 948 [format "%s on %s is %.1f um from its driver, with no leaf of its tree nearer" \
+      utl::info FLW 948 [format "%s on %s is %.1f um from its driver, with no leaf of its tree nearer" \
         [[$pin getInst] getName] [$net getName] [expr {double($distance) / $dbu}]]
+      dict lappend far_pins [$net getName] $pin
       continue
     }
     $pin disconnect
@@ -105,6 +107,62 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 949 "$moved far clock sinks moved to a nearer leaf of their tree"
+
+# Far sinks with no nearer leaf get a leaf of their own: a copy of their driver, fed from the
+# driver's input and placed at the sinks' centre, so that they arrive as their former leaf does. In
+# run r8 the builder left 100 read data flops along the macros' edges 54 to 58 um from their leaf
+# driver, and sign-off measured up to 167.8 ps of clock slew there at TT (u_wbuf2.rdata[61]),
+# against the limit of 60 ps.
+set split 0
+set split_pins 0
+dict for {net_name pins} $far_pins {
+  set net [$block findNet $net_name]
+  set driver NULL
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} {
+      set driver $it
+    }
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    utl::error FLW 964 "far clock sinks on $net_name, whose driver [$driver_inst getName] is no buffer"
+  }
+  set input [[$driver_inst findITerm A] getNet]
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] ok px py
+    set sx [expr {$sx + $px}]
+    set sy [expr {$sy + $py}]
+  }
+  set cx [expr {$sx / [llength $pins] - [$master getWidth] / 2}]
+  set cy [expr {$sy / [llength $pins] - [$master getHeight] / 2}]
+  if {![regexp {^clknet_leaf_([0-9]+)_(.*)$} $net_name -> number tree]} {
+    regexp {^clknet_(.*)$} $net_name -> tree
+    set number 0
+  }
+  set index [expr {100000 + $split}]
+  set buffer [odb::dbInst_create $block $master clkbuf_split_$index]
+  set leaf [odb::dbNet_create $block clknet_leaf_${index}_$tree]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $leaf
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $leaf
+  }
+  $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+  $buffer setPlacementStatus PLACED
+  incr split
+  incr split_pins [llength $pins]
+  utl::info FLW 965 [format "%d far sinks of %s on a new leaf %s (%s) at (%.1f, %.1f)" [llength $pins] \
+    $net_name [$leaf getName] [$master getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+}
+if {$split} {
+  global_connect
+}
+utl::info FLW 966 "$split_pins far clock sinks on $split new leaves"
 
 # a clock buffer beside each SRAM clock pin, behind the wrapper's gate
 source $::env(AEC_MACRO_CLOCKS)

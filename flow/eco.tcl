@@ -6,6 +6,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_in.odb eco_in.sdc
 set block [ord::get_db_block]
 
+# The flow's stage scripts each set the cells not to use, and load_design does not. Without it,
+# run r8's ECO repaired a long net with an HB1xp67 (wire16064, 422 ps of slew at SS).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # constraints as sign-off reads them, and its parasitics at each corner
 set ::clock_tree_built 1
 source $::env(AEC_SDC)
@@ -265,13 +269,15 @@ foreach net $moved_clock_pins {
 }
 utl::info FLW 951 "ECO added $added cells, resized or moved $changed, on [dict size $touched] nets"
 
-# The neighbours of each added, resized or moved cell, in its row and the rows above and below and
-# within 1.5 um: their nets are routed again too. A new cell beside an old pin can leave the pin's
-# old wire without an access point, and the router then stops (DRT-1231, run r8's first ECO round
-# on u_wbuf2.addr_pin[6]'s SE pin).
+# The neighbours of each added, resized or moved cell, within 0.5 um in its row and abutting it in
+# the rows above and below: their nets are routed again too. A new cell beside an old pin can leave
+# the pin's old wire without an access point, and the router then stops (DRT-1231, run r8's first
+# ECO round on u_wbuf2.addr_pin[6]'s SE pin), and the retry below takes any such pin further away.
+# In run r8 a reach of 1.5 um and a whole row above and below sent 11,683 untouched nets through
+# detailed routing again, which took 64 minutes.
 set dbu [$block getDbUnitsPerMicron]
-set reach_x [expr {round(1.5 * $dbu)}]
-set reach_y [expr {round(0.27 * $dbu)}]
+set reach_x [expr {round(0.5 * $dbu)}]
+set reach_y 0
 set bucket [expr {10 * $dbu}]
 set buckets [dict create]
 foreach inst [$block getInsts] {
