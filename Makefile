@@ -11,7 +11,7 @@ all: ci
 
 test: ci
 
-ci: model-test signoff-ci flow-ci early
+ci: model-test signoff-ci faults flow-ci early
 
 # reference model and its vectors
 model-test:
@@ -80,6 +80,7 @@ picture:
 
 include tb/bench.mk
 include tb/reset.mk
+include tb/faults.mk
 include scripts/scan.mk
 include scripts/layout.mk
 include scripts/bad_inputs.mk

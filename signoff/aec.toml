@@ -34,6 +34,13 @@ files = ["tb/aec_tb.sv", "tb/aec_gate_probe.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=idle", "+test=core_reset_in"]
 
+# short core resets against pipelined writes, and STATUS.BUSY through whole frames
+[[extra_bench]]
+top = "aec_faults_tb"
+files = ["tb/aec_faults_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=short_core_reset", "+test=busy"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.sv"]
