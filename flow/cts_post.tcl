@@ -52,10 +52,68 @@ proc aec_driver_xy {net} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {50 * $dbu}]
+
+# Leaf drivers to the centre of their sinks: on the gated trees of the wrappers' read data the
+# builder left compact groups of flops along a macro's edge with their leaf buffer up to 50 um away
+# (clknet_4_0__leaf_u_wbuf2.read_clk, five flops at 47.5 um on average), and run r8 measured up to
+# 167.8 ps of clock slew at TT on such flops. A buffer whose sinks are all flops, and on average more
+# than 15 um away, is moved to their centre, and the legalization below takes it to a free site.
+set relocated 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set pins [aec_flop_clock_pins $net]
+  set driver NULL
+  set sinks 0
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} {
+      set driver $it
+    } else {
+      incr sinks
+    }
+  }
+  if {$driver eq "NULL" || ![llength $pins] || [llength $pins] != $sinks} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  set sx 0
+  set sy 0
+  set total 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] ok px py
+    set sx [expr {$sx + $px}]
+    set sy [expr {$sy + $py}]
+    set total [expr {$total + abs($px - $dx) + abs($py - $dy)}]
+  }
+  set mean [expr {double($total) / [llength $pins] / $dbu}]
+  if {$mean <= 15.0} {
+    continue
+  }
+  set cx [expr {round($sx / [llength $pins] - [$master getWidth] / 2)}]
+  set cy [expr {round($sy / [llength $pins] - [$master getHeight] / 2)}]
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus PLACED
+  incr relocated
+  utl::info FLW 967 [format "%s of %s, %d flops at %.1f um on average, moved to (%.1f, %.1f)" [$inst getName] \
+    [$net getName] [llength $pins] $mean [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+}
+utl::info FLW 968 "$relocated leaf drivers moved to the centre of their flops"
+
+# Far sinks, more than 30 um from their driver, go to a nearer leaf of the same tree, at most eight
+# to a leaf. Clustered leaves of the feature unit span up to 82 um, and their far flops read 70 ps of
+# clock slew at TT on the placement's estimate.
+set reach [expr {30 * $dbu}]
+set extra_limit 8
+set extra [dict create]
 set leaf_drivers {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]] && [llength [aec_flop_clock_pins $net]]} {
+  if {[string match clknet_*leaf* [$net getName]] && [llength [aec_flop_clock_pins $net]]} {
     set xy [aec_driver_xy $net]
     if {[llength $xy]} {
       lappend leaf_drivers [list $net [aec_clock_root $net] {*}$xy]
@@ -88,6 +146,9 @@ foreach net [$block getNets] {
         continue
       }
       set candidate [expr {abs($lx - $px) + abs($ly - $py)}]
+      if {[dict exists $extra [$leaf_net getName]] && [dict get $extra [$leaf_net getName]] >= $extra_limit} {
+        continue
+      }
       if {$candidate < $best_distance} {
         set best $leaf_net
         set best_distance $candidate
@@ -101,6 +162,7 @@ foreach net [$block getNets] {
     }
     $pin disconnect
     $pin connect $best
+    dict incr extra [$best getName]
     incr moved
     utl::info FLW 947 [format "%s from %s (%.1f um) to %s (%.1f um)" [[$pin getInst] getName] [$net getName] \
       [expr {double($distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
@@ -108,13 +170,14 @@ foreach net [$block getNets] {
 }
 utl::info FLW 949 "$moved far clock sinks moved to a nearer leaf of their tree"
 
-# Far sinks with no nearer leaf get a leaf of their own: a copy of their driver, fed from the
-# driver's input and placed at the sinks' centre, so that they arrive as their former leaf does. In
-# run r8 the builder left 100 read data flops along the macros' edges 54 to 58 um from their leaf
-# driver, and sign-off measured up to 167.8 ps of clock slew there at TT (u_wbuf2.rdata[61]),
-# against the limit of 60 ps.
+# Far sinks with no nearer leaf get leaves of their own: copies of their driver, fed from the
+# driver's input and each placed at the centre of a group of far sinks within 20 um of each other,
+# so that they arrive as their former leaf does. In run r8 the builder left 100 read data flops
+# along the macros' edges 54 to 58 um from their leaf driver, and sign-off measured up to 167.8 ps
+# of clock slew there at TT (u_wbuf2.rdata[61]), against the limit of 60 ps.
 set split 0
 set split_pins 0
+set group_reach [expr {20 * $dbu}]
 dict for {net_name pins} $far_pins {
   set net [$block findNet $net_name]
   set driver NULL
@@ -129,35 +192,48 @@ dict for {net_name pins} $far_pins {
     utl::error FLW 964 "far clock sinks on $net_name, whose driver [$driver_inst getName] is no buffer"
   }
   set input [[$driver_inst findITerm A] getNet]
-  set sx 0
-  set sy 0
-  foreach pin $pins {
-    lassign [$pin getAvgXY] ok px py
-    set sx [expr {$sx + $px}]
-    set sy [expr {$sy + $py}]
-  }
-  set cx [expr {$sx / [llength $pins] - [$master getWidth] / 2}]
-  set cy [expr {$sy / [llength $pins] - [$master getHeight] / 2}]
-  if {![regexp {^clknet_leaf_([0-9]+)_(.*)$} $net_name -> number tree]} {
+  if {![regexp {^clknet_leaf_[0-9]+_(.*)$} $net_name -> tree]} {
     regexp {^clknet_(.*)$} $net_name -> tree
-    set number 0
   }
-  set index [expr {100000 + $split}]
-  set buffer [odb::dbInst_create $block $master clkbuf_split_$index]
-  set leaf [odb::dbNet_create $block clknet_leaf_${index}_$tree]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $leaf
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $leaf
+  while {[llength $pins]} {
+    lassign [[lindex $pins 0] getAvgXY] ok gx gy
+    set group {}
+    set rest {}
+    foreach pin $pins {
+      lassign [$pin getAvgXY] ok px py
+      if {abs($px - $gx) + abs($py - $gy) <= $group_reach} {
+        lappend group $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    set pins $rest
+    set sx 0
+    set sy 0
+    foreach pin $group {
+      lassign [$pin getAvgXY] ok px py
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+    }
+    set cx [expr {round($sx / [llength $group] - [$master getWidth] / 2)}]
+    set cy [expr {round($sy / [llength $group] - [$master getHeight] / 2)}]
+    set index [expr {100000 + $split}]
+    set buffer [odb::dbInst_create $block $master clkbuf_split_$index]
+    set leaf [odb::dbNet_create $block clknet_leaf_${index}_$tree]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $leaf
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $leaf
+    }
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    incr split
+    incr split_pins [llength $group]
+    utl::info FLW 965 [format "%d far sinks of %s on a new leaf %s (%s) at (%.1f, %.1f)" [llength $group] \
+      $net_name [$leaf getName] [$master getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
   }
-  $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
-  $buffer setPlacementStatus PLACED
-  incr split
-  incr split_pins [llength $pins]
-  utl::info FLW 965 [format "%d far sinks of %s on a new leaf %s (%s) at (%.1f, %.1f)" [llength $pins] \
-    $net_name [$leaf getName] [$master getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
 }
 if {$split} {
   global_connect
@@ -166,6 +242,11 @@ utl::info FLW 966 "$split_pins far clock sinks on $split new leaves"
 
 # a clock buffer beside each SRAM clock pin, behind the wrapper's gate
 source $::env(AEC_MACRO_CLOCKS)
+
+# the moved and added clock buffers legalized ahead of repair, so that repair sees their sites
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
 
 # the constraints again, now with the tree built, so that port budgets follow it
 set ::clock_tree_built 1
