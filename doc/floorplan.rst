@@ -117,7 +117,9 @@ The tree is built by the flow's tree builder from BUFx12, BUFx8 and BUFx4 cells 
 - Each SRAM clock pin is driven by its wrapper's macro gate, and the builder buffers the gated net like any other. The flow stops before the tree build if a macro is clocked from anywhere else.
 - Clock wires are estimated per direction from the lengths of release 1.0's routed tree on M4 to M7, which come within 4% of M5's values, and clocks are routed on M4 to M7 (``flow/clock_wires.tcl``). The platform's default estimate is about 2.7 times M5's resistance.
 - The builder puts its own non-default rule on the root and trunk nets (run r1).
-- After the tree, a flop whose clock pin lies more than 50 um from the driver of its clock net moves to the nearest leaf net of the same tree, behind the same clock gate. In run r3 the builder had hung ``lanes[0].u_lane.estimate[2]`` on an upper net of the complex lanes' tree, 125 um from its buffer, which gave 95.2 ps of clock slew at TT. The lanes' estimate registers are placed by the feature unit, which reads them, about 130 um east of their lane, so their leaves lie there too.
+- After the tree, a leaf buffer whose flops lie on average more than 15 um from it is moved to their centre. The builder had left the read data flops of a weight buffer, which lie in a column along their macro's edge, up to 50 um from their leaf buffer, and run r8 measured up to 167.8 ps of clock slew at TT there against the limit of 60 ps.
+- A flop whose clock pin then still lies more than 30 um from its driver moves to the nearest leaf of the same tree, behind the same clock gate, at most eight to a leaf. Far flops with no nearer leaf get copies of their driver, fed from the driver's input and placed at the centre of each group of them within 20 um. The moved and added buffers are legalized before repair. In run r3 the builder had hung ``lanes[0].u_lane.estimate[2]`` on an upper net of the complex lanes' tree, 125 um from its buffer, which gave 95.2 ps of clock slew at TT. The lanes' estimate registers are placed by the feature unit, which reads them, about 130 um east of their lane, so their leaves lie there too.
+- A BUFx8 is placed beside each SRAM clock pin, behind the wrapper's macro gate (``flow/macro_clocks.tcl``), because the gate alone drove the pin at up to 185 ps of slew at TT.
 - The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival at the registers. Setup and hold are then repaired at both corners.
 
 ``scan_en`` is left free in the flow after the tree, with its setup unchecked, so that hold repair sees the scan shift paths. The flow's constraints alone carry that change, and sign-off holds ``scan_en`` by case analysis in each mode.
