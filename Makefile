@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 CI_PLACED = build/flow/results/asap7/aec/ci/3_place.odb
 
-.PHONY: all test ci model-test vectors signoff-ci early picture signoff eco-round own-checks clean
+.PHONY: all test ci model-test vectors signoff-ci early picture signoff layout signoff-run eco-round own-checks clean
 
 all: ci
 
@@ -56,14 +56,20 @@ eco-round:
 	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(ECO_OUT) ECO_FROM=$(ECO_IN) \
 	  ECO_SPEF_SLOW=build/signoff/extract-$(ECO_IN)/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/extract-$(ECO_IN)/parasitics/FF.spef
 
-signoff: flow-final
-	mkdir -p build/signoff
+signoff: layout
+	$(MAKE) --no-print-directory signoff-run
+
+layout: flow-final
 ifneq ($(filter eco eco1,$(SIGNOFF_VARIANT)),)
 	$(MAKE) --no-print-directory eco-round ECO_IN=base ECO_OUT=eco1
 endif
 ifeq ($(SIGNOFF_VARIANT),eco)
 	$(MAKE) --no-print-directory eco-round ECO_IN=eco1 ECO_OUT=eco
 endif
+
+# the sign-off and the own checks alone, on a database that layout has built
+signoff-run:
+	mkdir -p build/signoff
 	signoff run signoff/aec.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/aec; \
 	  echo $$? > build/signoff/aec.exit
 	$(MAKE) --no-print-directory -k own-checks

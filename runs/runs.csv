@@ -32,3 +32,4 @@ c2,b9ec5c9,sign-off after ECO round 2,13.7,0,6.9,0,0,121592,15991,57.5,19.5,make
 c3,b9ec5c9,sign-off after ECO round 2,13.7,0,6.9,0,0,121592,15991,57.5,19.5,make signoff on a clean clone of 3c310fb; SIGNOFF PASS 29; eco database byte-identical to the release (sha256 ce4b70dc7b6fd8e1...); power by kind and group in runs/power-1.rst
 r7,252af53,detailed routing (stopped in round 6),10.0,,-6.9,0,7875,119769,,55.6,18.6,make signoff on a clean clone of 9c7a225 (release 1.1 RTL and flow); WNS and hold are global-route estimates after repair; global routing needed 11 extra rounds; detailed routing 40859/14395/12748/9057/8358/7875 violations after rounds 0 to 5 when the session ended; runs/full-5.rst
 r8,8893aec,sign-off after ECO round 1 (round 2 stopped),-73.2,-210,0.03,0,0,118752,15612,,,make signoff on a clean clone of 8893aec resumed after commits 8a4690f and b037fc6; sign-off of the eco1 database FAIL (slack on four outputs, electrical 8 slew pins, clock slew 100 read data flops); power 43.79 mW; runs/full-6.rst
+r9,351d686,ECO round 1 detailed routing (stopped in round 1),-64.9,-709.8,-8.5,0,20147,,,,,"make signoff in the working checkout; synthesis to placement from ff478cb (mended AHB slave and BUSY), tree stage and ECO from 351d686; base routed clean in 11 rounds; WNS, TNS and hold are sign-off parasitics on the routed block before the ECO; 34 clock pins over 60 ps at TT on the register file (own OpenSTA reading); runs/full-7.rst"

@@ -12,7 +12,9 @@ Status
 
 Release 1.0, commit 8916e10, is signed off (`runs/release.rst`). Run c3 rebuilt it on this machine from a clean checkout of commit 3c310fb with an empty build folder: its routed database is byte for byte the release database, and its sign-off gave SIGNOFF PASS with 29 checks passed (`runs/power-1.rst`). The targets table below holds for it.
 
-Release 1.1, the commits after 3c310fb, recovers power at the same clock, outline, pins and limits, and is not signed off. Each SRAM macro's clock and each memory wrapper's request and read data registers now stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. A gate for each register-file entry was built and taken out again, because its late clocks crowded the register file's region with hold buffers until detailed routing failed there (run r7, `runs/full-5.rst`). Run r8 (`runs/full-6.rst`) took commit 8893aec from a clean checkout through routing and the ECO's first round, with two fixes of the flow committed and pulled on the way (commits 8a4690f and b037fc6). Sign-off of that database measured 43.79 mW on the workload at TT, against 72.96 mW for release 1.0 and a goal of 65.7 mW (`runs/power-2.rst`), with routing, DRC, LVS, IR drop, bench, coverage, mutants, equivalence and the gate-level runs passing. It failed on four outputs' setup (-73.2 ps at SS), eight data slew pins and the clock slew of 100 read data flops (167.8 ps at TT); the ECO's second round, which repairs the first two, was stopped when the machine ran out of memory. `tb/pending` lists these three items.
+Release 1.1, the commits after 3c310fb, recovers power at the same clock, outline, pins and limits, and is not signed off. Each SRAM macro's clock and each memory wrapper's request and read data registers now stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. Run r8 (`runs/full-6.rst`) measured 43.79 mW on the workload at TT by sign-off, against 72.96 mW for release 1.0 and a goal of 65.7 mW (`runs/power-2.rst`), on the database of its first ECO round, and failed there on four outputs' setup, eight data slew pins and the clock slew of 100 read data flops.
+
+Release 1.1 also mends two faults of the AHB slave and the status register that release 1.0 keeps (commit ff478cb). After a core reset the core serves again only once the slave has seen `core_ready` low, so a write answered with ERROR is no longer carried out after a short core reset, and STATUS.BUSY now reads 1 in the update's last slot. The testbench `aec_faults_tb` checks both at `LANES` 2 and 1 (`make faults`) and fails on the RTL before each mend (`make faults-bad`, `runs/checks.rst`). Bench, coverage and mutants pass on the mended RTL. Run r9 (`runs/full-7.rst`) laid it out with the tree stage of commit 351d686 and the ECO that no longer uses the weak cells behind r8's output misses. It routed clean, and the session ended while the ECO's first round was routing, so the mended design has no sign-off yet. `tb/pending` still lists r8's three misses.
 
 Power by kind and by group is made by `make power-table` from a sign-off run (`scripts/power_table.py`), the clock gates' share of the workload's cycles by `make clock-activity`, and the clock tree's buffers, leaves and arrivals by `make clock-tree`.
 
@@ -72,11 +74,12 @@ Open items
 
 Release 1.1:
 
-- It is not signed off. Sign-off of run r8's first ECO round failed on four outputs' setup at SS (-73.2 ps, `m_axis_tdata[58]` and three more) and on eight data slew pins, all on nets that the ECO routed again beside its changes without repairing them. The second ECO round repaired them in its estimate (+13.9 ps) but was stopped by the machine's memory, because sign-off ran beside its router.
-- Clock slew: 100 read data flops behind the wrappers' read gates see up to 167.8 ps at TT, against 60 ps. The tree builder's leaves left some of them 54 to 58 um from their driver along their macro's edge; the tree stage must reach them, which no ECO round does.
-- Hold at FF is +0.03 ps on the first round's database, with no margin for the top's flat timing.
-- The clock tree grew deeper: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins, against 436.7 ps and 84.8 ps, because the builder balances every branch to the latest gated one (`runs/clock-2.rst`).
-- `make scan-shift`, `make scan-hold`, `make reset-x` and `make check-layout` pass on the first round's database (register-file group +41.5 ps at SS, SLVT 20.2%; `runs/full-6.rst`); `make handoff` and `--release` were not run on release 1.1.
+- It is not signed off. The last sign-off is run r8's first ECO round, before the mends, with four outputs' setup at SS (-73.2 ps, `m_axis_tdata[58]` and three more) and eight data slew pins over, all behind an HB1xp67 that the ECO had chosen because it did not apply the flow's list of cells not to use (now mended, not yet signed off).
+- Clock slew: r8's sign-off read up to 167.8 ps at TT on 100 read data flops, against 60 ps. On run r9's routed block with sign-off's extracted parasitics, the project's own OpenSTA reading at TT finds no read data flop over 60 ps, but 34 register-file flops at up to 68.6 ps on three BUFx8 leaves whose buffers cannot enter the register file's region.
+- Run r9's ECO moved every port register but one (`u_stream_out.beat_data[126]`, 48.8 ps from the mean arrival on the ECO's count, against 47 ps) nearer the mean. The port skew of a release 1.1 layout has not been measured by sign-off.
+- Hold at FF was +0.03 ps on r8's first round, with no margin for the top's flat timing.
+- The clock tree grew deeper: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins in r8, against 436.7 ps and 84.8 ps, because the builder balances every branch to the latest gated one (`runs/clock-2.rst`).
+- `make handoff` and `--release` were not run on release 1.1.
 - The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`).
 
 Release 1.0, unchanged:
@@ -85,6 +88,7 @@ Release 1.0, unchanged:
 - One mutant survives the design's own bench (17 of the current draw, 16 of release 1.0's), argued to change no output in `runs/mutants.rst`.
 - DRC ran on the windows that sign-off draws, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
 - Reproducibility was checked at 12 threads only.
+- A write answered with ERROR can be carried out after a short core reset, and STATUS.BUSY reads 0 in the last update slot of each frame. Both are mended in release 1.1 only.
 
 RTL and outline
 ---------------
@@ -136,14 +140,14 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` with an empty HOME passed on a clean clone of commit 5b81e26 in 1,498 s, with `SIGNOFF_JOBS=4` beside the own checks of run r8; the commits after it change only records, documents and a picture.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` with an empty HOME passed on a clean clone of commit 5b81e26 in 1,498 s, with `SIGNOFF_JOBS=4` beside the own checks of run r8. It was not run on the commits after it, which add `make faults` to the test command and the new testbench to coverage and mutants; coverage passed on the mended RTL with the new testbench and mutants without it, `make faults` passed, and the flow up to placement is unchanged.
 
 Sign-off and the project's own checks
 -------------------------------------
 
     make signoff
 
-rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in two rounds (`flow/eco.tcl`). Each round extracts its input with `signoff run --only parasitics`, repairs setup, hold and slew with those parasitics, and reroutes only the nets that it touched: round 1 on `base` (variant `eco1`), round 2 on round 1's result (variant `eco`), for the few new nets that round 1 sized without parasitics. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `SIGNOFF_VARIANT=base` signs off the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
+rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in two rounds (`flow/eco.tcl`). Each round extracts its input with `signoff run --only parasitics`, repairs setup, hold and slew with those parasitics, and reroutes only the nets that it touched: round 1 on `base` (variant `eco1`), round 2 on round 1's result (variant `eco`), for the few new nets that round 1 sized without parasitics. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `make layout` builds the database alone and `make signoff-run` signs off a database already built. `SIGNOFF_VARIANT=base` signs off the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
 
 The project's own checks run after the sign-off whatever its verdict, for what the command does not measure:
 
