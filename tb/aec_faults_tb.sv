@@ -122,9 +122,16 @@ module aec_faults_tb #(
     else if (ahb_hready)
       data_phase <= ahb_hsel;
 
+  // The design stands at its own LANES, which the bench's default matches: sign-off's mutant runs
+  // build the bench on a netlist whose parameters are already set, with none left to override.
+  // make faults builds the other lane count with FAULTS_SET_LANES defined, which passes LANES down.
+`ifdef FAULTS_SET_LANES
   aec #(
     .LANES(LANES)
   ) dut (
+`else
+  aec dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .fab_clk(fab_clk),

@@ -17,7 +17,7 @@ FAULTS_SOURCES := $(FAULTS_RTL) $(FAULTS_MODELS) $(FAULTS_BENCH) design.json
 
 # $(1) lane count, $(2) RTL files
 faults_build = verilator --binary --timing -j $(FAULTS_JOBS) -Wno-fatal --timescale 1ns/1ps \
-  --top-module $(FAULTS_TOP) -GLANES=$(1) -Mdir $(dir $@) -o $(FAULTS_TOP) \
+  --top-module $(FAULTS_TOP) -GLANES=$(1) +define+FAULTS_SET_LANES -Mdir $(dir $@) -o $(FAULTS_TOP) \
   $(FAULTS_MODELS) $(2) $(FAULTS_BENCH) > $(dir $@)build.log 2>&1 || { tail -n 20 $(dir $@)build.log; exit 1; }
 
 # A run passes on exit code 0 with BENCH PASS as its last line before the simulator's own
