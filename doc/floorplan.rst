@@ -134,6 +134,8 @@ The flow's final extraction is sign-off's: both use OpenRCX with the platform's 
 Each round of the ECO stage (``flow/eco.tcl``) extracts its input with the sign-off command, reads those parasitics at the slow and fast corners and repairs the detail-routed database before fill:
 
 - Port registers whose clock arrives more than 44 ps from the mean arrival at SS (the limit is 5% of the period, 47 ps) move to a leaf of their own tree, within 40 um, that arrives nearer the mean.
+- A late port register with no such leaf moves one level up, onto the net that drives its own leaf's buffer, if that net arrives nearer the mean. On run r9's routed block that was ``u_stream_out.beat_data[126]``, 48.8 ps late, whose leaf's parent net arrives 9.3 ps before the mean.
+- A clock buffer any of whose sinks sees more than 64 ps of slew at SS is replaced by the next larger buffer (BUFx8 by BUFx16f, BUFx12 by BUFx16f). Sign-off holds clock pins to 60 ps at TT, and on run r9's routed block the slew of a clock pin at SS was 1.1 to 1.33 times that at TT, so 64 ps at SS keeps TT under 58.2 ps. On r9 this took 15 buffers: seven leaves, among them three of 30 register-file flops each whose buffers legalization had kept outside the register-file region (75.9 ps at SS), and eight branch buffers of the register, lane and feature trees whose leaf buffers' inputs read up to 115.1 ps.
 - The repair uses the cells that the flow's stages use, without the weak ``xp`` and ``x1p`` cells.
 - Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free. The margins are 15% for slew, 10% for capacitance, 12 ps for setup and 10 ps for hold. Of the hold margin, 3.6 ps is measured on run c3: the first round ended at +10.0 ps on the parasitics it repaired with, the same block read +9.5 ps with sign-off's extraction after the reroute, and sign-off, one corner a session, read the final block 3.1 ps below the ECO's own session (+6.9 ps against +10.0 ps). The other 6.4 ps is kept for the top's flat timing, which reads hold inside a block a few picoseconds worse than the block's own timing and was not run here.
 - Cells that the repair did not add or resize are locked during legalization.

@@ -150,6 +150,26 @@ proc port_registers {block} {
   }
   return $registers
 }
+# the net that drives a leaf's buffer, with its arrival at that buffer's input
+proc parent_of_leaf {net tree} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set parent [$input getNet]
+        set arrival [get_property [get_pins [$input getName]] arrival_max_rise]
+        return [list $parent $tree $input $arrival]
+      }
+    }
+  }
+  return ""
+}
 set port_registers [port_registers $block]
 utl::info FLW 956 "[dict size $port_registers] port registers"
 
@@ -177,6 +197,11 @@ foreach clock {core_clk fab_clk} {
       continue
     }
     set leaf [nearest_leaf $leaves $clock_pin $tree $mean [expr {40 * $dbu}] {}]
+    if {$arrival > $mean && ($leaf eq "" || abs([lindex $leaf 3] - $mean) >= abs($arrival - $mean))} {
+      # a late register with no nearer leaf goes up one level, onto the net that drives its own
+      # leaf's buffer, one buffer earlier (run r9's u_stream_out.beat_data[126] at 48.8 ps)
+      set leaf [parent_of_leaf $net $tree]
+    }
     if {$leaf eq "" || abs([lindex $leaf 3] - $mean) >= abs($arrival - $mean)} {
       utl::warn FLW 954 [format "port register %s at %.1f ps against a mean of %.1f ps has no nearer leaf" $name $arrival $mean]
       continue
@@ -194,6 +219,55 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Clock nets whose sinks see more than 64 ps of slew at SS get their buffer one size up. Sign-off
+# holds clock pins to 60 ps at TT, and on run r9's routed block the SS slew of a clock pin was 1.1
+# to 1.33 times its TT slew, so 64 ps at SS keeps the TT slew under 58.2 ps. On run r9 they were
+# three BUFx8 leaves of 30 register-file flops each, whose buffers legalization had kept outside
+# the register-file region: 68.6 ps at TT, 75.9 ps at SS.
+set clock_upsize {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set upsized 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins [$iterm getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [$iterm getName]
+      }
+    }
+  }
+  if {$driver eq "" || $worst <= 64.0} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![dict exists $clock_upsize $master]} {
+    utl::warn FLW 969 [format "clock net %s at %.1f ps (%s) has a driver %s of no larger size"       [$net getName] $worst $worst_pin $master]
+    continue
+  }
+  set larger [dict get $clock_upsize $master]
+  replace_cell [$driver getName] $larger
+  incr upsized
+  utl::info FLW 970 [format "clock net %s at %.1f ps (%s): %s from %s to %s"     [$net getName] $worst $worst_pin [$driver getName] $master $larger]
+}
+utl::info FLW 971 "$upsized clock buffers upsized"
 
 # routing layers and resources as in the flow's global route
 source $::env(PRE_GLOBAL_ROUTE_TCL)
