@@ -85,7 +85,7 @@ reason = "asynchronous assertion, release through two flops on fab_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request_level", "u_ahb.ack_level", "u_ahb.core_ready", "u_ahb.u_sync_ready.second_stage"]
+from = ["u_ahb.request_level", "u_ahb.ack_level", "u_ahb.core_ready", "u_ahb.u_sync_ready.q"]
 reason = "level handshake of the AHB slave: request to core_clk, acknowledge and core readiness to fab_clk, and the fab side's view of core readiness back to core_clk, two flops each"
 
 [[crossing]]
