@@ -232,7 +232,37 @@ set clock_upsize {
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
+# the group of a fenced region that holds every sink of a net, and the sinks' centre
+proc fenced_sinks {net} {
+  set group ""
+  set count 0
+  set sx 0
+  set sy 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set sink_group [[$iterm getInst] getGroup]
+    if {$sink_group eq "NULL" || [$sink_group getRegion] eq "NULL"} {
+      return {"" 0 0}
+    }
+    if {$group eq ""} {
+      set group $sink_group
+    } elseif {[$group getName] ne [$sink_group getName]} {
+      return {"" 0 0}
+    }
+    lassign [$iterm getAvgXY] ok x y
+    incr count
+    incr sx $x
+    incr sy $y
+  }
+  if {!$count} {
+    return {"" 0 0}
+  }
+  return [list $group [expr {$sx / $count}] [expr {$sy / $count}]]
+}
 set upsized 0
+set fenced 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} {
     continue
@@ -257,6 +287,21 @@ foreach net [$block getNets] {
   if {$driver eq "" || $worst <= 64.0} {
     continue
   }
+  # A leaf whose sinks all lie in the register-file region gets its buffer inside the region, at
+  # the sinks' centre, where legalization had kept it outside: on run r10's first round, upsizing
+  # those buffers in place left them 16 um from their flops, and TT slew rose to 76.3 ps there.
+  lassign [fenced_sinks $net] group cx cy
+  if {$group ne "" && [$driver getGroup] eq "NULL"} {
+    $group addInst $driver
+    set width [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    $driver setLocation [expr {$cx - $width / 2}] [expr {$cy - $height / 2}]
+    $driver setPlacementStatus PLACED
+    incr fenced
+    utl::info FLW 972 [format "clock net %s at %.1f ps (%s): %s moved into region %s at the centre of its sinks" \
+      [$net getName] $worst $worst_pin [$driver getName] [[$group getRegion] getName]]
+    continue
+  }
   set master [[$driver getMaster] getName]
   if {![dict exists $clock_upsize $master]} {
     utl::warn FLW 969 [format "clock net %s at %.1f ps (%s) has a driver %s of no larger size"       [$net getName] $worst $worst_pin $master]
@@ -267,7 +312,7 @@ foreach net [$block getNets] {
   incr upsized
   utl::info FLW 970 [format "clock net %s at %.1f ps (%s): %s from %s to %s"     [$net getName] $worst $worst_pin [$driver getName] $master $larger]
 }
-utl::info FLW 971 "$upsized clock buffers upsized"
+utl::info FLW 971 "$upsized clock buffers upsized, $fenced moved into a fenced region"
 
 # routing layers and resources as in the flow's global route
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -297,12 +342,12 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set_false_path -setup -from [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin 10 -verbose
 
-# only new and resized cells move in legalization
+# only new, resized and moved cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [lindex [dict get $before $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
