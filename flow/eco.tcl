@@ -288,8 +288,9 @@ foreach net [$block getNets] {
     continue
   }
   # A leaf whose sinks all lie in the register-file region gets its buffer inside the region, at
-  # the sinks' centre, where legalization had kept it outside: on run r10's first round, upsizing
-  # those buffers in place left them 16 um from their flops, and TT slew rose to 76.3 ps there.
+  # the sinks' centre, where legalization had kept it outside: on run r10's first round, the
+  # upsized buffers were legalized west of the region, 15 to 19 um on average from their flops,
+  # and TT slew rose to 76.3 ps there.
   lassign [fenced_sinks $net] group cx cy
   if {$group ne "" && [$driver getGroup] eq "NULL"} {
     $group addInst $driver

@@ -33,3 +33,4 @@ c3,b9ec5c9,sign-off after ECO round 2,13.7,0,6.9,0,0,121592,15991,57.5,19.5,make
 r7,252af53,detailed routing (stopped in round 6),10.0,,-6.9,0,7875,119769,,55.6,18.6,make signoff on a clean clone of 9c7a225 (release 1.1 RTL and flow); WNS and hold are global-route estimates after repair; global routing needed 11 extra rounds; detailed routing 40859/14395/12748/9057/8358/7875 violations after rounds 0 to 5 when the session ended; runs/full-5.rst
 r8,8893aec,sign-off after ECO round 1 (round 2 stopped),-73.2,-210,0.03,0,0,118752,15612,,,make signoff on a clean clone of 8893aec resumed after commits 8a4690f and b037fc6; sign-off of the eco1 database FAIL (slack on four outputs, electrical 8 slew pins, clock slew 100 read data flops); power 43.79 mW; runs/full-6.rst
 r9,351d686,ECO round 1 detailed routing (stopped in round 1),-64.9,-709.8,-8.5,0,20147,,,,,"make signoff in the working checkout; synthesis to placement from ff478cb (mended AHB slave and BUSY), tree stage and ECO from 351d686; base routed clean in 11 rounds; WNS, TNS and hold are sign-off parasitics on the routed block before the ECO; 34 clock pins over 60 ps at TT on the register file (own OpenSTA reading); runs/full-7.rst"
+r10-eco1,31672a9,sign-off of ECO round 1 on r9's routed block,-109.7,-732.5,-7.0,0,1742,118554,15596,,,"make signoff SIGNOFF_VARIANT=eco in the working checkout, every stage to the final report kept from r9; ECO round 1 with 15 clock buffers upsized and 45 port registers moved; its detailed route ended with 1,742 router violations unchanged from round 13 to 64, while sign-off's routing and DRC passed; sign-off FAIL: crossings (configuration name, corrected in d56481d), open slack, clocks (75 pins, 76.3 ps), electrical (4 pins); power 43.96 mW; port skew 69.1 ps; runs/full-8.rst"

@@ -12,31 +12,30 @@ Status
 
 Release 1.0, commit 8916e10, is signed off (`runs/release.rst`). Run c3 rebuilt it on this machine from a clean checkout of commit 3c310fb with an empty build folder: its routed database is byte for byte the release database, and its sign-off gave SIGNOFF PASS with 29 checks passed (`runs/power-1.rst`). The targets table below holds for it.
 
-Release 1.1, the commits after 3c310fb, recovers power at the same clock, outline, pins and limits, and is not signed off. Each SRAM macro's clock and each memory wrapper's request and read data registers now stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. Run r8 (`runs/full-6.rst`) measured 43.79 mW on the workload at TT by sign-off, against 72.96 mW for release 1.0 and a goal of 65.7 mW (`runs/power-2.rst`), on the database of its first ECO round, and failed there on four outputs' setup, eight data slew pins and the clock slew of 100 read data flops.
+Release 1.1, the commits after 3c310fb, recovers power at the same clock, outline, pins and limits, and is not signed off. Each SRAM macro's clock and each memory wrapper's request and read data registers now stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. Sign-off measured 43.96 mW on the workload at TT on run r10's first ECO round (`runs/power-3.rst`), against 72.96 mW for release 1.0 and a goal of 65.7 mW.
 
-Release 1.1 also mends two faults of the AHB slave and the status register that release 1.0 keeps (commit ff478cb). After a core reset the core serves again only once the slave has seen `core_ready` low, so a write answered with ERROR is no longer carried out after a short core reset, and STATUS.BUSY now reads 1 in the update's last slot. The testbench `aec_faults_tb` checks both at `LANES` 2 and 1 (`make faults`) and fails on the RTL before each mend (`make faults-bad`, `runs/checks.rst`). Bench, coverage and mutants pass on the mended RTL. Run r9 (`runs/full-7.rst`) laid it out with the tree stage of commit 351d686 and the ECO that no longer uses the weak cells behind r8's output misses. It routed clean, and the session ended while the ECO's first round was routing, so the mended design has no sign-off yet. `tb/pending` still lists r8's three misses.
+Release 1.1 also mends two faults of the AHB slave and the status register that release 1.0 keeps (commit ff478cb). After a core reset the core serves again only once the slave has seen `core_ready` low, so a write answered with ERROR is no longer carried out after a short core reset, and STATUS.BUSY now reads 1 in the update's last slot. The testbench `aec_faults_tb` checks both at `LANES` 2 and 1 (`make faults`) and fails on the RTL before each mend (`make faults-bad`, `runs/checks.rst`). Run r10 (`runs/full-8.rst`) took run r9's routed block of the mended design (`runs/full-7.rst`) through the ECO's first round, with the ECO script of commit 31672a9, and sign-off of that round failed: 24 checks passed, among them bench, coverage, mutants and gate-level simulation with the new testbench, equivalence, LVS, DRC, routing, IR drop and power (43.96 mW); open are setup at SS (-109.7 ps on 18 endpoints), hold at FF (-7.0 ps on 11 register-file scan paths), the clock slew of 75 register-file flops (up to 76.3 ps at TT) and 4 data slew pins (350.6 ps at SS), and crossings failed on a name in the configuration that commit d56481d corrects. `tb/pending` lists each miss.
 
 Power by kind and by group is made by `make power-table` from a sign-off run (`scripts/power_table.py`), the clock gates' share of the workload's cycles by `make clock-activity`, and the clock tree's buffers, leaves and arrivals by `make clock-tree`.
 
 Releases
 --------
 
-| Figure | Release 1.0 (run c3) | Release 1.1 (run r8, first ECO round, not signed off) |
+| Figure | Release 1.0 (run c3) | Release 1.1 (run r10, first ECO round, not signed off) |
 | --- | --- | --- |
-| Power at TT on the workload | 72.96 mW | 43.79 mW (goal 65.7 mW, met) |
-| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.47, 12.74, 11.59 mW |
-| Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.98 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles |
+| Power at TT on the workload | 72.96 mW | 43.96 mW (goal 65.7 mW, met) |
+| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.59, 12.74, 11.64 mW |
+| Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.99 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles |
 | Leakage at TT | 1.31 mW | 1.31 mW |
-| Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.23% |
-| `core_clk` insertion delay at SS, mean | 436.7 ps with sign-off's SPEF (sign-off's clock arrival 408.7 ps) | 521.3 ps with sign-off's SPEF (sign-off's clock arrival 489.0 ps) |
-| Clock buffers (dummy loads) | 1,424 (1,081) | 800 (0), 8 of them at the macro clock pins |
-| Cells at synthesis, placed | 112,841, 121,592 | 112,779, 118,752 |
-| Flops behind a clock gate | 7,606 of 14,107 | 9,724 of 14,143 |
-| Setup WNS, SS | +13.7 ps | -73.2 ps on four outputs; internal paths met |
-| Hold WNS, FF | +6.9 ps | +0.03 ps |
+| Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.24% |
+| Clock skew, port skew (sign-off's figures) | (not recorded) | 125.8 ps, 69.1 ps |
+| Worst clock slew at TT | 40.6 ps | 76.3 ps on 75 register-file flops |
+| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 118,554 |
+| Setup WNS, SS | +13.7 ps | -109.7 ps on 18 endpoints |
+| Hold WNS, FF | +6.9 ps | -7.0 ps on 11 register-file scan paths |
 | Frame, idle latency | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles |
 
-Release 1.0's figures are those of run c3's sign-off, equal to run c2's, and its tree figures come from `make clock-tree` on its databases. Release 1.1's figures come from run r8's sign-off of its first ECO round's database (commit 5b81e26 holds them), its tree figures from `make clock-tree` on that database with the sign-off's SPEF (`runs/clock-2.rst`), and its flops behind a gate are the sinks behind each gate in that tree report (release 1.0: the three gates of the lanes, the feature unit and the GRU).
+Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r10's sign-off of its first ECO round (`runs/full-8.rst`, power by group in `runs/power-3.rst`); run r8's sign-off before the mends had 43.79 mW and its tree figures are in `runs/clock-2.rst`. Port skew is sign-off's figure over every port register; no sign-off item judges it, and the ECO aims at 47 ps (5% of the period).
 
 Targets of release 1.0
 ----------------------
@@ -74,10 +73,14 @@ Open items
 
 Release 1.1:
 
-- It is not signed off. The last sign-off is run r8's first ECO round, before the mends, with four outputs' setup at SS (-73.2 ps, `m_axis_tdata[58]` and three more) and eight data slew pins over, all behind an HB1xp67 that the ECO had chosen because it did not apply the flow's list of cells not to use (now mended, not yet signed off).
-- Clock slew: r8's sign-off read up to 167.8 ps at TT on 100 read data flops, against 60 ps. On run r9's routed block with sign-off's extracted parasitics, the project's own OpenSTA reading at TT finds no read data flop over 60 ps, but 34 register-file flops at up to 68.6 ps on three BUFx8 leaves whose buffers cannot enter the register file's region.
-- Run r9's ECO moved every port register but one (`u_stream_out.beat_data[126]`, 48.8 ps from the mean arrival on the ECO's count, against 47 ps) nearer the mean. The port skew of a release 1.1 layout has not been measured by sign-off.
-- Hold at FF was +0.03 ps on r8's first round, with no margin for the top's flat timing.
+- It is not signed off. Run r10's sign-off of its first ECO round misses, each a row of `tb/pending`:
+  - setup at SS: -109.7 ps on 18 of 29,415 endpoints, worst `u_seq.count[0]` to `gain_read[10]`, through an INVx2 at 34.9 fF and 286 ps of slew; the ECO's own estimate had +12.1 ps before its nets were routed again;
+  - hold at FF, in both modes: -7.0 ps on 11 register-file scan paths;
+  - clock slew at TT, in both modes: 75 of 14,145 clock pins over 60 ps, worst 76.3 ps at `u_regfile.entry[820]`, on register-file leaves whose buffers stand west of the region, 15 to 19 um from their flops on average;
+  - data slew at SS, in both modes: 4 pins over 320 ps, worst `place6145/A` at 350.6 ps.
+- Its crossings check failed on the configuration's name for the fab side's copy of core readiness; commit d56481d corrects it, and the check alone then passed on the same database. The whole sign-off has not been run since.
+- The ECO's detailed route ended with 1,742 violations of the router's own rules, unchanged from its round 13 to round 64, a third of them along the register-file region's west edge. Sign-off's routing check and its DRC (on the windows it draws) passed; nothing read the whole die with the router's rules.
+- Port skew is 69.1 ps on sign-off's figure, against the 47 ps that the ECO aims at. Its port register step put ten port registers on a register-file leaf up to 39.9 um away.
 - The clock tree grew deeper: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins in r8, against 436.7 ps and 84.8 ps, because the builder balances every branch to the latest gated one (`runs/clock-2.rst`).
 - `make handoff` and `--release` were not run on release 1.1.
 - The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`).
