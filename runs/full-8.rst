@@ -74,4 +74,11 @@ ECO round 2
 
 Round 2 repaired round 1's database with the SPEF files of round 1's sign-off (``make flow-eco FLOW_VARIANT=eco ECO_FROM=eco1`` with ``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST`` set to them), which is what ``make eco-round ECO_IN=eco1 ECO_OUT=eco`` does after its own extraction. Its script adds one step to round 1's: a leaf whose sinks all lie in the register-file region gets its buffer inside the region, at the sinks' centre.
 
-Round 2 read setup -109.7 ps, hold -10.8 ps and TNS -732.5 ps from those parasitics. It moved four register-file leaf buffers into the region and took seven clock buffers one size up, among them five branch buffers from BUFx16f to BUFx24 whose leaf buffers' inputs still read up to 129.4 ps at SS. Its repair inserted 9 slew buffers, repaired 22 setup endpoints to +13.7 ps on its own estimate and 246 hold endpoints with 266 hold buffers; it added 275 cells, resized or moved 24, and routed 3,367 nets again (624 touched and 3,018 beside them). It was in detailed routing at the commit of this record.
+Round 2 read setup -109.7 ps, hold -10.8 ps and TNS -732.5 ps from those parasitics. It moved four register-file leaf buffers into the region and took seven clock buffers one size up, among them five branch buffers from BUFx16f to BUFx24 whose leaf buffers' inputs still read up to 129.4 ps at SS. Its repair inserted 9 slew buffers, repaired 22 setup endpoints to +13.7 ps on its own estimate and 246 hold endpoints with 266 hold buffers; it added 275 cells, resized or moved 24, and routed 3,367 nets again (624 touched and 3,018 beside them). Its detailed route ended clean: 15,476, 2,040, 1,324, 331, 259, 227, 195, 174, 102, 93, then down to 29, 12, 12 and 0 violations (1 h 26 min). The script then stopped at its last line, ``write_db``, with ``invalid command name ".../eco/6_1_fill.odb"``, so round 2 left no database and has no sign-off. The cause is not found: ``write_db`` in a session that only adds a leaf buffer to the register-file region's group, on r9's tree database, wrote its file. With about 90 minutes a round, there was no time to run it again.
+
+Layout
+------
+
+Round 1's database (variant ``eco1``), drawn by ``scripts/layout_picture.py`` from a DEF that ``scripts/write_def.tcl`` wrote: the macro row along the south edge, the register-file region (black flops) between the complex lanes and the GRU lanes (green), each unit's flops coloured and the unnamed logic in grey.
+
+.. image:: route-r10.png

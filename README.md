@@ -78,6 +78,7 @@ Release 1.1:
   - hold at FF, in both modes: -7.0 ps on 11 register-file scan paths;
   - clock slew at TT, in both modes: 75 of 14,145 clock pins over 60 ps, worst 76.3 ps at `u_regfile.entry[820]`, on register-file leaves whose buffers stand west of the region, 15 to 19 um from their flops on average;
   - data slew at SS, in both modes: 4 pins over 320 ps, worst `place6145/A` at 350.6 ps.
+- The ECO's second round (run r10) routed clean but stopped at its last step, writing the database, with an error whose cause is not found (`runs/full-8.rst`), so it left no database.
 - Its crossings check failed on the configuration's name for the fab side's copy of core readiness; commit d56481d corrects it, and the check alone then passed on the same database. The whole sign-off has not been run since.
 - The ECO's detailed route ended with 1,742 violations of the router's own rules, unchanged from its round 13 to round 64, a third of them along the register-file region's west edge. Sign-off's routing check and its DRC (on the windows it draws) passed; nothing read the whole die with the router's rules.
 - Port skew is 69.1 ps on sign-off's figure, against the 47 ps that the ECO aims at. Its port register step put ten port registers on a register-file leaf up to 39.9 um away.
