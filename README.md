@@ -144,7 +144,7 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` with an empty HOME passed on a clean clone of commit 5b81e26 in 1,498 s, with `SIGNOFF_JOBS=4` beside the own checks of run r8. It was not run on the commits after it, which add `make faults` to the test command and the new testbench to coverage and mutants; coverage passed on the mended RTL with the new testbench and mutants without it, `make faults` passed, and the flow up to placement is unchanged.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. The parts of `make test` passed on a clean clone of commit 1b0e741 with an empty HOME, run in two pieces beside the ECO's routing: the model's tests, the function checks (`SIGNOFF_JOBS=2`) and `make faults` in 18.4 minutes, and the flow to placement with its checks and `--early` (`NUM_CORES=4`, `SIGNOFF_JOBS=2`) in 38.0 minutes. `.ci/run` itself, which also installs pytest, was not run whole on it; the commits after 1b0e741 change only documents, records and the layout picture.
 
 Sign-off and the project's own checks
 -------------------------------------
