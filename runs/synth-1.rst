@@ -32,4 +32,4 @@ The first synthesis of the integrated RTL, from the working tree of 23:45 on the
 
 Neither lane count comes near the estimate. One complex lane is about 6,900 cells, so the count is set by the rest of the design: the GRU with its eight lanes and the register file is about 47,000 cells in a synthesis of its own, and the sequencer, complex lanes, reciprocal, step, feature and scaler units about 28,000. The flops are mostly pipeline and wrapper registers of the 128- and 256-bit memory paths, the GRU lanes' operand and accumulator registers, and the 1,280 flops of the register file.
 
-``LANES`` stays at 2. With one lane the frame takes 3,016 cycles (measured on a private bench of the core units, not on the project bench), which misses the sustained bound of 2,048 cycles in the specification's limits and the 512,500 frames a second that 4,100 streams need. The design is kept as specified, with no cell added or removed to approach the estimate. Both counts stay below the size check's ceiling of 1.5 times the locked 108,000.
+``LANES`` stays at 2. With one lane the frame takes 3,016 cycles (measured on a private bench of the core units, not on the project bench), which is within the sustained bound of 1,024 + 2,048 / L = 3,072 cycles (schedule, bounds by lane count) but misses the planned 2,048 cycles, and with them the 512,500 frames a second that about 4,100 streams need. The design is kept as specified, with no cell added or removed to approach the estimate. Both counts stay below the size check's ceiling of 1.5 times the locked 108,000.
