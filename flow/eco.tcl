@@ -202,8 +202,11 @@ foreach clock {core_clk fab_clk} {
       # leaf's buffer, one buffer earlier (run r9's u_stream_out.beat_data[126] at 48.8 ps)
       set leaf [parent_of_leaf $net $tree]
     }
-    if {$leaf eq "" || abs([lindex $leaf 3] - $mean) >= abs($arrival - $mean)} {
-      utl::warn FLW 954 [format "port register %s at %.1f ps against a mean of %.1f ps has no nearer leaf" $name $arrival $mean]
+    # A move must bring the register within 44 ps of the mean. In run r10's second round, 54
+    # registers moved for a few ps each (512.6 to 508.2 ps against a mean of 457.1 ps), which
+    # loads leaves for no gain.
+    if {$leaf eq "" || abs([lindex $leaf 3] - $mean) > 44.0} {
+      utl::warn FLW 954 [format "port register %s at %.1f ps against a mean of %.1f ps has no leaf within 44 ps of it" $name $arrival $mean]
       continue
     }
     lappend moved_clock_pins $net [lindex $leaf 0]
@@ -285,6 +288,13 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || $worst <= 64.0} {
+    continue
+  }
+  # Only leaves, whose sinks are registers and macros. A branch's slew is set by its wire: in run
+  # r10's second round five branch buffers went from BUFx16f to BUFx24 and the slew at their
+  # leaves' inputs rose from 115 to 129 ps at SS, while sign-off's clock slew at TT had passed there.
+  if {![string match clknet_leaf_* [$net getName]]} {
+    utl::info FLW 973 [format "clock net %s at %.1f ps (%s) is a branch, left as it is" [$net getName] $worst $worst_pin]
     continue
   }
   # A leaf whose sinks all lie in the register-file region gets its buffer inside the region, at
@@ -536,4 +546,13 @@ puts "after the ECO, with wires estimated from global routing where they changed
 report_worst_slack -max
 report_worst_slack -min
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# In run r10's second round, write_db wrote the whole database and then stopped the script with
+# 'invalid command name' on the file's own path. The error is reported in full here, and the
+# Makefile's flow-eco then stops on the missing mark.
+set result $::env(RESULTS_DIR)/6_1_fill.odb
+file delete -force $result.done
+if {[catch {write_db $result} message]} {
+  puts $::errorInfo
+  utl::error FLW 964 "write_db $result: $message"
+}
+close [open $result.done w]

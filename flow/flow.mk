@@ -64,7 +64,7 @@ flow-eco:
 	rm -f $(FLOW_RESULTS)/6_*
 	AEC_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) AEC_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
 	  $(ORFS) run RUN_SCRIPT=$(AEC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
-	test -s $(FLOW_RESULTS)/6_1_fill.odb
+	test -f $(FLOW_RESULTS)/6_1_fill.odb.done
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 
