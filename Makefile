@@ -28,18 +28,22 @@ signoff-ci:
 early: flow-ci
 	signoff run signoff/aec.toml --early $(CI_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# whole sign-off: the flow to GDS, the ECO stage in two rounds, then every check in both modes and
+# whole sign-off: the flow to GDS, the ECO stage in four rounds, then every check in both modes and
 # every corner, and the project's own checks, which run whatever the verdict so that every miss is
-# listed. Each ECO round extracts its input with the sign-off command and repairs it with those
-# parasitics, touching only the nets it changes: round 1 on the flow's routed block (variant
-# eco1), round 2 on round 1's result (variant eco), for the few nets that round 1's repair sized
-# without parasitics. SIGNOFF_VARIANT=eco1 signs off round 1's result, and SIGNOFF_VARIANT=base the
+# listed. Each ECO round extracts its input with the sign-off command and works with those
+# parasitics, touching only the nets it changes: round 1 on the flow's routed block (variant eco1)
+# and round 2 on round 1's result (variant eco) edit the clock and repair; round 3 (variant eco3)
+# edits the clock alone, and round 4 (variant eco4) repairs alone, with the parasitics of round 3's
+# routed clock. SIGNOFF_VARIANT names the round to sign off (eco1, eco, eco3 or eco4), and base the
 # flow's routed block alone.
-SIGNOFF_VARIANT ?= eco
+SIGNOFF_VARIANT ?= eco4
 # ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all
 # removes every wire and routes the block again from its guides
 ECO_WIRES ?= touched
 export AEC_ECO_WIRES = $(ECO_WIRES)
+# ECO_STEPS: all (clock edits and repair), clock (clock edits alone) or repair (repair alone)
+ECO_STEPS ?= all
+export AEC_ECO_STEPS = $(ECO_STEPS)
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 SIGNOFF_DB = build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.odb
@@ -53,18 +57,24 @@ eco-round:
 	signoff run signoff/aec.toml --only parasitics -D variant=$(ECO_IN) -j $(SIGNOFF_JOBS) --out build/signoff/extract-$(ECO_IN)
 	test -s build/signoff/extract-$(ECO_IN)/parasitics/SS.spef && test -s build/signoff/extract-$(ECO_IN)/parasitics/FF.spef
 	test -s $(ECO_DIR)/$(ECO_IN)/5_2_route.odb || cp $(ECO_DIR)/$(ECO_IN)/6_1_fill.odb $(ECO_DIR)/$(ECO_IN)/5_2_route.odb
-	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(ECO_OUT) ECO_FROM=$(ECO_IN) \
+	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(ECO_OUT) ECO_FROM=$(ECO_IN) ECO_STEPS=$(ECO_STEPS) \
 	  ECO_SPEF_SLOW=build/signoff/extract-$(ECO_IN)/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/extract-$(ECO_IN)/parasitics/FF.spef
 
 signoff: layout
 	$(MAKE) --no-print-directory signoff-run
 
 layout: flow-final
-ifneq ($(filter eco eco1,$(SIGNOFF_VARIANT)),)
-	$(MAKE) --no-print-directory eco-round ECO_IN=base ECO_OUT=eco1
+ifneq ($(filter eco4 eco3 eco eco1,$(SIGNOFF_VARIANT)),)
+	$(MAKE) --no-print-directory eco-round ECO_IN=base ECO_OUT=eco1 ECO_STEPS=all
 endif
-ifeq ($(SIGNOFF_VARIANT),eco)
-	$(MAKE) --no-print-directory eco-round ECO_IN=eco1 ECO_OUT=eco
+ifneq ($(filter eco4 eco3 eco,$(SIGNOFF_VARIANT)),)
+	$(MAKE) --no-print-directory eco-round ECO_IN=eco1 ECO_OUT=eco ECO_STEPS=all
+endif
+ifneq ($(filter eco4 eco3,$(SIGNOFF_VARIANT)),)
+	$(MAKE) --no-print-directory eco-round ECO_IN=eco ECO_OUT=eco3 ECO_STEPS=clock
+endif
+ifeq ($(SIGNOFF_VARIANT),eco4)
+	$(MAKE) --no-print-directory eco-round ECO_IN=eco3 ECO_OUT=eco4 ECO_STEPS=repair
 endif
 
 # the sign-off and the own checks alone, on a database that layout has built

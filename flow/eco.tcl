@@ -24,6 +24,23 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
+# AEC_ECO_STEPS selects what a round does: clock (the clock edits below, and no repair), repair
+# (setup, hold and slew repair, and no clock edits) or all (both). Repair reads arrivals from the
+# parasitics of the input, and a clock net that this round edits keeps its old parasitics until it
+# is routed and extracted again: in run r10's second round, which did both, four leaf buffers moved
+# into the register-file region lengthened their branch net, its leaves arrived up to 35 ps later,
+# and sign-off then read hold -44.7 ps at FF on 156 endpoints that the repair had seen met.
+set steps all
+if {[info exists ::env(AEC_ECO_STEPS)] && $::env(AEC_ECO_STEPS) ne ""} {
+  set steps $::env(AEC_ECO_STEPS)
+}
+if {$steps ni {all clock repair}} {
+  utl::error FLW 975 "AEC_ECO_STEPS is $steps, not all, clock or repair"
+}
+set clock_steps [expr {$steps in {all clock}}]
+set repair_steps [expr {$steps in {all repair}}]
+utl::info FLW 976 "ECO steps: $steps"
+
 # leaf nets of each clock tree, with the arrival at one of their flops
 proc leaf_arrivals {block} {
   set leaves {}
@@ -77,7 +94,7 @@ set moved_clock_pins {}
 
 # SRAM clock pins: one a leaf, since two on one leaf broke the clock slew limit
 set macro_leaves {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$clock_steps ? [$block getInsts] : {}}] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
@@ -173,7 +190,19 @@ proc parent_of_leaf {net tree} {
 set port_registers [port_registers $block]
 utl::info FLW 956 "[dict size $port_registers] port registers"
 
-foreach clock {core_clk fab_clk} {
+# leaves that already drive 30 sinks, the tree builder's cluster size, take no port register
+set full_leaves {}
+foreach leaf $leaves {
+  if {[llength [[lindex $leaf 0] getITerms]] > 30} {
+    lappend full_leaves [[lindex $leaf 0] getName]
+  }
+}
+# The step runs in rounds of all steps only. The ECO counts 403 port registers, the SRAM wrappers'
+# read registers among them, where sign-off's port skew counts 303 in function mode, and on run
+# r10's second round sign-off read 28.6 ps at SS over its 303 (at most 47.15 ps) while the ECO's
+# own count still found registers up to 54 ps late; its moves had loaded clknet_leaf_45_core_clk_regs
+# with 49 sinks, at 67.6 ps of clock slew at TT. A clock round therefore leaves port registers.
+foreach clock [expr {$steps eq "all" ? {core_clk fab_clk} : {}}] {
   set mean [mean_clock_arrival $clock slow]
   dict for {name inst} $port_registers {
     set clock_pin ""
@@ -196,7 +225,7 @@ foreach clock {core_clk fab_clk} {
     if {abs($arrival - $mean) <= 44.0} {
       continue
     }
-    set leaf [nearest_leaf $leaves $clock_pin $tree $mean [expr {40 * $dbu}] {}]
+    set leaf [nearest_leaf $leaves $clock_pin $tree $mean [expr {40 * $dbu}] $full_leaves]
     if {$arrival > $mean && ($leaf eq "" || abs([lindex $leaf 3] - $mean) >= abs($arrival - $mean))} {
       # a late register with no nearer leaf goes up one level, onto the net that drives its own
       # leaf's buffer, one buffer earlier (run r9's u_stream_out.beat_data[126] at 48.8 ps)
@@ -212,6 +241,9 @@ foreach clock {core_clk fab_clk} {
     lappend moved_clock_pins $net [lindex $leaf 0]
     $clock_pin disconnect
     $clock_pin connect [lindex $leaf 0]
+    if {[llength [[lindex $leaf 0] getITerms]] > 30} {
+      lappend full_leaves [[lindex $leaf 0] getName]
+    }
     utl::info FLW 955 [format "port register %s moved from %.1f ps to a leaf at %.1f ps, against a mean of %.1f ps" \
       $name $arrival [lindex $leaf 3] $mean]
   }
@@ -264,13 +296,10 @@ proc fenced_sinks {net} {
   }
   return [list $group [expr {$sx / $count}] [expr {$sy / $count}]]
 }
-set upsized 0
-set fenced 0
-foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} {
-    continue
-  }
+# the driver, the sinks and the worst sink slew of a clock net at SS
+proc clock_net_state {net} {
   set driver ""
+  set sinks {}
   set worst 0.0
   set worst_pin ""
   foreach iterm [$net getITerms] {
@@ -278,6 +307,7 @@ foreach net [$block getNets] {
       set driver [$iterm getInst]
       continue
     }
+    lappend sinks $iterm
     set pin [get_pins [$iterm getName]]
     foreach property {slew_max_rise slew_max_fall} {
       set slew [get_property $pin $property]
@@ -287,14 +317,135 @@ foreach net [$block getNets] {
       }
     }
   }
+  return [list $driver $sinks $worst $worst_pin]
+}
+# the group of the fenced region whose box holds a point, or ""
+proc region_group_at {block x y} {
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+set upsized 0
+set fenced 0
+set centred 0
+set split 0
+set split_pins 0
+set centred_nets {}
+set clock_nets {}
+if {$clock_steps} {
+  foreach net [$block getNets] {
+    if {[string match clknet_* [$net getName]]} {
+      lappend clock_nets $net
+    }
+  }
+}
+# Branches first. A branch whose sinks read over 64 ps at SS gets its buffer at the centre of its
+# sinks, since its slew is set by its wire: in run r10's second round five branch buffers went from
+# BUFx16f to BUFx24 and the slew at their leaves' inputs rose from 115 to 129 ps at SS, and
+# clkbuf_4_13__f_core_clk_regs, a BUFx16f 10.3 um west of its sinks' centre and 35.8 um from its
+# own driver, gave 110 ps at its input and 147 ps at clkbuf_leaf_73's. A move under 5 um is left.
+# Deeper branches go first, and a branch one of whose sinks is a buffer just moved is left, since
+# that move was the cure.
+set branches {}
+foreach net $clock_nets {
+  if {[string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set level 0
+  regexp {^clknet_([0-9]+)_} [$net getName] -> level
+  lappend branches [list $level $net]
+}
+foreach entry [lsort -integer -decreasing -index 0 $branches] {
+  set net [lindex $entry 1]
+  lassign [clock_net_state $net] driver sinks worst worst_pin
+  if {$driver eq "" || $worst <= 64.0 || ![llength $sinks]} {
+    continue
+  }
+  # only a branch with a leaf below it whose registers or macros read over 64 ps at SS; elsewhere
+  # a slow input is the tree builder's design, and run r10's second round passed sign-off's clock
+  # slew there (clkbuf_leaf_147_core_clk_regs, 85.5 ps at its input and 52.5 ps at its flops)
+  set leaf_over 0
+  foreach iterm $sinks {
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [string match clknet_leaf_* [[$other getNet] getName]]
+          && [lindex [clock_net_state [$other getNet]] 2] > 64.0} {
+        set leaf_over 1
+      }
+    }
+  }
+  if {!$leaf_over} {
+    continue
+  }
+  set below_moved 0
+  foreach iterm $sinks {
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getName] in $centred_nets} {
+        set below_moved 1
+      }
+    }
+  }
+  if {$below_moved} {
+    utl::info FLW 979 [format "clock net %s at %.1f ps (%s) drives a branch buffer just moved, left as it is" \
+      [$net getName] $worst $worst_pin]
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    incr sx $x
+    incr sy $y
+  }
+  set cx [expr {$sx / [llength $sinks]}]
+  set cy [expr {$sy / [llength $sinks]}]
+  set box [$driver getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [expr {double(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
+  if {$distance < 5.0} {
+    utl::info FLW 973 [format "clock net %s at %.1f ps (%s): a branch whose buffer lies %.1f um from its sinks' centre, left as it is" \
+      [$net getName] $worst $worst_pin $distance]
+    continue
+  }
+  set group [region_group_at $block $cx $cy]
+  if {$group ne "" && [$driver getGroup] eq "NULL"} {
+    $group addInst $driver
+  }
+  $driver setLocation [expr {$cx - [[$driver getMaster] getWidth] / 2}] [expr {$cy - [[$driver getMaster] getHeight] / 2}]
+  $driver setPlacementStatus PLACED
+  lappend centred_nets [$net getName]
+  incr centred
+  utl::info FLW 974 [format "clock net %s at %.1f ps (%s): branch buffer %s moved %.1f um to its sinks' centre (%.1f, %.1f)%s" \
+    [$net getName] $worst $worst_pin [$driver getName] $distance [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
+    [expr {$group ne "" ? " in region [[$group getRegion] getName]" : ""}]]
+}
+# Then leaves, except those under a branch that was just moved, whose input was the cause.
+set split_reach [expr {20 * $dbu}]
+foreach net $clock_nets {
+  if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree]} {
+    continue
+  }
+  lassign [clock_net_state $net] driver sinks worst worst_pin
   if {$driver eq "" || $worst <= 64.0} {
     continue
   }
-  # Only leaves, whose sinks are registers and macros. A branch's slew is set by its wire: in run
-  # r10's second round five branch buffers went from BUFx16f to BUFx24 and the slew at their
-  # leaves' inputs rose from 115 to 129 ps at SS, while sign-off's clock slew at TT had passed there.
-  if {![string match clknet_leaf_* [$net getName]]} {
-    utl::info FLW 973 [format "clock net %s at %.1f ps (%s) is a branch, left as it is" [$net getName] $worst $worst_pin]
+  set input NULL
+  set input_pin [$driver findITerm A]
+  if {$input_pin ne "NULL"} {
+    set input [$input_pin getNet]
+  }
+  if {$input ne "NULL" && [$input getName] in $centred_nets} {
+    utl::info FLW 977 [format "clock net %s at %.1f ps (%s) lies under a moved branch, left as it is" \
+      [$net getName] $worst $worst_pin]
     continue
   }
   # A leaf whose sinks all lie in the register-file region gets its buffer inside the region, at
@@ -313,17 +464,85 @@ foreach net [$block getNets] {
       [$net getName] $worst $worst_pin [$driver getName] [[$group getRegion] getName]]
     continue
   }
+  # A leaf of more than 30 sinks keeps its 30 nearest, and the rest go to copies of its buffer, fed
+  # from the same net, one at the centre of each group of them within 20 um. Run r10's second round
+  # had put port registers on clknet_leaf_45_core_clk_regs up to 49 sinks, and sign-off read 67.6 ps
+  # at TT on them.
+  if {[llength $sinks] > 30 && [string match BUF* [[$driver getMaster] getName]] && $input ne "NULL"} {
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set by_distance {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    }
+    set far {}
+    foreach entry [lrange [lsort -integer -decreasing -index 0 $by_distance] 0 [expr {[llength $sinks] - 31}]] {
+      lappend far [lindex $entry 1]
+    }
+    set master [$driver getMaster]
+    while {[llength $far]} {
+      lassign [[lindex $far 0] getAvgXY] ok gx gy
+      set group {}
+      set rest {}
+      foreach pin $far {
+        lassign [$pin getAvgXY] ok px py
+        if {abs($px - $gx) + abs($py - $gy) <= $split_reach} {
+          lappend group $pin
+        } else {
+          lappend rest $pin
+        }
+      }
+      set far $rest
+      set sx 0
+      set sy 0
+      foreach pin $group {
+        lassign [$pin getAvgXY] ok px py
+        incr sx $px
+        incr sy $py
+      }
+      set index [expr {200000 + $split}]
+      set buffer [odb::dbInst_create $block $master clkbuf_eco_$index]
+      set leaf [odb::dbNet_create $block clknet_leaf_${index}_$tree]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $leaf
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $leaf
+      }
+      set x [expr {$sx / [llength $group] - [$master getWidth] / 2}]
+      set y [expr {$sy / [llength $group] - [$master getHeight] / 2}]
+      set region_group [region_group_at $block [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+      if {$region_group ne ""} {
+        $region_group addInst $buffer
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend moved_clock_pins $net $leaf
+      incr split
+      incr split_pins [llength $group]
+      utl::info FLW 978 [format "clock net %s at %.1f ps (%s), %d sinks: %d of them on a new leaf %s (%s) at (%.1f, %.1f)" \
+        [$net getName] $worst $worst_pin [llength $sinks] [llength $group] [$leaf getName] [$master getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    continue
+  }
   set master [[$driver getMaster] getName]
   if {![dict exists $clock_upsize $master]} {
-    utl::warn FLW 969 [format "clock net %s at %.1f ps (%s) has a driver %s of no larger size"       [$net getName] $worst $worst_pin $master]
+    utl::warn FLW 969 [format "clock net %s at %.1f ps (%s) has a driver %s of no larger size" [$net getName] $worst $worst_pin $master]
     continue
   }
   set larger [dict get $clock_upsize $master]
   replace_cell [$driver getName] $larger
   incr upsized
-  utl::info FLW 970 [format "clock net %s at %.1f ps (%s): %s from %s to %s"     [$net getName] $worst $worst_pin [$driver getName] $master $larger]
+  utl::info FLW 970 [format "clock net %s at %.1f ps (%s): %s from %s to %s" [$net getName] $worst $worst_pin [$driver getName] $master $larger]
 }
-utl::info FLW 971 "$upsized clock buffers upsized, $fenced moved into a fenced region"
+if {$split} {
+  global_connect
+}
+utl::info FLW 971 "$centred branch buffers moved to their sinks' centre, $fenced leaf buffers moved into a fenced region, $split_pins sinks of full leaves on $split new leaves, $upsized leaf buffers upsized"
 
 # routing layers and resources as in the flow's global route
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -343,15 +562,17 @@ global_route -start_incremental
 # Case analysis hides the nets of test_mode and scan_en from design repair, and in run r2 left a
 # gate behind test_mode over the slew limit, so both are free for it. Setup is repaired in
 # function, and hold with both free, so that the shift paths are repaired too.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 15 -cap_margin 10
+if {$repair_steps} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin 15 -cap_margin 10
 
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 12 -verbose
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  repair_timing -setup -setup_margin 12 -verbose
 
-unset_case_analysis [get_ports {test_mode scan_en}]
-set_false_path -setup -from [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin 10 -verbose
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set_false_path -setup -from [get_ports {test_mode scan_en}]
+  repair_timing -hold -hold_margin 10 -verbose
+}
 
 # only new, resized and moved cells move in legalization
 set locked {}
@@ -398,6 +619,27 @@ foreach net $moved_clock_pins {
   dict set touched [$net getName] $net
 }
 utl::info FLW 951 "ECO added $added cells, resized or moved $changed, on [dict size $touched] nets"
+
+# AEC_ECO_STOP = legalized ends a trial here, before routing, with the edited clock nets' slew and
+# arrivals on placement estimates; it writes no database
+if {[info exists ::env(AEC_ECO_STOP)] && $::env(AEC_ECO_STOP) eq "legalized"} {
+  estimate_parasitics -placement
+  foreach name [lsort -unique [concat $centred_nets [lmap net $moved_clock_pins {$net getName}]]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [clock_net_state $net] driver sinks worst worst_pin
+    set arrival 0.0
+    if {[llength $sinks]} {
+      set arrival [get_property [get_pins [[lindex $sinks 0] getName]] arrival_max_rise]
+    }
+    utl::info FLW 980 [format "trial: %s, %d sinks, worst sink slew %.1f ps, arrival %.1f ps" $name [llength $sinks] $worst $arrival]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  exit
+}
 
 # The neighbours of each added, resized or moved cell, within 0.5 um in its row and abutting it in
 # the rows above and below: their nets are routed again too. A new cell beside an old pin can leave

@@ -67,7 +67,7 @@ Sign-off of round 1
    * - wire length
      - 783,354 um
 
-The port skew of 69.1 ps is sign-off's figure over every port register, against the 47 ps (5% of the period) that the ECO aims at; no sign-off item judges it, and it is not in the specification's table.
+The port skew of 69.1 ps is sign-off's figure over both modes, and it comes from shift mode, where the clocks item allows 500 ps (``lanes[0].u_lane.acc_done``). In function mode the clocks item holds the port registers to 47.15 ps (5% of the period) of the mean arrival at every corner, and they passed at 27.7 ps (SS), 20.3 ps (TT) and 16.9 ps (FF) for core_clk's 303 port registers and 3.1 ps for fab_clk's 84.
 
 ECO round 2
 -----------

@@ -1,5 +1,5 @@
 BAD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-BAD_DB ?= build/flow/results/asap7/aec/eco/6_final.odb
+BAD_DB ?= build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.odb
 BAD_SYNTH_DB ?= $(dir $(BAD_DB))1_synth.odb
 BAD_CHAINS ?= $(dir $(BAD_DB))scan_chains.txt
 BAD_CHAIN ?= 7

@@ -3,7 +3,7 @@
 POWER_DIR := build/power
 POWER_OBJ := $(POWER_DIR)/obj
 POWER_SIGNOFF ?= build/signoff/aec
-POWER_NETLIST ?= build/flow/results/asap7/aec/eco/6_final.v
+POWER_NETLIST ?= build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.v
 POWER_RUN ?=
 POWER_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 POWER_MODELS := $(wildcard tb/sram/*.sv) $(wildcard tb/cells/*.sv)
@@ -36,7 +36,7 @@ power-table: clock-activity
 
 # the clock tree of a routed database: buffers, leaves, levels and arrivals at SS with sign-off's
 # parasitics (CLOCK_SPEF), or with the flow's estimate before routing (CLOCK_SPEF=placement)
-CLOCK_DB ?= build/flow/results/asap7/aec/eco/6_final.odb
+CLOCK_DB ?= build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.odb
 CLOCK_SPEF ?= build/signoff/aec/parasitics/SS.spef
 CLOCK_OUT ?= build/clock
 
