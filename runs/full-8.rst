@@ -74,7 +74,49 @@ ECO round 2
 
 Round 2 repaired round 1's database with the SPEF files of round 1's sign-off (``make flow-eco FLOW_VARIANT=eco ECO_FROM=eco1`` with ``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST`` set to them), which is what ``make eco-round ECO_IN=eco1 ECO_OUT=eco`` does after its own extraction. Its script adds one step to round 1's: a leaf whose sinks all lie in the register-file region gets its buffer inside the region, at the sinks' centre.
 
-Round 2 read setup -109.7 ps, hold -10.8 ps and TNS -732.5 ps from those parasitics. It moved four register-file leaf buffers into the region and took seven clock buffers one size up, among them five branch buffers from BUFx16f to BUFx24 whose leaf buffers' inputs still read up to 129.4 ps at SS. Its repair inserted 9 slew buffers, repaired 22 setup endpoints to +13.7 ps on its own estimate and 246 hold endpoints with 266 hold buffers; it added 275 cells, resized or moved 24, and routed 3,367 nets again (624 touched and 3,018 beside them). Its detailed route ended clean: 15,476, 2,040, 1,324, 331, 259, 227, 195, 174, 102, 93, then down to 29, 12, 12 and 0 violations (1 h 26 min). The script then stopped at its last line, ``write_db``, with ``invalid command name ".../eco/6_1_fill.odb"``, so round 2 left no database and has no sign-off. The cause is not found: ``write_db`` in a session that only adds a leaf buffer to the register-file region's group, on r9's tree database, wrote its file. With about 90 minutes a round, there was no time to run it again.
+Round 2 read setup -109.7 ps, hold -10.8 ps and TNS -732.5 ps from those parasitics. It moved four register-file leaf buffers into the region and took seven clock buffers one size up, among them five branch buffers from BUFx16f to BUFx24 whose leaf buffers' inputs still read up to 129.4 ps at SS. Its repair inserted 9 slew buffers, repaired 22 setup endpoints to +13.7 ps on its own estimate and 246 hold endpoints with 266 hold buffers; it added 275 cells, resized or moved 24, and routed 3,367 nets again (624 touched and 3,018 beside them). Its detailed route ended clean: 15,476, 2,040, 1,324, 331, 259, 227, 195, 174, 102, 93, then down to 29, 12, 12 and 0 violations (1 h 26 min). The script then stopped at its last line, ``write_db``, with ``invalid command name ".../eco/6_1_fill.odb"``. The file had been written whole before the error: read back, it holds 273,768 instances and every signal net with more than one pin has its wires. The flow's final report and GDS were then made from it (``make do-6_final.sdc do-6_report do-gds`` of ORFS in variant ``eco``, 8 minutes), and the cause of the error is still not found. The ECO script now reports such an error with its Tcl trace and marks a good write with ``6_1_fill.odb.done``, which ``flow-eco`` requires.
+
+Sign-off of round 2
+-------------------
+
+``make signoff-run SIGNOFF_VARIANT=eco SIGNOFF_RECORD=--record`` (45 minutes)::
+
+    SIGNOFF FAIL aec (not signed off): 25 passed; failed: slack, electrical; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- ``electrical`` passes on the design: no pin over a limit. It fails only because the two pending rows of data slew no longer match a miss, and sign-off asks for them to go.
+- ``slack``: setup -9.2 ps at SS on 3 of 29,415 endpoints (``u_seq.count[0]`` to ``gain_read[4]``). Hold fails at every corner in both modes: -44.7 ps at FF on 156 endpoints (``u_regfile.entry[729]`` to ``entry[727]``'s SI), -34.1 ps at TT on 68 and -19.0 ps at SS on 3 (``u_feature.features[106]`` to ``u_regfile.entry[426]``'s D).
+- ``clocks``: 24 of 14,145 clock pins over 60 ps at TT, worst 67.6 ps at ``u_stream_in.reference_fill_addr[1]``. Port skew in function mode passes: 28.6 ps at SS over sign-off's 303 port registers of core_clk, at most 47.15 ps.
+- Passed, among others: bench 15 of 15, coverage, mutants, gate-level simulation, equivalence, RTL, crossings (7 of 7), LVS, DRC, routing (0 violations), IR drop 1.24%, power 44.01 mW.
+
+Why hold failed, read with sign-off's parasitics in an OpenROAD session (``report_checks`` with the clock paths, and each clock net's driver, place, input slew and arrival; the script is not committed; the session's worst slacks equal sign-off's, -44.73 and -9.24 ps):
+
+- All 156 hold endpoints are register-file flops on leaves below ``clkbuf_4_13__f_core_clk_regs``, and their clocks arrive 35 to 54 ps later than in round 1. That branch buffer went from BUFx12 to BUFx16f in round 1, and legalization put it at x = 132.8 um, 10.3 um west of its sinks' centre and 35.8 um from its own driver. Round 2 moved three of its leaves into the region, further east. The slew at its input rose from 33.6 to 110.2 ps at SS, and at ``clkbuf_leaf_73``'s input from 92.0 to 147.3 ps.
+- Round 2 repaired hold with round 1's parasitics. For the clock nets that it had just moved, those parasitics were stale, so the repair saw the old arrivals and took the endpoints for met.
+- The clock slew misses lie on leaves that round 2's port register step had loaded, such as ``clknet_leaf_45_core_clk_regs`` with 49 sinks (83.3 ps at SS) and ``clknet_leaf_113`` with 40, and on three leaves below the slow branch.
+
+The ECO therefore now runs clock edits and repair in separate rounds, and ``make signoff`` runs two more: round 3 edits the clock alone and round 4 repairs with the parasitics of round 3's routed result (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Round 2 (variant ``eco``)
+   * - setup WNS at SS, TT, FF (func)
+     - -9.2, +170.6, +234.7 ps
+   * - hold WNS at SS, TT, FF (func)
+     - -19.0, -34.1, -44.7 ps
+   * - setup WNS at SS (shift)
+     - +619.9 ps
+   * - clock skew, worst clock slew
+     - 164.1 ps, 67.6 ps at TT
+   * - power at TT on the workload, of it clock network and leakage
+     - 44.01 mW, 5.62 mW, 1.31 mW
+   * - static IR drop, worst rail
+     - 1.24%
+   * - placed cells, cell area
+     - 118,829, 15,616.7 um2
+   * - wire length
+     - 786,601 um
 
 Layout
 ------

@@ -34,3 +34,4 @@ r7,252af53,detailed routing (stopped in round 6),10.0,,-6.9,0,7875,119769,,55.6,
 r8,8893aec,sign-off after ECO round 1 (round 2 stopped),-73.2,-210,0.03,0,0,118752,15612,,,make signoff on a clean clone of 8893aec resumed after commits 8a4690f and b037fc6; sign-off of the eco1 database FAIL (slack on four outputs, electrical 8 slew pins, clock slew 100 read data flops); power 43.79 mW; runs/full-6.rst
 r9,351d686,ECO round 1 detailed routing (stopped in round 1),-64.9,-709.8,-8.5,0,20147,,,,,"make signoff in the working checkout; synthesis to placement from ff478cb (mended AHB slave and BUSY), tree stage and ECO from 351d686; base routed clean in 11 rounds; WNS, TNS and hold are sign-off parasitics on the routed block before the ECO; 34 clock pins over 60 ps at TT on the register file (own OpenSTA reading); runs/full-7.rst"
 r10-eco1,31672a9,sign-off of ECO round 1 on r9's routed block,-109.7,-732.5,-7.0,0,1742,118554,15596,,,"make signoff SIGNOFF_VARIANT=eco in the working checkout, every stage to the final report kept from r9; ECO round 1 with 15 clock buffers upsized and 45 port registers moved; its detailed route ended with 1,742 router violations unchanged from round 13 to 64, while sign-off's routing and DRC passed; sign-off FAIL: crossings (configuration name, corrected in d56481d), open slack, clocks (75 pins, 76.3 ps), electrical (4 pins); power 43.96 mW; port skew 69.1 ps; runs/full-8.rst"
+r10-eco,117bfae,sign-off of ECO round 2 on round 1's result,-9.2,-14.6,-44.7,0,0,118829,15617,,,"make flow-eco FLOW_VARIANT=eco ECO_FROM=eco1 with round 1's sign-off SPEF; four register-file leaf buffers moved into the region, seven clock buffers upsized, 266 hold buffers; detailed route clean in 1 h 26 min; write_db wrote the database and then stopped the script, and the final report and GDS were made from it; sign-off FAIL: slack (setup 3 endpoints; hold at every corner, 156 endpoints at FF below clkbuf_4_13__f_core_clk_regs), clocks (24 pins, 67.6 ps), electrical only on stale pending rows; power 44.01 mW; runs/full-8.rst"
