@@ -566,8 +566,11 @@ if {$repair_steps} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin 15 -cap_margin 10
 
+  # Setup margin 25 ps: round 2 of run r10 repaired to +13.7 ps on its own reading and sign-off
+  # then read -9.2 ps on the same paths once their nets were routed again, 22.9 ps apart. On round
+  # 2's result 42 endpoints lay under 25 ps at SS, against 19 under 12 ps.
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  repair_timing -setup -setup_margin 12 -verbose
+  repair_timing -setup -setup_margin 25 -verbose
 
   unset_case_analysis [get_ports {test_mode scan_en}]
   set_false_path -setup -from [get_ports {test_mode scan_en}]
