@@ -62,8 +62,12 @@ flow-eco:
 	cp $(ECO_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/eco_in.odb
 	cp $(ECO_RESULTS)/5_route.sdc $(FLOW_RESULTS)/eco_in.sdc
 	rm -f $(FLOW_RESULTS)/6_*
+	# OpenROAD reads its script as it goes, so the round runs a copy that no edit can reach: run
+	# r10's second and third rounds read garbage at their last lines, after the script had been
+	# edited while they routed, and stopped there
+	cp $(AEC_ROOT)/flow/eco.tcl $(FLOW_RESULTS)/eco.tcl
 	AEC_ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) AEC_ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
-	  $(ORFS) run RUN_SCRIPT=$(AEC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=eco
 	test -f $(FLOW_RESULTS)/6_1_fill.odb.done
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_final.sdc do-6_report do-gds
