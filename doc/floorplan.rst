@@ -131,17 +131,42 @@ Closure on the routed block
 
 The flow's final extraction is sign-off's: both use OpenRCX with the platform's rules and cut resistances, and the SPEF files of run r3 differed only in their date line. The estimates before detailed routing are another matter. Against the extraction of r3, the global-route estimate read the register-file reads into the GRU lanes 64 to 95 ps optimistic at SS and the register-file scan paths 6 to 15 ps optimistic in hold at FF, while the layer values themselves agree within a few percent (``runs/rc-1.rst``). The error is local to the register-file region's west edge, so the flow repairs with margins (slew to 75% of the limit, setup with 10 ps in hand) rather than with changed layer values, and leaves the rest to an ECO stage on the routed database.
 
-Each round of the ECO stage (``flow/eco.tcl``) extracts its input with the sign-off command, reads those parasitics at the slow and fast corners and repairs the detail-routed database before fill:
+Each round of the ECO stage (``flow/eco.tcl``) extracts its input with the sign-off command, reads those parasitics at the slow and fast corners and works on the detail-routed database before fill. ``ECO_STEPS`` chooses what a round does: ``clock`` edits the clock tree alone, ``repair`` repairs alone, and ``all`` does both. Repair reads arrivals from the input's parasitics, and a clock net that the same round edits keeps its old parasitics until it is routed and extracted again. Run r10's second round did both: it moved three register-file leaf buffers further east and then repaired hold on the old arrivals, and sign-off read -44.7 ps at FF on 156 register-file endpoints whose clocks arrived 35 to 54 ps later than the repair had seen (``runs/full-8.rst``).
 
-- Port registers whose clock arrives more than 44 ps from the mean arrival at SS (the limit is 5% of the period, 47 ps) move to a leaf of their own tree, within 40 um, that arrives nearer the mean.
-- A late port register with no such leaf moves one level up, onto the net that drives its own leaf's buffer, if that net arrives nearer the mean. On run r9's routed block that was ``u_stream_out.beat_data[126]``, 48.8 ps late, whose leaf's parent net arrives 9.3 ps before the mean.
-- A clock buffer any of whose sinks sees more than 64 ps of slew at SS is replaced by the next larger buffer (BUFx8 by BUFx16f, BUFx12 by BUFx16f). Sign-off holds clock pins to 60 ps at TT, and on run r9's routed block the slew of a clock pin at SS was 1.1 to 1.33 times that at TT, so 64 ps at SS keeps TT under 58.2 ps. On r9 this took 15 buffers: seven leaves, among them three of 30 register-file flops each whose buffers legalization had kept outside the register-file region (75.9 ps at SS), and eight branch buffers of the register, lane and feature trees whose leaf buffers' inputs read up to 115.1 ps.
-- The repair uses the cells that the flow's stages use, without the weak ``xp`` and ``x1p`` cells.
-- Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free. The margins are 15% for slew, 10% for capacitance, 12 ps for setup and 10 ps for hold. Of the hold margin, 3.6 ps is measured on run c3: the first round ended at +10.0 ps on the parasitics it repaired with, the same block read +9.5 ps with sign-off's extraction after the reroute, and sign-off, one corner a session, read the final block 3.1 ps below the ECO's own session (+6.9 ps against +10.0 ps). The other 6.4 ps is kept for the top's flat timing, which reads hold inside a block a few picoseconds worse than the block's own timing and was not run here.
-- Cells that the repair did not add or resize are locked during legalization.
-- The wires of every net that the repair touched are removed, and so are those of the cells beside each changed cell (within 0.5 um in its row, and abutting it in the rows above and below), because a new cell can leave an old pin's wire without an access point. Detailed routing then routes them again from new guides. Should the router still find a pin without an access point (DRT-1231), that pin's net loses its wires as well and the route runs again, at most four times in all. ``ECO_WIRES=all`` removes every signal and clock wire instead and routes the whole block again.
+The clock edits:
 
-``make signoff`` runs the flow to GDS and then the ECO stage in two rounds, round 1 on the flow's routed block (variant ``eco1``) and round 2 on round 1's result (variant ``eco``), each repairing with the parasitics that sign-off extracted from its input. It then signs off variant ``eco`` and runs the project's own checks. ``SIGNOFF_VARIANT=eco1`` signs off round 1's result instead, and ``SIGNOFF_VARIANT=base`` the flow's routed block.
+- Each SRAM clock pin gets a leaf of its own.
+- A branch of the tree that has a leaf below it whose registers or macros read more than 64 ps of slew at SS gets its buffer at the centre of its sinks, if that lies 5 um or more away. Deeper branches go first, and a branch whose own sink buffer has just moved is left alone. Sign-off holds clock pins to 60 ps at TT. On run r9's routed block the slew of a clock pin at SS was 1.1 to 1.33 times that at TT, so 64 ps at SS keeps TT under 58.2 ps. A larger branch buffer does not help, because a branch's slew comes from its wire: in run r10's second round, five branch buffers went from BUFx16f to BUFx24, and the slew at their leaves' inputs rose from 115 to 129 ps at SS.
+- A leaf over 64 ps at SS that lies under a branch just moved is left alone, since the branch was the cause.
+- A leaf whose sinks all lie in the register-file region gets its buffer inside the region, at the centre of its sinks. Without this, legalization had kept such buffers up to 3 um west of the region.
+- A leaf of more than 30 sinks keeps its 30 nearest. The rest go to copies of its buffer, fed from the same net, one copy at the centre of each group of them within 20 um.
+- Any other leaf over 64 ps at SS gets the next larger buffer (BUFx8 becomes BUFx16f, BUFx12 becomes BUFx16f, BUFx16f becomes BUFx24).
+- In rounds of all steps only, port registers whose clock arrives more than 44 ps from the mean arrival at SS move to a leaf of their own tree. That leaf must lie within 40 um, must have fewer than 30 sinks, and must arrive within 44 ps of the mean. A late port register with no such leaf moves one level up, onto the net that drives its own leaf's buffer. The ECO counts 403 port registers, among them the SRAM wrappers' read registers, while sign-off's port skew counts 303 in function mode. On run r10's second round, sign-off read 28.6 ps at SS over its 303 (at most 47.15 ps), while the moves had loaded one leaf with 49 sinks. A clock round therefore leaves port registers where they are.
+
+The repair:
+
+- It uses the cells that the flow's stages use, without the weak ``xp`` and ``x1p`` cells.
+- Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free.
+- The margins are 15% for slew, 10% for capacitance, 25 ps for setup and 10 ps for hold.
+- The setup margin covers the 22.9 ps that run r10's second round lost between its own reading (+13.7 ps) and sign-off's (-9.2 ps) once its nets were routed again.
+- Of the hold margin, 3.6 ps is measured on run c3. The first round ended at +10.0 ps on the parasitics it repaired with. The same block read +9.5 ps with sign-off's extraction after the reroute. Sign-off, one corner a session, read the final block 3.1 ps below the ECO's own session (+6.9 ps against +10.0 ps). The other 6.4 ps is kept for the top's flat timing, which reads hold inside a block a few picoseconds worse than the block's own timing and was not run here.
+
+After the edits and the repair:
+
+- New, resized and moved cells are legalized. Every other cell is locked.
+- The wires of every net that the round touched are removed. So are the wires of the cells beside each changed cell (within 0.5 um in its row, and abutting it in the rows above and below), because a new cell can leave an old pin's wire without an access point. Detailed routing then routes them again from new guides.
+- Should the router still find a pin without an access point (DRT-1231), that pin's net loses its wires as well and the route runs again, at most four times in all. ``ECO_WIRES=all`` removes every signal and clock wire instead and routes the whole block again.
+- The round writes ``6_1_fill.odb`` and marks a good write with ``6_1_fill.odb.done``, which ``flow-eco`` requires before the final report and the GDS.
+- ``flow-eco`` runs a copy of the script, because OpenROAD reads a script while it runs it. Run r10's third round was edited while it routed, read part of a comment as a command at its last lines, and left no database.
+
+``make signoff`` runs the flow to GDS and then the ECO stage in four rounds, each with the parasitics that sign-off extracted from its input:
+
+- round 1 on the flow's routed block (variant ``eco1``), all steps;
+- round 2 on round 1's result (variant ``eco``), all steps;
+- round 3 on round 2's result (variant ``eco3``), clock edits alone;
+- round 4 on round 3's result (variant ``eco4``), repair alone.
+
+It then signs off variant ``eco4`` and runs the project's own checks. ``SIGNOFF_VARIANT`` names another round to sign off, and ``base`` signs off the flow's routed block.
 
 Timing exceptions
 -----------------
