@@ -28,15 +28,15 @@ signoff-ci:
 early: flow-ci
 	signoff run signoff/aec.toml --early $(CI_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# whole sign-off: the flow to GDS, the ECO stage in four rounds, then every check in both modes and
+# whole sign-off: the flow to GDS, the ECO stage in two rounds, then every check in both modes and
 # every corner, and the project's own checks, which run whatever the verdict so that every miss is
 # listed. Each ECO round extracts its input with the sign-off command and works with those
-# parasitics, touching only the nets it changes: round 1 on the flow's routed block (variant eco1)
-# and round 2 on round 1's result (variant eco) edit the clock and repair; round 3 (variant eco3)
-# edits the clock alone, and round 4 (variant eco4) repairs alone, with the parasitics of round 3's
-# routed clock. SIGNOFF_VARIANT names the round to sign off (eco1, eco, eco3 or eco4), and base the
-# flow's routed block alone.
-SIGNOFF_VARIANT ?= eco4
+# parasitics, touching only the nets it changes: round 1 (variant eco1) edits the clock of the
+# flow's routed block (variant base), and round 2 (variant eco) repairs setup, hold and slew with
+# the parasitics of round 1's routed clock. A round that repaired with clock nets it had just edited
+# would read their old parasitics. SIGNOFF_VARIANT names the round to sign off (eco1, eco, or eco3
+# for a third round that repairs again), and base the flow's routed block alone.
+SIGNOFF_VARIANT ?= eco
 # ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all
 # removes every wire and routes the block again from its guides
 ECO_WIRES ?= touched
@@ -64,17 +64,14 @@ signoff: layout
 	$(MAKE) --no-print-directory signoff-run
 
 layout: flow-final
-ifneq ($(filter eco4 eco3 eco eco1,$(SIGNOFF_VARIANT)),)
-	$(MAKE) --no-print-directory eco-round ECO_IN=base ECO_OUT=eco1 ECO_STEPS=all
+ifneq ($(filter eco3 eco eco1,$(SIGNOFF_VARIANT)),)
+	$(MAKE) --no-print-directory eco-round ECO_IN=base ECO_OUT=eco1 ECO_STEPS=clock
 endif
-ifneq ($(filter eco4 eco3 eco,$(SIGNOFF_VARIANT)),)
-	$(MAKE) --no-print-directory eco-round ECO_IN=eco1 ECO_OUT=eco ECO_STEPS=all
+ifneq ($(filter eco3 eco,$(SIGNOFF_VARIANT)),)
+	$(MAKE) --no-print-directory eco-round ECO_IN=eco1 ECO_OUT=eco ECO_STEPS=repair
 endif
-ifneq ($(filter eco4 eco3,$(SIGNOFF_VARIANT)),)
-	$(MAKE) --no-print-directory eco-round ECO_IN=eco ECO_OUT=eco3 ECO_STEPS=clock
-endif
-ifeq ($(SIGNOFF_VARIANT),eco4)
-	$(MAKE) --no-print-directory eco-round ECO_IN=eco3 ECO_OUT=eco4 ECO_STEPS=repair
+ifeq ($(SIGNOFF_VARIANT),eco3)
+	$(MAKE) --no-print-directory eco-round ECO_IN=eco ECO_OUT=eco3 ECO_STEPS=repair
 endif
 
 # the sign-off and the own checks alone, on a database that layout has built

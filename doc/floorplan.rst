@@ -117,7 +117,7 @@ The tree is built by the flow's tree builder from BUFx12, BUFx8 and BUFx4 cells 
 - Each SRAM clock pin is driven by its wrapper's macro gate, and the builder buffers the gated net like any other. The flow stops before the tree build if a macro is clocked from anywhere else.
 - Clock wires are estimated per direction from the lengths of release 1.0's routed tree on M4 to M7, which come within 4% of M5's values, and clocks are routed on M4 to M7 (``flow/clock_wires.tcl``). The platform's default estimate is about 2.7 times M5's resistance.
 - The builder puts its own non-default rule on the root and trunk nets (run r1).
-- After the tree, a leaf buffer whose flops lie on average more than 15 um from it is moved to their centre. The builder had left the read data flops of a weight buffer, which lie in a column along their macro's edge, up to 50 um from their leaf buffer, and run r8 measured up to 167.8 ps of clock slew at TT there against the limit of 60 ps.
+- After the tree, a leaf buffer whose flops lie on average more than 15 um from it is moved to their centre. The builder had left the read data flops of a weight buffer, which lie in a column along their macro's edge, up to 50 um from their leaf buffer, and run r8 measured up to 167.8 ps of clock slew at TT there against the limit of 60 ps. If all its flops belong to a fenced group and that centre lies in the group's region, the buffer joins the group, since legalization keeps cells of no group out of a region. On run r9's tree two register-file leaf buffers moved this way were legalized back west of the region, 16.4 and 16.5 um from their flops on average, and those flops read up to 68.6 ps of clock slew at TT. Copies of a driver made for far flops (below) follow the same rule.
 - A flop whose clock pin then still lies more than 30 um from its driver moves to the nearest leaf of the same tree, behind the same clock gate, at most eight to a leaf. Far flops with no nearer leaf get copies of their driver, fed from the driver's input and placed at the centre of each group of them within 20 um. The moved and added buffers are legalized before repair. In run r3 the builder had hung ``lanes[0].u_lane.estimate[2]`` on an upper net of the complex lanes' tree, 125 um from its buffer, which gave 95.2 ps of clock slew at TT. The lanes' estimate registers are placed by the feature unit, which reads them, about 130 um east of their lane, so their leaves lie there too.
 - A BUFx8 is placed beside each SRAM clock pin, behind the wrapper's macro gate (``flow/macro_clocks.tcl``), because the gate alone drove the pin at up to 185 ps of slew at TT.
 - The constraints are read again once the tree is built, so that the port budgets count from the mean clock arrival at the registers. Setup and hold are then repaired at both corners.
@@ -141,7 +141,7 @@ The clock edits:
 - A leaf whose sinks all lie in the register-file region gets its buffer inside the region, at the centre of its sinks. Without this, legalization had kept such buffers up to 3 um west of the region.
 - A leaf of more than 30 sinks keeps its 30 nearest. The rest go to copies of its buffer, fed from the same net, one copy at the centre of each group of them within 20 um.
 - Any other leaf over 64 ps at SS gets the next larger buffer (BUFx8 becomes BUFx16f, BUFx12 becomes BUFx16f, BUFx16f becomes BUFx24).
-- In rounds of all steps only, port registers whose clock arrives more than 44 ps from the mean arrival at SS move to a leaf of their own tree. That leaf must lie within 40 um, must have fewer than 30 sinks, and must arrive within 44 ps of the mean. A late port register with no such leaf moves one level up, onto the net that drives its own leaf's buffer. The ECO counts 403 port registers, among them the SRAM wrappers' read registers, while sign-off's port skew counts 303 in function mode. On run r10's second round, sign-off read 28.6 ps at SS over its 303 (at most 47.15 ps), while the moves had loaded one leaf with 49 sinks. A clock round therefore leaves port registers where they are.
+- In rounds that edit the clock, port registers whose clock arrives more than 44 ps from the mean arrival at SS move to a leaf of their own tree. That leaf must lie within 40 um, must have no more than 30 sinks, and must arrive within 44 ps of the mean. A late port register with no such leaf moves one level up, onto the net that drives its own leaf's buffer. The ECO counts 403 port registers, among them the SRAM wrappers' read registers, while sign-off's port skew counts 303 in function mode. Before the limit of 30 sinks, run r10's second round loaded one leaf with 49 sinks, and sign-off read 67.6 ps of clock slew at TT there.
 
 The repair:
 
@@ -159,14 +159,12 @@ After the edits and the repair:
 - The round writes ``6_1_fill.odb`` and marks a good write with ``6_1_fill.odb.done``, which ``flow-eco`` requires before the final report and the GDS.
 - ``flow-eco`` runs a copy of the script, because OpenROAD reads a script while it runs it. Run r10's third round was edited while it routed, read part of a comment as a command at its last lines, and left no database.
 
-``make signoff`` runs the flow to GDS and then the ECO stage in four rounds, each with the parasitics that sign-off extracted from its input:
+``make signoff`` runs the flow to GDS and then the ECO stage in two rounds, each with the parasitics that sign-off extracted from its input:
 
-- round 1 on the flow's routed block (variant ``eco1``), all steps;
-- round 2 on round 1's result (variant ``eco``), all steps;
-- round 3 on round 2's result (variant ``eco3``), clock edits alone;
-- round 4 on round 3's result (variant ``eco4``), repair alone.
+- round 1 on the flow's routed block (variant ``eco1``), clock edits alone;
+- round 2 on round 1's result (variant ``eco``), repair alone, with the parasitics of round 1's routed clock.
 
-It then signs off variant ``eco4`` and runs the project's own checks. ``SIGNOFF_VARIANT`` names another round to sign off, and ``base`` signs off the flow's routed block.
+It then signs off variant ``eco`` and runs the project's own checks. ``SIGNOFF_VARIANT=eco3`` adds a third round that repairs again, ``SIGNOFF_VARIANT`` names any round to sign off, and ``base`` signs off the flow's routed block.
 
 Timing exceptions
 -----------------

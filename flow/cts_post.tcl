@@ -53,6 +53,36 @@ proc aec_driver_xy {net} {
 
 set dbu [$block getDbUnitsPerMicron]
 
+# The fenced group that holds every one of the pins' cells, if its region's box holds the point
+# (x, y), else "". A clock buffer moved there joins that group, since legalization keeps cells of no
+# group out of a region: on run r9's tree two register-file leaf buffers that this stage had moved
+# to the centre of their flops were legalized back outside the region, 16.4 and 16.5 um from their
+# flops on average, and their flops read up to 68.6 ps of clock slew at TT.
+proc aec_region_group {pins x y} {
+  set group ""
+  foreach pin $pins {
+    set sink_group [[$pin getInst] getGroup]
+    if {$sink_group eq "NULL" || [$sink_group getRegion] eq "NULL"} {
+      return ""
+    }
+    if {$group eq ""} {
+      set group $sink_group
+    } elseif {[$group getName] ne [$sink_group getName]} {
+      return ""
+    }
+  }
+  if {$group eq ""} {
+    return ""
+  }
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return $group
+    }
+  }
+  return ""
+}
+set fenced 0
+
 # Leaf drivers to the centre of their sinks: on the gated trees of the wrappers' read data the
 # builder left compact groups of flops along a macro's edge with their leaf buffer up to 50 um away
 # (clknet_4_0__leaf_u_wbuf2.read_clk, five flops at 47.5 um on average), and run r8 measured up to
@@ -100,8 +130,14 @@ foreach net [$block getNets] {
   $inst setLocation $cx $cy
   $inst setPlacementStatus PLACED
   incr relocated
-  utl::info FLW 967 [format "%s of %s, %d flops at %.1f um on average, moved to (%.1f, %.1f)" [$inst getName] \
-    [$net getName] [llength $pins] $mean [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+  set group [aec_region_group $pins $cx $cy]
+  if {$group ne "" && [$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+    incr fenced
+  }
+  utl::info FLW 967 [format "%s of %s, %d flops at %.1f um on average, moved to (%.1f, %.1f)%s" [$inst getName] \
+    [$net getName] [llength $pins] $mean [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
+    [expr {$group ne "" ? " in region [[$group getRegion] getName]" : ""}]]
 }
 utl::info FLW 968 "$relocated leaf drivers moved to the centre of their flops"
 
@@ -229,6 +265,11 @@ dict for {net_name pins} $far_pins {
     }
     $buffer setLocation $cx $cy
     $buffer setPlacementStatus PLACED
+    set fence [aec_region_group $group $cx $cy]
+    if {$fence ne ""} {
+      $fence addInst $buffer
+      incr fenced
+    }
     incr split
     incr split_pins [llength $group]
     utl::info FLW 965 [format "%d far sinks of %s on a new leaf %s (%s) at (%.1f, %.1f)" [llength $group] \
@@ -239,6 +280,7 @@ if {$split} {
   global_connect
 }
 utl::info FLW 966 "$split_pins far clock sinks on $split new leaves"
+utl::info FLW 981 "$fenced moved or new leaf buffers joined the fenced group of their flops"
 
 # a clock buffer beside each SRAM clock pin, behind the wrapper's gate
 source $::env(AEC_MACRO_CLOCKS)

@@ -197,12 +197,12 @@ foreach leaf $leaves {
     lappend full_leaves [[lindex $leaf 0] getName]
   }
 }
-# The step runs in rounds of all steps only. The ECO counts 403 port registers, the SRAM wrappers'
-# read registers among them, where sign-off's port skew counts 303 in function mode, and on run
-# r10's second round sign-off read 28.6 ps at SS over its 303 (at most 47.15 ps) while the ECO's
-# own count still found registers up to 54 ps late; its moves had loaded clknet_leaf_45_core_clk_regs
-# with 49 sinks, at 67.6 ps of clock slew at TT. A clock round therefore leaves port registers.
-foreach clock [expr {$steps eq "all" ? {core_clk fab_clk} : {}}] {
+# The step runs in rounds that edit the clock. The ECO counts 403 port registers, the SRAM
+# wrappers' read registers among them, where sign-off's port skew counts 303 in function mode. A
+# leaf that drives more than 30 sinks takes no register: run r10's second round, before this rule,
+# loaded clknet_leaf_45_core_clk_regs with 49 sinks, and sign-off read 67.6 ps of clock slew at TT
+# there.
+foreach clock [expr {$clock_steps ? {core_clk fab_clk} : {}}] {
   set mean [mean_clock_arrival $clock slow]
   dict for {name inst} $port_registers {
     set clock_pin ""
