@@ -28,15 +28,17 @@ signoff-ci:
 early: flow-ci
 	signoff run signoff/aec.toml --early $(CI_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# whole sign-off: the flow to GDS, the ECO stage in two rounds, then every check in both modes and
-# every corner, and the project's own checks, which run whatever the verdict so that every miss is
-# listed. Each ECO round extracts its input with the sign-off command and works with those
-# parasitics, touching only the nets it changes: round 1 (variant eco1) edits the clock of the
-# flow's routed block (variant base), and round 2 (variant eco) repairs setup, hold and slew with
-# the parasitics of round 1's routed clock. A round that repaired with clock nets it had just edited
-# would read their old parasitics. SIGNOFF_VARIANT names the round to sign off (eco1, eco, or eco3
-# for a third round that repairs again), and base the flow's routed block alone.
-SIGNOFF_VARIANT ?= eco
+# whole sign-off: the flow to GDS, the ECO stage in the rounds of ECO_PLAN, then every check in both
+# modes and every corner, and the project's own checks, which run whatever the verdict so that every
+# miss is listed. Each ECO round extracts its input with the sign-off command and works with those
+# parasitics, touching only the nets it changes. ECO_PLAN lists the rounds in order as
+# variant:steps, each on the result of the one before and the first on the flow's routed block
+# (variant base); steps are clock (clock edits alone), repair (setup, hold and slew repair alone) or
+# all. A round that repaired with clock nets it had just edited would read their old parasitics, so
+# a clock round comes before the repair round that follows it. SIGNOFF_VARIANT, by default the last
+# round, names the database to sign off, and base the flow's routed block alone.
+ECO_PLAN ?= eco1:clock eco:repair
+SIGNOFF_VARIANT ?= $(firstword $(subst :, ,$(lastword $(ECO_PLAN))) base)
 # ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all
 # removes every wire and routes the block again from its guides
 ECO_WIRES ?= touched
@@ -63,16 +65,15 @@ eco-round:
 signoff: layout
 	$(MAKE) --no-print-directory signoff-run
 
+# the rounds of ECO_PLAN up to SIGNOFF_VARIANT's
 layout: flow-final
-ifneq ($(filter eco3 eco eco1,$(SIGNOFF_VARIANT)),)
-	$(MAKE) --no-print-directory eco-round ECO_IN=base ECO_OUT=eco1 ECO_STEPS=clock
-endif
-ifneq ($(filter eco3 eco,$(SIGNOFF_VARIANT)),)
-	$(MAKE) --no-print-directory eco-round ECO_IN=eco1 ECO_OUT=eco ECO_STEPS=repair
-endif
-ifeq ($(SIGNOFF_VARIANT),eco3)
-	$(MAKE) --no-print-directory eco-round ECO_IN=eco ECO_OUT=eco3 ECO_STEPS=repair
-endif
+	@previous=base; \
+	for round in $(ECO_PLAN); do \
+	  test "$$previous" != "$(SIGNOFF_VARIANT)" || break; \
+	  $(MAKE) --no-print-directory eco-round ECO_IN=$$previous ECO_OUT=$${round%%:*} ECO_STEPS=$${round#*:} || exit 1; \
+	  previous=$${round%%:*}; \
+	done; \
+	test "$$previous" = "$(SIGNOFF_VARIANT)" || { echo "SIGNOFF_VARIANT $(SIGNOFF_VARIANT) is no round of ECO_PLAN ($(ECO_PLAN))"; exit 1; }
 
 # the sign-off and the own checks alone, on a database that layout has built
 signoff-run:

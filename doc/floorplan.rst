@@ -159,12 +159,12 @@ After the edits and the repair:
 - The round writes ``6_1_fill.odb`` and marks a good write with ``6_1_fill.odb.done``, which ``flow-eco`` requires before the final report and the GDS.
 - ``flow-eco`` runs a copy of the script, because OpenROAD reads a script while it runs it. Run r10's third round was edited while it routed, read part of a comment as a command at its last lines, and left no database.
 
-``make signoff`` runs the flow to GDS and then the ECO stage in two rounds, each with the parasitics that sign-off extracted from its input:
+``make signoff`` runs the flow to GDS and then the rounds of the ECO stage that ``ECO_PLAN`` lists, each on the result of the one before, with the parasitics that sign-off extracted from its input. By default there are two:
 
 - round 1 on the flow's routed block (variant ``eco1``), clock edits alone;
 - round 2 on round 1's result (variant ``eco``), repair alone, with the parasitics of round 1's routed clock.
 
-It then signs off variant ``eco`` and runs the project's own checks. ``SIGNOFF_VARIANT=eco3`` adds a third round that repairs again, ``SIGNOFF_VARIANT`` names any round to sign off, and ``base`` signs off the flow's routed block.
+It then signs off the last round's variant and runs the project's own checks. ``SIGNOFF_VARIANT`` names an earlier round to sign off, and ``base`` the flow's routed block.
 
 Timing exceptions
 -----------------
