@@ -20,4 +20,4 @@ The figures of ``doc/integration.rst`` and ``runs/handoff.rst`` come from these 
 Release 1.1
 ===========
 
-Not released. Run r8 measured its power at 43.79 mW by sign-off, but that sign-off failed on four outputs' setup, eight data slew pins and the clock slew of 100 flops (``runs/full-6.rst``), and neither ``--release`` nor ``make handoff`` was run on it.
+Not released. Run r11's sign-off of its second ECO round measured 43.93 mW, met hold at every corner and the clock slew limit, and failed on setup at SS (-120.8 ps on 4 endpoints) and on 80 data slew pins and one capacitance pin (``runs/full-9.rst``); neither ``--release`` nor ``make handoff`` was run on it.

@@ -35,3 +35,6 @@ r8,8893aec,sign-off after ECO round 1 (round 2 stopped),-73.2,-210,0.03,0,0,1187
 r9,351d686,ECO round 1 detailed routing (stopped in round 1),-64.9,-709.8,-8.5,0,20147,,,,,"make signoff in the working checkout; synthesis to placement from ff478cb (mended AHB slave and BUSY), tree stage and ECO from 351d686; base routed clean in 11 rounds; WNS, TNS and hold are sign-off parasitics on the routed block before the ECO; 34 clock pins over 60 ps at TT on the register file (own OpenSTA reading); runs/full-7.rst"
 r10-eco1,31672a9,sign-off of ECO round 1 on r9's routed block,-109.7,-732.5,-7.0,0,1742,118554,15596,,,"make signoff SIGNOFF_VARIANT=eco in the working checkout, every stage to the final report kept from r9; ECO round 1 with 15 clock buffers upsized and 45 port registers moved; its detailed route ended with 1,742 router violations unchanged from round 13 to 64, while sign-off's routing and DRC passed; sign-off FAIL: crossings (configuration name, corrected in d56481d), open slack, clocks (75 pins, 76.3 ps), electrical (4 pins); power 43.96 mW; port skew 69.1 ps; runs/full-8.rst"
 r10-eco,117bfae,sign-off of ECO round 2 on round 1's result,-9.2,-14.6,-44.7,0,0,118829,15617,,,"make flow-eco FLOW_VARIANT=eco ECO_FROM=eco1 with round 1's sign-off SPEF; four register-file leaf buffers moved into the region, seven clock buffers upsized, 266 hold buffers; detailed route clean in 1 h 26 min; write_db wrote the database and then stopped the script, and the final report and GDS were made from it; sign-off FAIL: slack (setup 3 endpoints; hold at every corner, 156 endpoints at FF below clkbuf_4_13__f_core_clk_regs), clocks (24 pins, 67.6 ps), electrical only on stale pending rows; power 44.01 mW; runs/full-8.rst"
+r11-base,aa4a6f1,routed block of the flow (variant base),-78.0,-689.9,-7.1,0,0,,,,,"make flow-final from an empty build folder in the working checkout (synthesis to placement on e4aee20's flow inputs, equal to aa4a6f1's); detailed route clean in 55 minutes, 1 h 41 min to GDS; sign-off's parasitics, slack, clocks and electrical only: 17 clock pins over 60 ps at TT (68.4 ps, clknet_leaf_69_core_clk_regs), port skew 43.2 ps at SS, 2 data slew pins (323.3 ps); TNS is the ECO's reading of the same parasitics; runs/full-9.rst"
+r11-eco1,aa4a6f1,ECO round 1 (clock edits) on r11's routed block,-77.5,-718.8,-26.8,0,0,,,,,"make flow-eco FLOW_VARIANT=eco1 ECO_FROM=base ECO_STEPS=clock with base's sign-off parasitics; 18 port registers moved, one branch buffer moved 40.1 um, three register-file leaf buffers moved into the region, three leaf buffers upsized; routed clean in 40 minutes; sign-off's parasitics, slack, clocks and electrical only: clock slew met (56.3 ps at TT), port skew 42.0 ps, hold -26.8 ps at FF on 172 endpoints; runs/full-9.rst"
+r11-eco,aa4a6f1,sign-off of ECO round 2 (repair) on round 1's result,-120.8,-333.8,5.7,0,1868,119144,15638.4,52.6,20.4,"make flow-eco FLOW_VARIANT=eco ECO_FROM=eco1 ECO_STEPS=repair with round 1's sign-off parasitics; 36 slew buffers, 50 cells resized for setup, 1,027 hold buffers; detailed route restarted after DRT-1231 and ended with 1,868 router violations (381 shorts) over and west of the register-file region; signoff run -D variant=eco --record FAIL with 25 passed: setup -120.8 ps at SS on 4 endpoints, 80 data slew pins (574.6 ps), one capacitance pin; hold and clock slew met, and the check failed on their stale pending rows; routing and DRC (101 windows) passed; power 43.93 mW; own checks passed; runs/full-9.rst"

@@ -12,30 +12,31 @@ Status
 
 Release 1.0, commit 8916e10, is signed off (`runs/release.rst`). Run c3 rebuilt it on this machine from a clean checkout of commit 3c310fb with an empty build folder: its routed database is byte for byte the release database, and its sign-off gave SIGNOFF PASS with 29 checks passed (`runs/power-1.rst`). The targets table below holds for it.
 
-Release 1.1, the commits after 3c310fb, recovers power at the same clock, outline, pins and limits, and is not signed off. Each SRAM macro's clock and each memory wrapper's request and read data registers now stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. Sign-off measured 43.96 mW on the workload at TT on run r10's first ECO round (`runs/power-3.rst`), against 72.96 mW for release 1.0 and a goal of 65.7 mW.
+Release 1.1, the commits after 3c310fb, recovers power at the same clock, outline, pins and limits, and is not signed off. Each SRAM macro's clock and each memory wrapper's request and read data registers now stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. Sign-off measured 43.93 mW on the workload at TT on run r11's second ECO round (`runs/full-9.rst`), against 72.96 mW for release 1.0 and a goal of 65.7 mW; power by group is in `runs/power-3.rst` (run r10, 43.96 mW).
 
-Release 1.1 also mends two faults of the AHB slave and the status register that release 1.0 keeps (commit ff478cb). After a core reset the core serves again only once the slave has seen `core_ready` low, so a write answered with ERROR is no longer carried out after a short core reset, and STATUS.BUSY now reads 1 in the update's last slot. The testbench `aec_faults_tb` checks both at `LANES` 2 and 1 (`make faults`) and fails on the RTL before each mend (`make faults-bad`, `runs/checks.rst`). Run r10 (`runs/full-8.rst`) took run r9's routed block of the mended design (`runs/full-7.rst`) through the ECO's first round, with the ECO script of commit 31672a9, and sign-off of that round failed: 24 checks passed, among them bench, coverage, mutants and gate-level simulation with the new testbench, equivalence, LVS, DRC, routing, IR drop and power (43.96 mW); open are setup at SS (-109.7 ps on 18 endpoints), hold at FF (-7.0 ps on 11 register-file scan paths), the clock slew of 75 register-file flops (up to 76.3 ps at TT) and 4 data slew pins (350.6 ps at SS), and crossings failed on a name in the configuration that commit d56481d corrects. `tb/pending` lists each miss.
+Release 1.1 also mends two faults of the AHB slave and the status register that release 1.0 keeps (commit ff478cb). After a core reset the core serves again only once the slave has seen `core_ready` low, so a write answered with ERROR is no longer carried out after a short core reset, and STATUS.BUSY now reads 1 in the update's last slot. The testbench `aec_faults_tb` checks both at `LANES` 2 and 1 (`make faults`) and fails on the RTL before each mend (`make faults-bad`, `runs/checks.rst`). Run r11 (`runs/full-9.rst`) rebuilt the mended design from an empty build folder at commit aa4a6f1: the flow to GDS, an ECO round that edits the clock tree and one that repairs, and the whole sign-off in both modes at every corner. Its verdict is SIGNOFF FAIL with 25 checks passed, among them bench, coverage, mutants and gate-level simulation with the new testbench, equivalence, RTL, crossings, LVS, DRC, routing, IR drop, power and goals, and hold at every corner and the clock slew limit now met; open are setup at SS (-120.8 ps on 4 endpoints into the register file) and 80 data slew pins (up to 574.6 ps at SS) and one capacitance pin, all in the register-file area where the repair round's detailed route ended with 1,868 violations of the router's own rules. `tb/pending` lists each miss.
 
 Power by kind and by group is made by `make power-table` from a sign-off run (`scripts/power_table.py`), the clock gates' share of the workload's cycles by `make clock-activity`, and the clock tree's buffers, leaves and arrivals by `make clock-tree`.
 
 Releases
 --------
 
-| Figure | Release 1.0 (run c3) | Release 1.1 (run r10, first ECO round, not signed off) |
+| Figure | Release 1.0 (run c3) | Release 1.1 (run r11, second ECO round, not signed off) |
 | --- | --- | --- |
-| Power at TT on the workload | 72.96 mW | 43.96 mW (goal 65.7 mW, met) |
-| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.59, 12.74, 11.64 mW |
-| Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.99 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles |
+| Power at TT on the workload | 72.96 mW | 43.93 mW (goal 65.7 mW, met) |
+| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.54, 12.73, 11.67 mW |
+| Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.98 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles |
 | Leakage at TT | 1.31 mW | 1.31 mW |
-| Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.24% |
-| Clock skew, port skew (sign-off's figures) | (not recorded) | 125.8 ps, 69.1 ps |
-| Worst clock slew at TT | 40.6 ps | 76.3 ps on 75 register-file flops |
-| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 118,554 |
-| Setup WNS, SS | +13.7 ps | -109.7 ps on 18 endpoints |
-| Hold WNS, FF | +6.9 ps | -7.0 ps on 11 register-file scan paths |
+| Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.23% (VSS), 1.22% (VDD) |
+| Clock skew (sign-off's figure) | (not recorded) | 129.8 ps |
+| Port skew, function mode at SS (at most 47.15 ps) | 26.9 ps | 40.8 ps |
+| Worst clock slew at TT | 40.6 ps | 58.3 ps |
+| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 119,144 |
+| Setup WNS, SS | +13.7 ps | -120.8 ps on 4 endpoints |
+| Hold WNS, FF | +6.9 ps | +5.7 ps |
 | Frame, idle latency | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles |
 
-Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r10's sign-off of its first ECO round (`runs/full-8.rst`, power by group in `runs/power-3.rst`); run r8's sign-off before the mends had 43.79 mW and its tree figures are in `runs/clock-2.rst`. Port skew is sign-off's figure over every port register; no sign-off item judges it, and the ECO aims at 47 ps (5% of the period).
+Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r11's sign-off of its second ECO round (`runs/full-9.rst`, `runs/signoff.csv`); run r10's rounds are in `runs/full-8.rst`, and run r8's tree figures in `runs/clock-2.rst`. Port skew is the clocks item's figure in function mode, where it holds core_clk's 303 port registers to 47.15 ps (5% of the period) of their mean arrival at every corner; in shift mode it allows 500 ps, and sign-off's summary figure over both modes (71.4 ps on run r11) comes from there.
 
 Targets of release 1.0
 ----------------------
@@ -73,18 +74,16 @@ Open items
 
 Release 1.1:
 
-- It is not signed off. Run r10's sign-off of its first ECO round misses, each a row of `tb/pending`:
-  - setup at SS: -109.7 ps on 18 of 29,415 endpoints, worst `u_seq.count[0]` to `gain_read[10]`, through an INVx2 at 34.9 fF and 286 ps of slew; the ECO's own estimate had +12.1 ps before its nets were routed again;
-  - hold at FF, in both modes: -7.0 ps on 11 register-file scan paths;
-  - clock slew at TT, in both modes: 75 of 14,145 clock pins over 60 ps, worst 76.3 ps at `u_regfile.entry[820]`, on register-file leaves whose buffers stand west of the region, 15 to 19 um from their flops on average;
-  - data slew at SS, in both modes: 4 pins over 320 ps, worst `place6145/A` at 350.6 ps.
-- The ECO's second round (run r10) routed clean but stopped at its last step, writing the database, with an error whose cause is not found (`runs/full-8.rst`), so it left no database.
-- Its crossings check failed on the configuration's name for the fab side's copy of core readiness; commit d56481d corrects it, and the check alone then passed on the same database. The whole sign-off has not been run since.
-- The ECO's detailed route ended with 1,742 violations of the router's own rules, unchanged from its round 13 to round 64, a third of them along the register-file region's west edge. Sign-off's routing check and its DRC (on the windows it draws) passed; nothing read the whole die with the router's rules.
-- Port skew is 69.1 ps on sign-off's figure, against the 47 ps that the ECO aims at. Its port register step put ten port registers on a register-file leaf up to 39.9 um away.
+- It is not signed off. Run r11's sign-off of its second ECO round misses, each a row of `tb/pending`:
+  - setup at SS: -120.8 ps on 4 of 29,415 endpoints, worst `u_feature.write_entry[0]` to `u_regfile.entry[202]`'s D;
+  - data slew in both modes: 80 pins over 320 ps at SS (worst `_171168_/A` at 574.6 ps), 8 at TT and 1 at FF, on register-file flops and gates whose nets run 20 to 30 um across the register-file region;
+  - capacitance in both modes: `_171347_/Y` at 28.35 fF against 23.04 fF at SS, and over it at every corner.
+- The repair round inserted 1,027 hold buffers, none of them inside the register-file region, since legalization keeps cells of no group out of it, and its detailed route restarted after DRT-1231 and then ended with 1,868 violations of the router's own rules, 381 of them shorts, over and west of the region. Sign-off's routing check passed and its DRC passed on the 101 of 504 windows that it draws; nothing read the whole die with the router's rules. Run r10's first round ended the same way after the same restart.
+- The hold misses that those buffers repaired lie on register-file leaves whose buffers the tree stage or the clock round moved into the region (`runs/full-9.rst`), where they arrive later than their neighbours.
 - The clock tree grew deeper: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins in r8, against 436.7 ps and 84.8 ps, because the builder balances every branch to the latest gated one (`runs/clock-2.rst`).
 - `make handoff` and `--release` were not run on release 1.1.
 - The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`).
+- Run r10's first and second ECO rounds ran `flow/eco.tcl` of commits 31672a9 and 117bfae (`runs/full-8.rst`); run r11 ran that of commit aa4a6f1, in two rounds.
 
 Release 1.0, unchanged:
 
@@ -144,14 +143,14 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. The parts of `make test` passed on a clean clone of commit 1b0e741 with an empty HOME, run in two pieces beside the ECO's routing: the model's tests, the function checks (`SIGNOFF_JOBS=2`) and `make faults` in 18.4 minutes, and the flow to placement with its checks and `--early` (`NUM_CORES=4`, `SIGNOFF_JOBS=2`) in 38.0 minutes. `.ci/run` itself, which also installs pytest, was not run whole on it; the commits after 1b0e741 change only documents, records and the layout picture.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. The parts of `make test` passed on clean clones with an empty HOME, run in two pieces: the model's tests, the function checks (`SIGNOFF_JOBS=2`) and `make faults` on commit 17759fd in 15.3 minutes, and the flow to placement with its checks and `--early` (`NUM_CORES=4`, `SIGNOFF_JOBS=2`) on commit aa4a6f1 in 19.6 minutes. `.ci/run` itself, which also installs pytest, was not run whole on them; the commits after 17759fd change the tree stage, the ECO and its rounds, run records and documents, none of which `make test` runs.
 
 Sign-off and the project's own checks
 -------------------------------------
 
     make signoff
 
-rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in two rounds (`flow/eco.tcl`). Each round extracts its input with `signoff run --only parasitics`, repairs setup, hold and slew with those parasitics, and reroutes only the nets that it touched: round 1 on `base` (variant `eco1`), round 2 on round 1's result (variant `eco`), for the few new nets that round 1 sized without parasitics. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `make layout` builds the database alone and `make signoff-run` signs off a database already built. `SIGNOFF_VARIANT=base` signs off the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
+rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in the rounds that `ECO_PLAN` lists (`flow/eco.tcl`), each on the result of the one before. Each round extracts its input with `signoff run --only parasitics`, works with those parasitics and reroutes only the nets that it touched. By default round 1 (variant `eco1`) edits the clock tree of `base` alone, and round 2 (variant `eco`) repairs setup, hold and slew alone, with the parasitics of round 1's routed clock. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `make layout` builds the database alone and `make signoff-run` signs off a database already built. `SIGNOFF_VARIANT` names an earlier round to sign off, `SIGNOFF_VARIANT=base` the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
 
 The project's own checks run after the sign-off whatever its verdict, for what the command does not measure:
 
