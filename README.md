@@ -78,7 +78,7 @@ Release 1.1:
   - setup at SS: -120.8 ps on 4 of 29,415 endpoints, worst `u_feature.write_entry[0]` to `u_regfile.entry[202]`'s D;
   - data slew in both modes: 80 pins over 320 ps at SS (worst `_171168_/A` at 574.6 ps), 8 at TT and 1 at FF, on register-file flops and gates whose nets run 20 to 30 um across the register-file region;
   - capacitance in both modes: `_171347_/Y` at 28.35 fF against 23.04 fF at SS, and over it at every corner.
-- The repair round inserted 1,027 hold buffers, none of them inside the register-file region, since legalization keeps cells of no group out of it, and its detailed route restarted after DRT-1231 and then ended with 1,868 violations of the router's own rules, 381 of them shorts, over and west of the region. Sign-off's routing check passed and its DRC passed on the 101 of 504 windows that it draws; nothing read the whole die with the router's rules. Run r10's first round ended the same way after the same restart.
+- The repair round inserted 1,027 hold buffers, none of them inside the register-file region, since legalization keeps cells of no group out of it, and its detailed route restarted after DRT-1231 and then ended with 1,868 violations of the router's own rules, 381 of them shorts, over and west of the region. Sign-off's LVS, which traces the GDS's metal and vias over the whole die, found no short and no open, and its routing check passed; its DRC passed on the 101 of 504 windows that it draws, and on two more draws (`--seed 1` and `2`), so the spacing and end-of-line kinds among the router's violations are judged only where those windows fall. Run r10's first round ended the same way after the same restart.
 - The hold misses that those buffers repaired lie on register-file leaves whose buffers the tree stage or the clock round moved into the region (`runs/full-9.rst`), where they arrive later than their neighbours.
 - The clock tree grew deeper: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins in r8, against 436.7 ps and 84.8 ps, because the builder balances every branch to the latest gated one (`runs/clock-2.rst`).
 - `make handoff` and `--release` were not run on release 1.1.
