@@ -143,7 +143,7 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. The parts of `make test` passed on clean clones with an empty HOME, run in two pieces: the model's tests, the function checks (`SIGNOFF_JOBS=2`) and `make faults` on commit 17759fd in 15.3 minutes, and the flow to placement with its checks and `--early` (`NUM_CORES=4`, `SIGNOFF_JOBS=2`) on commit aa4a6f1 in 19.6 minutes. `.ci/run` itself, which also installs pytest, was not run whole on them; the commits after 17759fd change the tree stage, the ECO and its rounds, run records and documents, none of which `make test` runs.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit 2827d45 with an empty HOME in 19.2 minutes; the commits after it change only this README.
 
 Sign-off and the project's own checks
 -------------------------------------
