@@ -282,7 +282,7 @@ Every port meets its budget in the release run. The smallest setup slack at an i
 Resets
 ------
 
-Each reset pin is asserted asynchronously and released through a two-flop synchronizer of its own domain, followed by two more flops, so the domain reset is asserted from the second edge of its clock after the pin falls and released from the fourth edge after the pin rises. The top needs no synchronizer of its own and may assert either reset alone.
+Each reset pin is asserted asynchronously and released through a two-flop synchronizer of its own domain, followed by two more flops, so the domain reset is asserted from the second edge of its clock after the pin falls and released from the fourth edge after the pin rises. The top needs no synchronizer of its own and may assert either reset alone. A reset pin may be pulsed for any length of at least one cycle of its clock. Once a core domain reset is released, ``core_rst_n`` must stay high for at least ten ``fab_clk`` cycles and three ``core_clk`` cycles before it falls again: 27.8 ns at the nominal periods, or ten ``fab_clk`` and seven ``core_clk`` cycles (31.6 ns) from the pin's rise. A second core reset that comes sooner may let a write that gets ERROR be carried out (Shipki-AEC interface, section Resets).
 
 .. list-table::
    :header-rows: 1

@@ -196,7 +196,8 @@ module aec_ahb (
 
   // After a core reset, the core serves again only once the fab side has seen core_ready low,
   // so that every core reset, however short, ends a waiting transfer with ERROR, and once the
-  // request has fallen.
+  // request has fallen. This holds for a core reset whose pin falls at least ten fab_clk and
+  // three core_clk cycles after the release of the core reset before it (interface, Resets).
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       core_ready <= 1'b0;
