@@ -577,6 +577,60 @@ if {$repair_steps} {
   repair_timing -hold -hold_margin 10 -verbose
 }
 
+# A new cell whose loads all belong to one fenced group joins that group, so that legalization
+# places it beside them inside the region. Cells of no group are kept out of a region: in run r11's
+# repair round, all 1,027 new hold buffers, 262 of them driving register-file cells alone, were
+# legalized outside the register-file region, 130 of them within 10 um of its west edge, and the
+# detailed route then ended with 1,868 violations there. A chain of new buffers joins from its
+# load end, one link per pass.
+set joined 0
+set joined_any 1
+while {$joined_any} {
+  set joined_any 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set load_group ""
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        set sink_group [[$sink getInst] getGroup]
+        if {$sink_group eq "NULL" || [$sink_group getRegion] eq "NULL"} {
+          set load_group none
+          break
+        }
+        if {$load_group eq ""} {
+          set load_group $sink_group
+        } elseif {$load_group eq "none" || [$load_group getName] ne [$sink_group getName]} {
+          set load_group none
+          break
+        }
+        incr loads
+      }
+      if {[llength [$net getBTerms]]} {
+        set load_group none
+      }
+    }
+    if {$load_group ne "" && $load_group ne "none" && $loads} {
+      $load_group addInst $inst
+      incr joined
+      set joined_any 1
+    }
+  }
+}
+utl::info FLW 982 "$joined new cells joined the fenced group of their loads"
+
 # only new, resized and moved cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
@@ -684,17 +738,27 @@ foreach inst $changed_insts {
     }
   }
 }
+# A neighbour's clock net keeps its wires: rerouted whole for one pin, a leaf can come back longer.
+# In run r12's repair round, clknet_leaf_67_core_clk_regs, whose flops lay beside new hold buffers
+# in the register-file region, was routed again with 3.34 kOhm of wire against 3.01, and its far
+# flops read 65.9 ps of clock slew at TT, where run r11 had read 58.3 ps at the same flop.
 set neighbour_nets 0
+set neighbour_clock_nets 0
 foreach inst [dict values $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] $net
-      incr neighbour_nets
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr neighbour_clock_nets
+      continue
+    }
+    dict set touched [$net getName] $net
+    incr neighbour_nets
   }
 }
-utl::info FLW 960 "$neighbour_nets more nets of [dict size $neighbours] cells beside the changed ones routed again"
+utl::info FLW 960 "$neighbour_nets more nets of [dict size $neighbours] cells beside the changed ones routed again, $neighbour_clock_nets clock pins beside them left as routed"
 
 # AEC_ECO_WIRES = all (the default): the router routes every net again from its guide, whether or
 # not it has wires, and an old wire that it keeps conflicts with the new ones. With only the touched
@@ -764,6 +828,20 @@ while {1} {
   if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![llength $pins]} {
     utl::error FLW 961 "detailed route of the ECO failed in attempt $attempt: $message"
   }
+  # The touched nets lose the wires of the stopped attempt as well, so that the next attempt
+  # starts as the first did. Run r11's repair round restarted on the partial wires and its route
+  # then stayed at 1,868 violations from its sixth round to its last.
+  set cleared 0
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::warn FLW 983 "route attempt $attempt stopped: wires of $cleared nets removed again"
   foreach pin $pins {
     lappend done_pins $pin
     regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
