@@ -46,6 +46,10 @@ export AEC_ECO_WIRES = $(ECO_WIRES)
 # ECO_STEPS: all (clock edits and repair), clock (clock edits alone) or repair (repair alone)
 ECO_STEPS ?= all
 export AEC_ECO_STEPS = $(ECO_STEPS)
+# ECO_CLOCK_NETS: comma-separated clock nets to which a round's clock edits are limited (a round
+# written variant:clock:NETS in ECO_PLAN); empty, the ECO's own rules choose them
+ECO_CLOCK_NETS ?=
+export AEC_ECO_CLOCK_NETS = $(ECO_CLOCK_NETS)
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 SIGNOFF_DB = build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.odb
@@ -59,7 +63,7 @@ eco-round:
 	signoff run signoff/aec.toml --only parasitics -D variant=$(ECO_IN) -j $(SIGNOFF_JOBS) --out build/signoff/extract-$(ECO_IN)
 	test -s build/signoff/extract-$(ECO_IN)/parasitics/SS.spef && test -s build/signoff/extract-$(ECO_IN)/parasitics/FF.spef
 	test -s $(ECO_DIR)/$(ECO_IN)/5_2_route.odb || cp $(ECO_DIR)/$(ECO_IN)/6_1_fill.odb $(ECO_DIR)/$(ECO_IN)/5_2_route.odb
-	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(ECO_OUT) ECO_FROM=$(ECO_IN) ECO_STEPS=$(ECO_STEPS) \
+	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(ECO_OUT) ECO_FROM=$(ECO_IN) ECO_STEPS=$(ECO_STEPS) ECO_CLOCK_NETS=$(ECO_CLOCK_NETS) \
 	  ECO_SPEF_SLOW=build/signoff/extract-$(ECO_IN)/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/extract-$(ECO_IN)/parasitics/FF.spef
 
 signoff: layout
@@ -70,7 +74,8 @@ layout: flow-final
 	@previous=base; \
 	for round in $(ECO_PLAN); do \
 	  test "$$previous" != "$(SIGNOFF_VARIANT)" || break; \
-	  $(MAKE) --no-print-directory eco-round ECO_IN=$$previous ECO_OUT=$${round%%:*} ECO_STEPS=$${round#*:} || exit 1; \
+	  rest=$${round#*:}; nets=; case $$rest in *:*) nets=$${rest#*:}; rest=$${rest%%:*};; esac; \
+	  $(MAKE) --no-print-directory eco-round ECO_IN=$$previous ECO_OUT=$${round%%:*} ECO_STEPS=$$rest ECO_CLOCK_NETS=$$nets || exit 1; \
 	  previous=$${round%%:*}; \
 	done; \
 	test "$$previous" = "$(SIGNOFF_VARIANT)" || { echo "SIGNOFF_VARIANT $(SIGNOFF_VARIANT) is no round of ECO_PLAN ($(ECO_PLAN))"; exit 1; }

@@ -38,6 +38,15 @@ if {$steps ni {all clock repair}} {
   utl::error FLW 975 "AEC_ECO_STEPS is $steps, not all, clock or repair"
 }
 set clock_steps [expr {$steps in {all clock}}]
+# AEC_ECO_CLOCK_NETS, a comma-separated list of clock nets, limits the clock edits to those nets:
+# the SRAM pin and port-register steps are then left out, and only the listed branches and leaves
+# are judged. Run r12's third round needed one leaf alone, clknet_leaf_67_core_clk_regs, whose far
+# flops read 65.9 ps at TT, where the general rule (over 64 ps at SS) also took two leaves that
+# met the limit at TT and would only have moved their flops' clocks.
+set clock_only_nets {}
+if {[info exists ::env(AEC_ECO_CLOCK_NETS)] && $::env(AEC_ECO_CLOCK_NETS) ne ""} {
+  set clock_only_nets [split $::env(AEC_ECO_CLOCK_NETS) ,]
+}
 set repair_steps [expr {$steps in {all repair}}]
 utl::info FLW 976 "ECO steps: $steps"
 
@@ -94,7 +103,7 @@ set moved_clock_pins {}
 
 # SRAM clock pins: one a leaf, since two on one leaf broke the clock slew limit
 set macro_leaves {}
-foreach inst [expr {$clock_steps ? [$block getInsts] : {}}] {
+foreach inst [expr {$clock_steps && ![llength $clock_only_nets] ? [$block getInsts] : {}}] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
@@ -202,7 +211,7 @@ foreach leaf $leaves {
 # leaf that drives more than 30 sinks takes no register: run r10's second round, before this rule,
 # loaded clknet_leaf_45_core_clk_regs with 49 sinks, and sign-off read 67.6 ps of clock slew at TT
 # there.
-foreach clock [expr {$clock_steps ? {core_clk fab_clk} : {}}] {
+foreach clock [expr {$clock_steps && ![llength $clock_only_nets] ? {core_clk fab_clk} : {}}] {
   set mean [mean_clock_arrival $clock slow]
   dict for {name inst} $port_registers {
     set clock_pin ""
@@ -343,9 +352,16 @@ set centred_nets {}
 set clock_nets {}
 if {$clock_steps} {
   foreach net [$block getNets] {
-    if {[string match clknet_* [$net getName]]} {
+    if {[string match clknet_* [$net getName]]
+        && (![llength $clock_only_nets] || [$net getName] in $clock_only_nets)} {
       lappend clock_nets $net
     }
+  }
+  if {[llength $clock_only_nets]} {
+    if {[llength $clock_nets] != [llength $clock_only_nets]} {
+      utl::error FLW 984 "of the clock nets in AEC_ECO_CLOCK_NETS ($::env(AEC_ECO_CLOCK_NETS)), [llength $clock_nets] were found"
+    }
+    utl::info FLW 985 "clock edits limited to [join $clock_only_nets {, }]"
   }
 }
 # Branches first. A branch whose sinks read over 64 ps at SS gets its buffer at the centre of its
