@@ -37,7 +37,7 @@ early: flow-ci
 # all. A round that repaired with clock nets it had just edited would read their old parasitics, so
 # a clock round comes before the repair round that follows it. SIGNOFF_VARIANT, by default the last
 # round, names the database to sign off, and base the flow's routed block alone.
-ECO_PLAN ?= eco1:clock eco:repair
+ECO_PLAN ?= eco1:clock eco:repair eco2:clock eco3:clock:clknet_leaf_67_core_clk_regs eco4:repair eco5:repair
 SIGNOFF_VARIANT ?= $(firstword $(subst :, ,$(lastword $(ECO_PLAN))) base)
 # ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all
 # removes every wire and routes the block again from its guides
@@ -50,6 +50,10 @@ export AEC_ECO_STEPS = $(ECO_STEPS)
 # written variant:clock:NETS in ECO_PLAN); empty, the ECO's own rules choose them
 ECO_CLOCK_NETS ?=
 export AEC_ECO_CLOCK_NETS = $(ECO_CLOCK_NETS)
+# ECO_CLEAR_NETS: comma-separated nets whose wires a round removes and routes again as well, such
+# as the net of a pin that an earlier attempt of the same round found without an access point
+ECO_CLEAR_NETS ?=
+export AEC_ECO_CLEAR_NETS = $(ECO_CLEAR_NETS)
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 SIGNOFF_DB = build/flow/results/asap7/aec/$(SIGNOFF_VARIANT)/6_final.odb

@@ -141,6 +141,7 @@ The clock edits:
 - A leaf whose sinks all lie in the register-file region gets its buffer inside the region, at the centre of its sinks. Without this, legalization had kept such buffers up to 3 um west of the region.
 - A leaf of more than 30 sinks keeps its 30 nearest. The rest go to copies of its buffer, fed from the same net, one copy at the centre of each group of them within 20 um.
 - Any other leaf over 64 ps at SS gets the next larger buffer (BUFx8 becomes BUFx16f, BUFx12 becomes BUFx16f, BUFx16f becomes BUFx24).
+- ``ECO_CLOCK_NETS`` (or a round written ``variant:clock:NETS`` in ``ECO_PLAN``) limits a round's clock edits to the listed nets, and the SRAM pin and port-register steps are then left out. A leaf whose slew is set by its wire and whose branch is not the cause can then be mended alone: run r12's fourth round moved only ``clknet_leaf_67_core_clk_regs``'s buffer, where the general rule also took leaves that met the limit at TT.
 - In rounds that edit the clock, port registers whose clock arrives more than 44 ps from the mean arrival at SS move to a leaf of their own tree. That leaf must lie within 40 um, must have no more than 30 sinks, and must arrive within 44 ps of the mean. A late port register with no such leaf moves one level up, onto the net that drives its own leaf's buffer. The ECO counts 403 port registers, among them the SRAM wrappers' read registers, while sign-off's port skew counts 303 in function mode. Before the limit of 30 sinks, run r10's second round loaded one leaf with 49 sinks, and sign-off read 67.6 ps of clock slew at TT there.
 
 The repair:
@@ -148,21 +149,26 @@ The repair:
 - It uses the cells that the flow's stages use, without the weak ``xp`` and ``x1p`` cells.
 - Slew and capacitance are repaired with ``test_mode`` and ``scan_en`` free, setup in function with both held at 0, and hold with both free.
 - The margins are 15% for slew, 10% for capacitance, 25 ps for setup and 10 ps for hold.
+- ``repair_design`` sizes its buffering on Steiner estimates, so a routed net that detours past them can keep its slew miss. Each net still over the limit after it gets a BUFx4f beside its driver that takes all its loads, in the driver's fenced group if it has one. In run r12 three register-file flops (SDFHx1, which the ECO may not resize) and one hold buffer drove 25 to 36 um of wire at up to 450 ps at SS after two repair rounds.
 - The setup margin covers the 22.9 ps that run r10's second round lost between its own reading (+13.7 ps) and sign-off's (-9.2 ps) once its nets were routed again.
 - Of the hold margin, 3.6 ps is measured on run c3. The first round ended at +10.0 ps on the parasitics it repaired with. The same block read +9.5 ps with sign-off's extraction after the reroute. Sign-off, one corner a session, read the final block 3.1 ps below the ECO's own session (+6.9 ps against +10.0 ps). The other 6.4 ps is kept for the top's flat timing, which reads hold inside a block a few picoseconds worse than the block's own timing and was not run here.
 
 After the edits and the repair:
 
+- A new cell whose loads all belong to one fenced group joins that group, so that a hold buffer of register-file flops is legalized inside the register-file region beside them. Legalization keeps cells of no group out of the region: in run r11's repair round all 1,027 hold buffers lay outside it, crowded its west edge, and the detailed route ended with 1,868 violations there. Run r12's repair round, the same repair, put 221 of them inside and routed clean.
 - New, resized and moved cells are legalized. Every other cell is locked.
-- The wires of every net that the round touched are removed. So are the wires of the cells beside each changed cell (within 0.5 um in its row, and abutting it in the rows above and below), because a new cell can leave an old pin's wire without an access point. Detailed routing then routes them again from new guides.
-- Should the router still find a pin without an access point (DRT-1231), that pin's net loses its wires as well and the route runs again, at most four times in all. ``ECO_WIRES=all`` removes every signal and clock wire instead and routes the whole block again.
+- The wires of every net that the round touched are removed. So are the signal wires of the cells beside each changed cell (within 0.5 um in its row, and abutting it in the rows above and below), because a new cell can leave an old pin's wire without an access point. Detailed routing then routes them again from new guides. A neighbour's clock net keeps its wires, since a leaf routed again whole for one pin can come back longer: in run r12's repair round ``clknet_leaf_67_core_clk_regs`` was routed again with 10% more wire resistance, and its far flops read 65.9 ps at TT against 58.3 ps before.
+- Should the router still find a pin without an access point (DRT-1231), that pin's net and every net that the round touched lose their wires, and the route runs again, at most four times in all. Run r11's repair round restarted on the wires of its stopped attempt and stalled at 1,868 violations. ``ECO_WIRES=all`` removes every signal and clock wire instead and routes the whole block again.
 - The round writes ``6_1_fill.odb`` and marks a good write with ``6_1_fill.odb.done``, which ``flow-eco`` requires before the final report and the GDS.
 - ``flow-eco`` runs a copy of the script, because OpenROAD reads a script while it runs it. Run r10's third round was edited while it routed, read part of a comment as a command at its last lines, and left no database.
 
-``make signoff`` runs the flow to GDS and then the rounds of the ECO stage that ``ECO_PLAN`` lists, each on the result of the one before, with the parasitics that sign-off extracted from its input. By default there are two:
+``make signoff`` runs the flow to GDS and then the rounds of the ECO stage that ``ECO_PLAN`` lists, each on the result of the one before, with the parasitics that sign-off extracted from its input. By default there are the six rounds of run r12 (``runs/full-10.rst``):
 
-- round 1 on the flow's routed block (variant ``eco1``), clock edits alone;
-- round 2 on round 1's result (variant ``eco``), repair alone, with the parasitics of round 1's routed clock.
+- ``eco1`` on the flow's routed block, clock edits alone;
+- ``eco`` on ``eco1``, repair alone, with the parasitics of ``eco1``'s routed clock;
+- ``eco2``, clock edits by the general rules;
+- ``eco3``, clock edits limited to ``clknet_leaf_67_core_clk_regs``;
+- ``eco4`` and ``eco5``, repair alone.
 
 It then signs off the last round's variant and runs the project's own checks. ``SIGNOFF_VARIANT`` names an earlier round to sign off, and ``base`` the flow's routed block.
 

@@ -582,6 +582,74 @@ if {$repair_steps} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin 15 -cap_margin 10
 
+  # repair_design sizes its buffering on Steiner estimates, so a routed net that detours past them
+  # keeps its slew miss: in run r12's fifth round, three register-file flops (SDFHx1, which the ECO
+  # may not resize) and one hold buffer still drove 25 to 36 um of wire at 365 to 450 ps at SS
+  # after repair_design, with three times the capacitance that run r11's first round had read on
+  # the same nets. Each net still over the limit gets a BUFx4f beside its driver that takes all its
+  # loads, in the driver's fenced group if it has one.
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  set slew_nets [dict create]
+  foreach line [split $slew_report \n] {
+    if {![regexp {^\s*(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+      utl::error FLW 986 "slew violator $inst_name/$pin_name not found in the database"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    dict set slew_nets [$net getName] $net
+  }
+  set slew_buffers 0
+  dict for {name net} $slew_nets {
+    set driver ""
+    set load_iterm NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set load_iterm $iterm
+      }
+    }
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
+    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} {
+      utl::warn FLW 987 "net $name over the slew limit has no cell driver or no cell load, left as it is"
+      continue
+    }
+    set driver_inst [$driver getInst]
+    lassign [$driver getAvgXY] ok x y
+    set dbu_xy [$block getDbUnitsPerMicron]
+    set buffer_name slew_eco_[expr {300000 + $slew_buffers}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -buffer_name $buffer_name \
+      -location [list [expr {double($x) / $dbu_xy}] [expr {double($y) / $dbu_xy}]]
+    # insert_buffer may append a number to the name: the buffer is the new driver of the loads
+    set buffer NULL
+    if {$load_iterm ne "NULL" && [$load_iterm getNet] ne "NULL"} {
+      foreach iterm [[$load_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+    }
+    if {$buffer eq "NULL" || [$buffer getName] eq [$driver_inst getName]} {
+      utl::error FLW 988 "insert_buffer on $name made no buffer"
+    }
+    set buffer_name [$buffer getName]
+    if {[$driver_inst getGroup] ne "NULL"} {
+      [$driver_inst getGroup] addInst $buffer
+    }
+    incr slew_buffers
+    utl::info FLW 989 "net $name ([$driver_inst getName], [[$driver_inst getMaster] getName]) over the slew limit after repair_design: $buffer_name beside its driver takes its [llength $loads] loads"
+  }
+  utl::info FLW 990 "$slew_buffers buffers beside drivers of nets over the slew limit"
+
   # Setup margin 25 ps: round 2 of run r10 repaired to +13.7 ps on its own reading and sign-off
   # then read -9.2 ps on the same paths once their nets were routed again, 22.9 ps apart. On round
   # 2's result 42 endpoints lay under 25 ps at SS, against 19 under 12 ps.
@@ -772,6 +840,21 @@ foreach inst [dict values $neighbours] {
     }
     dict set touched [$net getName] $net
     incr neighbour_nets
+  }
+}
+# AEC_ECO_CLEAR_NETS, a comma-separated list of nets, has their wires removed as well. A route that
+# stops on DRT-1231 and starts again in the same session has stalled each time: run r12's sixth
+# round, whose first attempt stopped on u_regfile.entry[793]'s SE pin, stayed at 726 violations
+# after its restart, as runs r10 and r11 had at 1,742 and 1,868. Naming the pin's net here lets the
+# round run again with a single attempt.
+if {[info exists ::env(AEC_ECO_CLEAR_NETS)] && $::env(AEC_ECO_CLEAR_NETS) ne ""} {
+  foreach name [split $::env(AEC_ECO_CLEAR_NETS) ,] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 991 "net $name of AEC_ECO_CLEAR_NETS not found"
+    }
+    dict set touched $name $net
+    utl::info FLW 992 "net $name routed again as AEC_ECO_CLEAR_NETS asks"
   }
 }
 utl::info FLW 960 "$neighbour_nets more nets of [dict size $neighbours] cells beside the changed ones routed again, $neighbour_clock_nets clock pins beside them left as routed"
