@@ -38,3 +38,8 @@ r10-eco,117bfae,sign-off of ECO round 2 on round 1's result,-9.2,-14.6,-44.7,0,0
 r11-base,aa4a6f1,routed block of the flow (variant base),-78.0,-689.9,-7.1,0,0,,,,,"make flow-final from an empty build folder in the working checkout (synthesis to placement on e4aee20's flow inputs, equal to aa4a6f1's); detailed route clean in 55 minutes, 1 h 41 min to GDS; sign-off's parasitics, slack, clocks and electrical only: 17 clock pins over 60 ps at TT (68.4 ps, clknet_leaf_69_core_clk_regs), port skew 43.2 ps at SS, 2 data slew pins (323.3 ps); TNS is the ECO's reading of the same parasitics; runs/full-9.rst"
 r11-eco1,aa4a6f1,ECO round 1 (clock edits) on r11's routed block,-77.5,-718.8,-26.8,0,0,,,,,"make flow-eco FLOW_VARIANT=eco1 ECO_FROM=base ECO_STEPS=clock with base's sign-off parasitics; 18 port registers moved, one branch buffer moved 40.1 um, three register-file leaf buffers moved into the region, three leaf buffers upsized; routed clean in 40 minutes; sign-off's parasitics, slack, clocks and electrical only: clock slew met (56.3 ps at TT), port skew 42.0 ps, hold -26.8 ps at FF on 172 endpoints; runs/full-9.rst"
 r11-eco,aa4a6f1,sign-off of ECO round 2 (repair) on round 1's result,-120.8,-333.8,5.7,0,1868,119144,15638.4,52.6,20.4,"make flow-eco FLOW_VARIANT=eco ECO_FROM=eco1 ECO_STEPS=repair with round 1's sign-off parasitics; 36 slew buffers, 50 cells resized for setup, 1,027 hold buffers; detailed route restarted after DRT-1231 and ended with 1,868 router violations (381 shorts) over and west of the register-file region; signoff run -D variant=eco --record FAIL with 25 passed: setup -120.8 ps at SS on 4 endpoints, 80 data slew pins (574.6 ps), one capacitance pin; hold and clock slew met, and the check failed on their stale pending rows; routing and DRC (101 windows) passed; power 43.93 mW; own checks passed; runs/full-9.rst"
+r12-eco,ad09d47 without its rule on neighbours' clock nets,ECO round 2 (repair) on r11's round 1,-30.6,,4.6,0,0,,,,,"make flow-eco FLOW_VARIANT=eco ECO_FROM=eco1 ECO_STEPS=repair with r11 eco1's sign-off parasitics; the same repair as r11's (1,027 hold buffers), 221 of them joined the register-file group; detailed route clean, no DRT-1231 (48 min); whole sign-off --record FAIL with 25 passed: setup -30.6 ps at SS on 2 endpoints, 81 data slew pins at SS (466.0 ps), clock slew 65.96 ps at TT on clknet_leaf_67_core_clk_regs; power 43.92 mW; own checks passed; runs/full-10.rst"
+r12-eco2,ad09d47,ECO round 3 (clock edits),-31.4,,-11.4,0,0,,,,,"one branch buffer moved 12.4 um, two register-file leaf buffers moved into the region, one leaf buffer upsized; 76 nets routed again, clean (34 min); sign-off's parasitics, slack, clocks and electrical only: clock slew still 65.9 ps on leaf_67; runs/full-10.rst"
+r12-eco3,598b235,ECO round 4 (clock edits on clknet_leaf_67_core_clk_regs alone),-31.2,,-11.4,0,0,,,,,"make flow-eco ... ECO_STEPS=clock ECO_CLOCK_NETS=clknet_leaf_67_core_clk_regs; the leaf's buffer moved into the region at its sinks' centre; 26 nets routed again, clean (33 min); partial sign-off: clocks passed; runs/full-10.rst"
+r12-eco4,598b235,ECO round 5 (repair),14.5,,-10.2,0,0,,,,,"19 slew buffers, 36 cells resized for setup, 76 hold buffers (26 into the register-file group); 2,199 nets routed again, clean (36 min); partial sign-off: clocks passed, 13 data slew pins at SS on four nets (449.5 ps), hold -10.2 ps on 1 endpoint; runs/full-10.rst"
+r12-eco5,df8d8d2,ECO round 6 (repair with slew buffers beside drivers): release 1.1,18.3,,9.6,0,0,119250,15647,52.6,20.4,"make flow-eco FLOW_VARIANT=eco5 ECO_FROM=eco4 ECO_STEPS=repair ECO_CLEAR_NETS=net10712 (a first run restarted after DRT-1231 and stalled at 726 violations); 4 BUFx4f beside drivers of nets over the slew limit, 6 hold buffers, 3 cells resized; routed clean (33 min); signoff run -D variant=eco5 --record SIGNOFF PASS with 28 passed, then --release on 8c9742a SIGNOFF PASS with 29 passed; power 43.91 mW; own checks and make handoff passed; runs/full-10.rst"

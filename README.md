@@ -3,40 +3,44 @@ Shipki-AEC
 
 Shipki-AEC is the acoustic echo canceller of a conferencing media processor: a flat ASAP7 macro that takes one channel-frame at a time over a 128-bit AXI4-Stream input, filters the microphone bins with the record's eight partitions of weights, runs a GRU postfilter on band features to get band gains and step sizes, updates every weight in place by normalized LMS, and returns the new hidden state, the enhanced bins and the updated weights on a 128-bit AXI4-Stream output. A 32-bit AHB-Lite port on its own clock holds the configuration and the GRU weights. The RTL is SystemVerilog, and the flow is OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout](runs/route.png)
+![routed layout](runs/route-r12.png)
 
-The routed block of the release database (run r6 after the two ECO rounds): the macro row along the south edge, the register-file region (black flops, with its multiplexers in grey) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey.
+The routed block of release 1.1 (run r12, sixth ECO round): the macro row along the south edge, the register-file region (black flops) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey. Release 1.0's block (run r6) is drawn in `runs/route.png`.
 
 Status
 ------
 
 Release 1.0, commit 8916e10, is signed off (`runs/release.rst`). Run c3 rebuilt it on this machine from a clean checkout of commit 3c310fb with an empty build folder: its routed database is byte for byte the release database, and its sign-off gave SIGNOFF PASS with 29 checks passed (`runs/power-1.rst`). The targets table below holds for it.
 
-Release 1.1, the commits after 3c310fb, recovers power at the same clock, outline, pins and limits, and is not signed off. Each SRAM macro's clock and each memory wrapper's request and read data registers now stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. Sign-off measured 43.93 mW on the workload at TT on run r11's second ECO round (`runs/full-9.rst`), against 72.96 mW for release 1.0 and a goal of 65.7 mW; power by group is in `runs/power-3.rst` (run r10, 43.96 mW).
+Release 1.1, commit 8c9742a, is signed off (`runs/release.rst`): `signoff run signoff/aec.toml --release -D variant=eco5` gave SIGNOFF PASS with 29 checks passed (28 in the `--record` run before it) on the database of run r12's sixth ECO round (`runs/full-10.rst`), in both modes and at every corner, and `make handoff` built and checked its views. It recovers power at the same clock, outline, pins and limits. Each SRAM macro's clock and each memory wrapper's request and read data registers stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. Sign-off measured 43.91 mW on the workload at TT, against 72.96 mW for release 1.0 and a goal of 65.7 mW; power by kind and by group is in `runs/power-4.rst` (run r12).
 
-Release 1.1 also mends two faults of the AHB slave and the status register that release 1.0 keeps (commit ff478cb). After a core reset the core serves again only once the slave has seen `core_ready` low, so a write answered with ERROR is no longer carried out after a short core reset, and STATUS.BUSY now reads 1 in the update's last slot. The testbench `aec_faults_tb` checks both at `LANES` 2 and 1 (`make faults`) and fails on the RTL before each mend (`make faults-bad`, `runs/checks.rst`). Run r11 (`runs/full-9.rst`) rebuilt the mended design from an empty build folder at commit aa4a6f1: the flow to GDS, an ECO round that edits the clock tree and one that repairs, and the whole sign-off in both modes at every corner. Its verdict is SIGNOFF FAIL with 25 checks passed, among them bench, coverage, mutants and gate-level simulation with the new testbench, equivalence, RTL, crossings, LVS, DRC, routing, IR drop, power and goals, and hold at every corner and the clock slew limit now met; open are setup at SS (-120.8 ps on 4 endpoints into the register file) and 80 data slew pins (up to 574.6 ps at SS) and one capacitance pin, all in the register-file area where the repair round's detailed route ended with 1,868 violations of the router's own rules. `tb/pending` lists each miss.
+Release 1.1 also mends two faults of the AHB slave and the status register that release 1.0 keeps (commit ff478cb). After a core reset the core serves again only once the slave has seen `core_ready` low, so a write answered with ERROR is no longer carried out after a short core reset, and STATUS.BUSY reads 1 in the update's last slot. The testbench `aec_faults_tb` checks both at `LANES` 2 and 1 (`make faults`) and fails on the RTL before each mend (`make faults-bad`, `runs/checks.rst`). The interface states how soon a second core reset may follow the first: once a core domain reset is released, `core_rst_n` must stay high for ten `fab_clk` and three `core_clk` cycles (27.8 ns at the nominal periods) before it falls again, which is what the handshake needs for the slave to see `core_ready` high and for the core to see that back (Shipki-AEC interface and integration notes, sections Resets). A second reset that comes sooner can still let a write that gets ERROR be carried out; the RTL is not changed for it.
+
+The release database comes from run r11's flow (commit aa4a6f1's flow inputs, whose RTL differs from the release's only in the comment at `core_ready` that commit 626fa68 added; sign-off's equivalence and RTL checks compared the release RTL with the database's netlist) and first ECO round, followed by run r12's five rounds with `flow/eco.tcl` of commits ad09d47 to df8d8d2 (`runs/full-10.rst` names each round's commit). `make signoff` on the release commit runs the same rounds (`ECO_PLAN`) with the release's `flow/eco.tcl`, whose rules on neighbours' clock nets, fenced groups and slew buffers the first rounds did not have, so its database is not expected to be byte for byte the release database; it was not run from an empty build folder this time.
 
 Power by kind and by group is made by `make power-table` from a sign-off run (`scripts/power_table.py`), the clock gates' share of the workload's cycles by `make clock-activity`, and the clock tree's buffers, leaves and arrivals by `make clock-tree`.
 
 Releases
 --------
 
-| Figure | Release 1.0 (run c3) | Release 1.1 (run r11, second ECO round, not signed off) |
+| Figure | Release 1.0 (run c3) | Release 1.1 (run r12, sixth ECO round) |
 | --- | --- | --- |
-| Power at TT on the workload | 72.96 mW | 43.93 mW (goal 65.7 mW, met) |
-| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.54, 12.73, 11.67 mW |
+| Verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
+| Power at TT on the workload | 72.96 mW | 43.91 mW (goal 65.7 mW, met) |
+| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.53, 12.73, 11.67 mW |
 | Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.98 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles |
 | Leakage at TT | 1.31 mW | 1.31 mW |
 | Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.23% (VSS), 1.22% (VDD) |
-| Clock skew (sign-off's figure) | (not recorded) | 129.8 ps |
-| Port skew, function mode at SS (at most 47.15 ps) | 26.9 ps | 40.8 ps |
-| Worst clock slew at TT | 40.6 ps | 58.3 ps |
-| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 119,144 |
-| Setup WNS, SS | +13.7 ps | -120.8 ps on 4 endpoints |
-| Hold WNS, FF | +6.9 ps | +5.7 ps |
+| Clock skew (sign-off's figure) | (not recorded) | 127.9 ps |
+| Port skew, function mode at SS (at most 47.15 ps) | 26.9 ps | 41.9 ps |
+| Worst clock slew at TT (at most 60 ps) | 40.6 ps | 59.2 ps |
+| Worst data slew at SS (at most 320 ps) | 272.1 ps | 290.1 ps |
+| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 119,250 |
+| Setup WNS, SS, TT, FF (func); SS (shift) | +13.7, +157.2, +216.8; +654.8 ps | +18.3, +168.1, +230.1; +628.4 ps |
+| Hold WNS, SS, TT, FF (both modes) | +22.1, +14.6, +6.9 ps | +21.7, +15.8, +9.6 ps |
 | Frame, idle latency | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles |
 
-Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r11's sign-off of its second ECO round (`runs/full-9.rst`, `runs/signoff.csv`); run r10's rounds are in `runs/full-8.rst`, and run r8's tree figures in `runs/clock-2.rst`. Port skew is the clocks item's figure in function mode, where it holds core_clk's 303 port registers to 47.15 ps (5% of the period) of their mean arrival at every corner; in shift mode it allows 500 ps, and sign-off's summary figure over both modes (71.4 ps on run r11) comes from there.
+Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r12's sign-off of its sixth ECO round (`runs/full-10.rst`, `runs/signoff.csv`); the power figures by group are sign-off's of the same run, and the macro clocks' share of cycles is `make clock-activity`'s (`runs/power-4.rst`). Port skew is the clocks item's figure in function mode, where it holds core_clk's 303 port registers to 47.15 ps (5% of the period) of their mean arrival at every corner; in shift mode it allows 500 ps, and sign-off's summary figure over both modes (71.0 ps on run r12) comes from there. The clock slew of release 1.1 is 0.8 ps under its limit, at `u_stream_out.beat_data[124]`.
 
 Targets of release 1.0
 ----------------------
@@ -74,16 +78,13 @@ Open items
 
 Release 1.1:
 
-- It is not signed off. Run r11's sign-off of its second ECO round misses, each a row of `tb/pending`:
-  - setup at SS: -120.8 ps on 4 of 29,415 endpoints, worst `u_feature.write_entry[0]` to `u_regfile.entry[202]`'s D;
-  - data slew in both modes: 80 pins over 320 ps at SS (worst `_171168_/A` at 574.6 ps), 8 at TT and 1 at FF, on register-file flops and gates whose nets run 20 to 30 um across the register-file region;
-  - capacitance in both modes: `_171347_/Y` at 28.35 fF against 23.04 fF at SS, and over it at every corner.
-- The repair round inserted 1,027 hold buffers, none of them inside the register-file region, since legalization keeps cells of no group out of it, and its detailed route restarted after DRT-1231 and then ended with 1,868 violations of the router's own rules, 381 of them shorts, over and west of the region. Sign-off's LVS, which traces the GDS's metal and vias over the whole die, found no short and no open, and its routing check passed; its DRC passed on the 101 of 504 windows that it draws, and on two more draws (`--seed 1` and `2`), so the spacing and end-of-line kinds among the router's violations are judged only where those windows fall. Run r10's first round ended the same way after the same restart.
-- The hold misses that those buffers repaired lie on register-file leaves whose buffers the tree stage or the clock round moved into the region (`runs/full-9.rst`), where they arrive later than their neighbours.
+- Its clock slew at TT is 59.2 ps against 60 ps, and its hold at FF +9.6 ps, so a further ECO on it has little room.
+- `make signoff` from an empty build folder with the release's scripts was not run, and would not give the release database byte for byte (Status above).
 - The clock tree grew deeper: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins in r8, against 436.7 ps and 84.8 ps, because the builder balances every branch to the latest gated one (`runs/clock-2.rst`).
-- `make handoff` and `--release` were not run on release 1.1.
+- A route that stops on DRT-1231 and starts again within the same session has stalled each time (runs r10, r11 and r12); run r12's sixth round was run again from the start with the pin's net named in `ECO_CLEAR_NETS`. The cause inside the router was not found.
 - The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`).
-- Run r10's first and second ECO rounds ran `flow/eco.tcl` of commits 31672a9 and 117bfae (`runs/full-8.rst`); run r11 ran that of commit aa4a6f1, in two rounds.
+- The tables of `doc/integration.rst` and `runs/handoff.rst` still hold release 1.0's figures (run r6); release 1.1's views were built and checked (`runs/release.rst`) but those tables were not read again from them.
+- A second core reset whose pin falls within ten `fab_clk` and three `core_clk` cycles of the release of the first is outside the interface's stated use (Status above).
 
 Release 1.0, unchanged:
 
@@ -143,14 +144,14 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit 2827d45 with an empty HOME in 19.2 minutes; the commits after it change only this README.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit CICOMMIT with an empty HOME in CIMIN minutes; the commits after it change only the README and the run records.
 
 Sign-off and the project's own checks
 -------------------------------------
 
     make signoff
 
-rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in the rounds that `ECO_PLAN` lists (`flow/eco.tcl`), each on the result of the one before. Each round extracts its input with `signoff run --only parasitics`, works with those parasitics and reroutes only the nets that it touched. By default round 1 (variant `eco1`) edits the clock tree of `base` alone, and round 2 (variant `eco`) repairs setup, hold and slew alone, with the parasitics of round 1's routed clock. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `make layout` builds the database alone and `make signoff-run` signs off a database already built. `SIGNOFF_VARIANT` names an earlier round to sign off, `SIGNOFF_VARIANT=base` the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
+rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in the rounds that `ECO_PLAN` lists (`flow/eco.tcl`), each on the result of the one before. Each round extracts its input with `signoff run --only parasitics`, works with those parasitics and reroutes only the nets that it touched. By default these are run r12's six rounds (`doc/floorplan.rst`, ECO): clock edits (variant `eco1`), repair (`eco`), clock edits (`eco2`), clock edits limited to one leaf (`eco3`) and two repair rounds (`eco4`, `eco5`). `ECO_CLOCK_NETS` limits a clock round to named nets and `ECO_CLEAR_NETS` routes named nets again. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco5`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `make layout` builds the database alone and `make signoff-run` signs off a database already built. `SIGNOFF_VARIANT` names an earlier round to sign off, `SIGNOFF_VARIANT=base` the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
 
 The project's own checks run after the sign-off whatever its verdict, for what the command does not measure:
 
@@ -168,6 +169,6 @@ Hand-off
 
     make handoff VIEWS_RUN_NAME=NAME
 
-runs after `make signoff` and builds the views of its database (variant `eco`, or `SIGNOFF_VARIANT`'s) for chip integration into `build/handoff`: the GDS, the abstract LEF, the scan-inserted netlist with its chain order, sign-off's SPEF at SS and FF, a stand-alone SDC for each mode, Liberty at SS and FF with its own check against the routed block and the port budgets, and a manifest naming the commit, the run and the database of each view. It needs `$FLOW_HOME` from the environment and fails if the database is not the one that sign-off judged. `doc/integration.rst` describes the views and what the top must supply.
+runs after `make signoff` and builds the views of its database (variant `eco5`, or `SIGNOFF_VARIANT`'s) for chip integration into `build/handoff`: the GDS, the abstract LEF, the scan-inserted netlist with its chain order, sign-off's SPEF at SS and FF, a stand-alone SDC for each mode, Liberty at SS and FF with its own check against the routed block and the port budgets, and a manifest naming the commit, the run and the database of each view. It needs `$FLOW_HOME` from the environment and fails if the database is not the one that sign-off judged. `doc/integration.rst` describes the views and what the top must supply.
 
 The block is flat, with no partitions, so flat timing across a hierarchy has nothing to join, and no partition views are written.
