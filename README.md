@@ -25,7 +25,7 @@ Releases
 
 | Figure | Release 1.0 (run c3) | Release 1.1 (run r12, sixth ECO round) |
 | --- | --- | --- |
-| Verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
+| Verdict of the release run | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (28 in the `--record` run before it) |
 | Power at TT on the workload | 72.96 mW | 43.91 mW (goal 65.7 mW, met) |
 | Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.53, 12.73, 11.67 mW |
 | Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.98 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles |
@@ -144,7 +144,7 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit CICOMMIT with an empty HOME in CIMIN minutes; the commits after it change only the README and the run records.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit 8c9742a with an empty HOME in 17.7 minutes; the commits after it change only the README, the run records and a note in `doc/integration.rst`.
 
 Sign-off and the project's own checks
 -------------------------------------
