@@ -37,7 +37,7 @@ early: flow-ci
 # all. A round that repaired with clock nets it had just edited would read their old parasitics, so
 # a clock round comes before the repair round that follows it. SIGNOFF_VARIANT, by default the last
 # round, names the database to sign off, and base the flow's routed block alone.
-ECO_PLAN ?= eco1:clock eco:repair eco2:clock eco3:clock:clknet_leaf_67_core_clk_regs eco4:repair eco5:repair
+ECO_PLAN ?= eco1:clock eco:repair eco2:repair
 SIGNOFF_VARIANT ?= $(firstword $(subst :, ,$(lastword $(ECO_PLAN))) base)
 # ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all
 # removes every wire and routes the block again from its guides

@@ -162,13 +162,11 @@ After the edits and the repair:
 - The round writes ``6_1_fill.odb`` and marks a good write with ``6_1_fill.odb.done``, which ``flow-eco`` requires before the final report and the GDS.
 - ``flow-eco`` runs a copy of the script, because OpenROAD reads a script while it runs it. Run r10's third round was edited while it routed, read part of a comment as a command at its last lines, and left no database.
 
-``make signoff`` runs the flow to GDS and then the rounds of the ECO stage that ``ECO_PLAN`` lists, each on the result of the one before, with the parasitics that sign-off extracted from its input. By default there are the six rounds of run r12 (``runs/full-10.rst``):
+``make signoff`` runs the flow to GDS and then the rounds of the ECO stage that ``ECO_PLAN`` lists, each on the result of the one before, with the parasitics that sign-off extracted from its input. By default there are three rounds:
 
 - ``eco1`` on the flow's routed block, clock edits alone;
 - ``eco`` on ``eco1``, repair alone, with the parasitics of ``eco1``'s routed clock;
-- ``eco2``, clock edits by the general rules;
-- ``eco3``, clock edits limited to ``clknet_leaf_67_core_clk_regs``;
-- ``eco4`` and ``eco5``, repair alone.
+- ``eco2`` on ``eco``, repair alone, for what the first repair left or its new wires caused.
 
 It then signs off the last round's variant and runs the project's own checks. ``SIGNOFF_VARIANT`` names an earlier round to sign off, and ``base`` the flow's routed block.
 
@@ -191,7 +189,7 @@ Every exception stands in the constraints with its reason. Those inside one cloc
      - the chains' last flops carry functional data with ``scan_en`` low, and the scan outputs are timed in ``shift``
    * - both
      - ``set_max_delay`` of 943 ps with ``-ignore_clock_latency`` and no hold check between ``core_clk`` and ``fab_clk``
-     - the AHB request, acknowledge and ``core_ready`` levels, and the slave's copy of ``core_ready`` on its way back to ``core_clk`` (``u_sync_ready_return``), pass through two-flop synchronizers, and the address, data and reply registers are held stable from before the request is raised until the other side has seen it
+     - the AHB request, acknowledge and ``core_ready`` levels, and the level that the slave returns to ``core_clk`` (``u_sync_engaged``), pass through two-flop synchronizers, and the address, data and reply registers are held stable from before the request is raised until the other side has seen it
    * - ``func``
      - ``set_max_delay`` of 943 ps from ``core_rst_n`` and ``fab_rst_n``, no hold check
      - the reset pins are asynchronous and reach only the reset synchronizers' clears

@@ -151,7 +151,7 @@ Clocks
 
 The top must bring each clock to its pin. The block builds its own trees from there, and the uncertainty above is assumed on every path inside the block and at its ports, at both corners.
 
-``core_clk`` and ``fab_clk`` are asynchronous to each other. The only crossing is the AHB-Lite handshake inside the block. The request, the acknowledge, the core's ready level and the slave's copy of that level, which returns to ``core_clk`` (``u_sync_ready_return``), pass through two-flop synchronizers while the address, data and reply registers are held stable. The block bounds each crossing path by a ``set_max_delay`` of 943 ps that ignores clock latency, with no hold check. Each port belongs to one of the clocks, so the block needs no timed path between them at the top.
+``core_clk`` and ``fab_clk`` are asynchronous to each other. The only crossing is the AHB-Lite handshake inside the block. The request, the acknowledge, the core's ready level and the level that the slave returns to ``core_clk`` (its copy of the ready level or its request, ``u_sync_engaged``) pass through two-flop synchronizers while the address, data and reply registers are held stable. The block bounds each crossing path by a ``set_max_delay`` of 943 ps that ignores clock latency, with no hold check. Each port belongs to one of the clocks, so the block needs no timed path between them at the top.
 
 The port budgets count from the mean clock arrival at the block's registers. A top register that exchanges data with the block is therefore balanced with it when its clock arrives the mean arrival after the clock at the block's pin. In ``aec_func.sdc`` and ``aec_shift.sdc`` each budget is written as the budget plus the arrival at the register nearest the mean, its late arrival for setup and its early one for hold, as sign-off counts them.
 
@@ -282,7 +282,7 @@ Every port meets its budget in the release run. The smallest setup slack at an i
 Resets
 ------
 
-Each reset pin is asserted asynchronously and released through a two-flop synchronizer of its own domain, followed by two more flops, so the domain reset is asserted from the second edge of its clock after the pin falls and released from the fourth edge after the pin rises. The top needs no synchronizer of its own and may assert either reset alone. A reset pin may be pulsed for any length of at least one cycle of its clock. Once a core domain reset is released, ``core_rst_n`` must stay high for at least ten ``fab_clk`` cycles and three ``core_clk`` cycles before it falls again: 27.8 ns at the nominal periods, or ten ``fab_clk`` and seven ``core_clk`` cycles (31.6 ns) from the pin's rise. A second core reset that comes sooner may let a write that gets ERROR be carried out (Shipki-AEC interface, section Resets).
+Each reset pin is asserted asynchronously and released through a two-flop synchronizer of its own domain, followed by two more flops, so the domain reset is asserted from the second edge of its clock after the pin falls and released from the fourth edge after the pin rises. The top needs no synchronizer of its own and may assert either reset alone. A reset pin may be pulsed for any length of at least one cycle of its clock. Once a core domain reset is released, ``core_rst_n`` must stay high for at least eleven ``fab_clk`` cycles and three ``core_clk`` cycles before it falls again: 30.3 ns at the nominal periods, or eleven ``fab_clk`` and seven ``core_clk`` cycles (34.1 ns) from the pin's rise. A second core reset that comes sooner may let a write that gets ERROR be carried out (Shipki-AEC interface, section Resets).
 
 .. list-table::
    :header-rows: 1

@@ -305,7 +305,7 @@ Where requests meet
 Resets
 ------
 
-Each reset pin is asserted asynchronously into a two-flop synchronizer of its domain, followed by two more flops, so that both the assertion and the release of a domain reset fall on a clock edge of that domain. The domain reset is therefore asserted from the second edge after the pin falls and released from the fourth edge after it rises. A reset pin may be pulsed for any length of at least one cycle of its clock, and the domain reset then lasts at least two cycles of that clock. Once a core domain reset is released, ``core_rst_n`` must stay high for at least ten ``fab_clk`` cycles and three ``core_clk`` cycles before it falls again (27.8 ns at the nominal periods of 2,500 ps and 943 ps; from the pin's rise, ten ``fab_clk`` cycles and seven ``core_clk`` cycles, 31.6 ns). That is the time that the handshake below needs for the slave to see ``core_ready`` high again and for the core to see the slave's copy high through its return synchronizer. A core reset pin that falls sooner may let the core serve a transfer that the slave raised before it saw the later reset, and a write may then get ERROR and still be carried out. A shorter pulse does the same unless it ends just before a rising edge, within a flop's clear-to-output and setup time, where the domain reset may last one cycle or not assert at all. While ``test_mode`` is high, the reset pins drive the domain resets directly and the synchronizers are held asserted, so each domain leaves test mode in reset and is released four edges later.
+Each reset pin is asserted asynchronously into a two-flop synchronizer of its domain, followed by two more flops, so that both the assertion and the release of a domain reset fall on a clock edge of that domain. The domain reset is therefore asserted from the second edge after the pin falls and released from the fourth edge after it rises. A reset pin may be pulsed for any length of at least one cycle of its clock, and the domain reset then lasts at least two cycles of that clock. Once a core domain reset is released, ``core_rst_n`` must stay high for at least eleven ``fab_clk`` cycles and three ``core_clk`` cycles before it falls again (30.3 ns at the nominal periods of 2,500 ps and 943 ps; from the pin's rise, eleven ``fab_clk`` cycles and seven ``core_clk`` cycles, 34.1 ns). That is the time that the handshake below needs for the slave to see ``core_ready`` high again and for the core to see the level that the slave returns go high. A core reset pin that falls sooner may let the core serve a transfer that the slave raised before it saw the later reset, and a write may then get ERROR and still be carried out. A shorter pulse does the same unless it ends just before a rising edge, within a flop's clear-to-output and setup time, where the domain reset may last one cycle or not assert at all. While ``test_mode`` is high, the reset pins drive the domain resets directly and the synchronizers are held asserted, so each domain leaves test mode in reset and is released four edges later.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,7 @@ Each reset pin is asserted asynchronously into a two-flop synchronizer of its do
 
 A core reset during a transfer that waits for the core ends it with ERROR. A write that the core had already performed when the reset arrived stays done, and a GRU memory row is either the old or the new one, never a mix.
 
-A core reset clears ``core_ready`` at the first edge after the domain reset asserts. After the release the core raises it again only once it has seen the request low and has seen, through a second synchronizer back to ``core_clk``, that the slave's copy of ``core_ready`` is low. Every core reset, however short, that keeps the spacing given above from the release of the core reset before it is therefore seen by the slave before the core serves again. Transfers get ERROR until the slave sees ``core_ready`` high, which is within ten ``fab_clk`` cycles after the core domain reset is released.
+A core reset clears ``core_ready`` at the first edge after the domain reset asserts. The slave returns one level to ``core_clk`` through a synchronizer of its own. The level is registered on ``fab_clk`` and is high while the slave's copy of ``core_ready`` is high or a request is raised, so it falls no earlier than the request. After the release the core raises ``core_ready`` again only once it sees that level low. The core's decision thus rests on one synchronized signal, and it holds whether each synchronizer takes two or three edges of its clock, because the request's fall reaches the core no later than the edge at which ``core_ready`` can first rise. Every core reset, however short, that keeps the spacing given above from the release of the core reset before it is therefore seen by the slave before the core serves again. Transfers get ERROR until the slave sees ``core_ready`` high, which is within ten ``fab_clk`` cycles after the core domain reset is released.
 
 Clock gates
 ~~~~~~~~~~~

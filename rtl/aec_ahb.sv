@@ -43,6 +43,8 @@ module aec_ahb (
   logic [1:0]  settle;
   logic        raise;
   logic        request_level;
+  logic        request_level_next;
+  logic        slave_engaged;
   logic        ack_synced;
   logic        ready_synced;
   logic [15:0] cross_addr;
@@ -52,7 +54,7 @@ module aec_ahb (
 
   logic        request_synced;
   logic        core_ready;
-  logic        ready_returned;
+  logic        engaged_returned;
   logic        serving;
   logic        dropped;
   logic        ack_level;
@@ -135,14 +137,23 @@ module aec_ahb (
     endcase
   end
 
+  assign request_level_next = !fab_reset && state_next == BUSY && (request_level || raise);
+
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
       state <= IDLE;
-      request_level <= 1'b0;
     end else begin
       state <= state_next;
-      request_level <= state_next == BUSY && (request_level || raise);
     end
+    request_level <= request_level_next;
+  end
+
+  // The slave's copy of core_ready or its request, as one level for the core: it falls at the
+  // edge at which the request falls, or one edge after the copy falls, and stays low until the
+  // copy rises again, since a request is raised only while the copy is high. It takes no reset,
+  // so that it stays high through a fab reset while the copy is high.
+  always_ff @(posedge fab_clk) begin
+    slave_engaged <= ready_synced || request_level_next;
   end
 
   // write data is valid from the first data-phase cycle on
@@ -184,24 +195,28 @@ module aec_ahb (
     .q   (request_synced)
   );
 
-  // the fab side's view of core_ready, returned to the core
-  aec_sync u_sync_ready_return (
+  // the slave's copy of core_ready or its request, returned to the core
+  aec_sync u_sync_engaged (
     .clk (core_clk),
-    .d   (ready_synced),
-    .q   (ready_returned)
+    .d   (slave_engaged),
+    .q   (engaged_returned)
   );
 
   assign serve_start = core_ready && request_synced && !ack_level && !serving;
   assign reply_accept = reply && request_synced && !dropped;
 
-  // After a core reset, the core serves again only once the fab side has seen core_ready low,
-  // so that every core reset, however short, ends a waiting transfer with ERROR, and once the
-  // request has fallen. This holds for a core reset whose pin falls at least ten fab_clk and
-  // three core_clk cycles after the release of the core reset before it (interface, Resets).
+  // After a core reset, the core serves again only once it has seen slave_engaged low: the slave
+  // has then seen core_ready low, so every core reset, however short, ends a waiting transfer with
+  // ERROR, and its request has fallen no later than slave_engaged. The decision rests on that one
+  // synchronized level. Whether each synchronizer takes two or three core edges, the request's
+  // fall is seen at the latest at the edge at which core_ready can first rise, so a request that
+  // the slave raised before it saw the reset is never served. This holds for a core reset whose
+  // pin falls at least eleven fab_clk and three core_clk cycles after the release of the core
+  // reset before it, which the core needs to see slave_engaged high again (interface, Resets).
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       core_ready <= 1'b0;
-    end else if (!request_synced && !ready_returned) begin
+    end else if (!engaged_returned) begin
       core_ready <= 1'b1;
     end
   end

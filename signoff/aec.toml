@@ -85,8 +85,8 @@ reason = "asynchronous assertion, release through two flops on fab_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request_level", "u_ahb.ack_level", "u_ahb.core_ready", "u_ahb.u_sync_ready.q"]
-reason = "level handshake of the AHB slave: request to core_clk, acknowledge and core readiness to fab_clk, and the fab side's view of core readiness back to core_clk, two flops each"
+from = ["u_ahb.request_level", "u_ahb.ack_level", "u_ahb.core_ready", "u_ahb.slave_engaged"]
+reason = "level handshake of the AHB slave: request to core_clk, acknowledge and core readiness to fab_clk, and the slave's copy of core readiness or its request back to core_clk, two flops each"
 
 [[crossing]]
 scheme = "qualified"
