@@ -70,10 +70,11 @@ module aec_faults_tb #(
     end
   end
 
+  // the cast already rounds to nearest, so no half is added
   function automatic longint now_ps();
     real now;
     now = $realtime;
-    return longint'(now * 1000.0 + 0.5);
+    return longint'(now * 1000.0);
   endfunction
 
   // index of the last core edge at or before a time
@@ -527,7 +528,12 @@ module aec_faults_tb #(
 
     // a write that the core had served before the reset can end with OKAY once its
     // acknowledge has crossed, which takes at most four fab cycles
+`ifdef FAULTS_LATE_SYNC
+    // a late first flop keeps ready_synced high one fab edge longer, so OKAY can end four fab cycles after core_ready falls
+    waiting_limit_ps = core_edge_time(assert_edge + 1) + 4 * fab_period_ps;
+`else
     waiting_limit_ps = core_edge_time(assert_edge) + 4 * fab_period_ps;
+`endif
     log_after = judge_write(0, waiting_limit_ps);
     run_after = judge_write(1, waiting_limit_ps);
     gru_after = judge_write(2, waiting_limit_ps);
