@@ -211,6 +211,7 @@ foreach leaf $leaves {
 # leaf that drives more than 30 sinks takes no register: run r10's second round, before this rule,
 # loaded clknet_leaf_45_core_clk_regs with 49 sinks, and sign-off read 67.6 ps of clock slew at TT
 # there.
+set parent_joins [dict create]
 foreach clock [expr {$clock_steps && ![llength $clock_only_nets] ? {core_clk fab_clk} : {}}] {
   set mean [mean_clock_arrival $clock slow]
   dict for {name inst} $port_registers {
@@ -235,10 +236,28 @@ foreach clock [expr {$clock_steps && ![llength $clock_only_nets] ? {core_clk fab
       continue
     }
     set leaf [nearest_leaf $leaves $clock_pin $tree $mean [expr {40 * $dbu}] $full_leaves]
+    set joins_parent 0
     if {$arrival > $mean && ($leaf eq "" || abs([lindex $leaf 3] - $mean) >= abs($arrival - $mean))} {
       # a late register with no nearer leaf goes up one level, onto the net that drives its own
       # leaf's buffer, one buffer earlier (run r9's u_stream_out.beat_data[126] at 48.8 ps)
       set leaf [parent_of_leaf $net $tree]
+      # A branch net is slow at its far end, where it meets its leaf buffers, so a register joins
+      # it only where it reads at most 64 ps at SS, and at most four registers join one net. Run
+      # r13's first round put 12 stream input registers on clknet_4_0__leaf_core_clk_regs, 55 um
+      # from its buffer, and sign-off read 95.7 ps of clock slew at TT there.
+      if {$leaf ne ""} {
+        set join_pin [get_pins [[lindex $leaf 2] getName]]
+        set join_slew [expr {max([get_property $join_pin slew_max_rise], [get_property $join_pin slew_max_fall])}]
+        set parent_name [[lindex $leaf 0] getName]
+        set joined [expr {[dict exists $parent_joins $parent_name] ? [dict get $parent_joins $parent_name] : 0}]
+        if {$join_slew > 64.0 || $joined >= 4} {
+          utl::warn FLW 993 [format "port register %s at %.1f ps stays on its leaf: %s reads %.1f ps at %s and has taken %d registers" \
+            $name $arrival $parent_name $join_slew [[lindex $leaf 2] getName] $joined]
+          set leaf ""
+        } else {
+          set joins_parent 1
+        }
+      }
     }
     # A move must bring the register within 44 ps of the mean. In run r10's second round, 54
     # registers moved for a few ps each (512.6 to 508.2 ps against a mean of 457.1 ps), which
@@ -250,6 +269,9 @@ foreach clock [expr {$clock_steps && ![llength $clock_only_nets] ? {core_clk fab
     lappend moved_clock_pins $net [lindex $leaf 0]
     $clock_pin disconnect
     $clock_pin connect [lindex $leaf 0]
+    if {$joins_parent} {
+      dict incr parent_joins [[lindex $leaf 0] getName]
+    }
     if {[llength [[lindex $leaf 0] getITerms]] > 30} {
       lappend full_leaves [[lindex $leaf 0] getName]
     }
