@@ -37,7 +37,7 @@ early: flow-ci
 # all. A round that repaired with clock nets it had just edited would read their old parasitics, so
 # a clock round comes before the repair round that follows it. SIGNOFF_VARIANT, by default the last
 # round, names the database to sign off, and base the flow's routed block alone.
-ECO_PLAN ?= eco1:clock eco:repair eco2:repair
+ECO_PLAN ?= eco1:clock eco:repair eco2:all:clknet_leaf_23_feature_clk
 SIGNOFF_VARIANT ?= $(firstword $(subst :, ,$(lastword $(ECO_PLAN))) base)
 # ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all
 # removes every wire and routes the block again from its guides
@@ -47,7 +47,7 @@ export AEC_ECO_WIRES = $(ECO_WIRES)
 ECO_STEPS ?= all
 export AEC_ECO_STEPS = $(ECO_STEPS)
 # ECO_CLOCK_NETS: comma-separated clock nets to which a round's clock edits are limited (a round
-# written variant:clock:NETS in ECO_PLAN); empty, the ECO's own rules choose them
+# written variant:clock:NETS or variant:all:NETS in ECO_PLAN); empty, the ECO's own rules choose them
 ECO_CLOCK_NETS ?=
 export AEC_ECO_CLOCK_NETS = $(ECO_CLOCK_NETS)
 # ECO_CLEAR_NETS: comma-separated nets whose wires a round removes and routes again as well, such
