@@ -37,7 +37,7 @@ early: flow-ci
 # all. A round that repaired with clock nets it had just edited would read their old parasitics, so
 # a clock round comes before the repair round that follows it. SIGNOFF_VARIANT, by default the last
 # round, names the database to sign off, and base the flow's routed block alone.
-ECO_PLAN ?= eco1:clock eco:repair eco2:all:clknet_leaf_23_feature_clk
+ECO_PLAN ?= eco1:clock eco:all:clknet_leaf_23_feature_clk
 SIGNOFF_VARIANT ?= $(firstword $(subst :, ,$(lastword $(ECO_PLAN))) base)
 # ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all
 # removes every wire and routes the block again from its guides
@@ -66,7 +66,12 @@ ECO_DIR = build/flow/results/asap7/aec
 eco-round:
 	signoff run signoff/aec.toml --only parasitics -D variant=$(ECO_IN) -j $(SIGNOFF_JOBS) --out build/signoff/extract-$(ECO_IN)
 	test -s build/signoff/extract-$(ECO_IN)/parasitics/SS.spef && test -s build/signoff/extract-$(ECO_IN)/parasitics/FF.spef
-	test -s $(ECO_DIR)/$(ECO_IN)/5_2_route.odb || cp $(ECO_DIR)/$(ECO_IN)/6_1_fill.odb $(ECO_DIR)/$(ECO_IN)/5_2_route.odb
+	# a round's input is the routed database before fill: the flow's own for base, and for an ECO
+	# round's result a fresh copy of its 6_1_fill.odb, since a copy left by an earlier attempt of
+	# that round is stale
+	test -f $(ECO_DIR)/$(ECO_IN)/eco_in.odb || test -s $(ECO_DIR)/$(ECO_IN)/5_2_route.odb || \
+	  { echo "$(ECO_IN) has no routed database"; exit 1; }
+	! test -f $(ECO_DIR)/$(ECO_IN)/eco_in.odb || cp $(ECO_DIR)/$(ECO_IN)/6_1_fill.odb $(ECO_DIR)/$(ECO_IN)/5_2_route.odb
 	$(MAKE) --no-print-directory flow-eco FLOW_VARIANT=$(ECO_OUT) ECO_FROM=$(ECO_IN) ECO_STEPS=$(ECO_STEPS) ECO_CLOCK_NETS=$(ECO_CLOCK_NETS) \
 	  ECO_SPEF_SLOW=build/signoff/extract-$(ECO_IN)/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/extract-$(ECO_IN)/parasitics/FF.spef
 
