@@ -142,7 +142,7 @@ The clock edits:
 - A leaf of more than 30 sinks keeps its 30 nearest. The rest go to copies of its buffer, fed from the same net, one copy at the centre of each group of them within 20 um.
 - Any other leaf over 64 ps at SS gets the next larger buffer (BUFx8 becomes BUFx16f, BUFx12 becomes BUFx16f, BUFx16f becomes BUFx24).
 - ``ECO_CLOCK_NETS`` (or a round written ``variant:clock:NETS`` or ``variant:all:NETS`` in ``ECO_PLAN``) limits a round's clock edits to the listed nets, and the SRAM pin and port-register steps are then left out. A leaf whose slew is set by its wire and whose branch is not the cause can then be mended alone: run r12's fourth round moved only ``clknet_leaf_67_core_clk_regs``'s buffer, where the general rule also took leaves that met the limit at TT.
-- In rounds that edit the clock, port registers whose clock arrives more than 44 ps from the mean arrival at SS move to a leaf of their own tree. That leaf must lie within 40 um, must have no more than 30 sinks, and must arrive within 44 ps of the mean. A late port register with no such leaf moves one level up, onto the net that drives its own leaf's buffer, but only where that net reads at most 64 ps at SS at the leaf buffer's input, and at most four registers join one net. A branch net is slowest at its far end, where its leaf buffers sit: in run r13's first attempt twelve stream input registers joined ``clknet_4_0__leaf_core_clk_regs`` 55 um from its buffer, and sign-off read 95.7 ps of clock slew at TT there. The ECO counts 403 port registers, among them the SRAM wrappers' read registers, while sign-off's port skew counts 303 in function mode. Before the limit of 30 sinks, run r10's second round loaded one leaf with 49 sinks, and sign-off read 67.6 ps of clock slew at TT there.
+- In rounds that edit the clock, port registers whose clock arrives more than 44 ps from the mean arrival at SS move to a leaf of their own tree. That leaf must lie within 40 um, must have no more than 30 sinks, and must arrive within 44 ps of the mean. A late port register with no such leaf moves one level up, onto the net that drives its own leaf's buffer, but only where that net reads at most 64 ps at SS at the leaf buffer's input, and at most four registers join one net. A branch net is slowest at its far end, where its leaf buffers sit: in run r13's first attempt nine stream input registers joined ``clknet_4_0__leaf_core_clk_regs`` 55 um from its buffer, and sign-off read 95.7 ps of clock slew at TT there. The ECO counts 403 port registers, among them the SRAM wrappers' read registers, while sign-off's port skew counts 303 in function mode. Before the limit of 30 sinks, run r10's second round loaded one leaf with 49 sinks, and sign-off read 67.6 ps of clock slew at TT there.
 
 The repair:
 
@@ -162,11 +162,12 @@ After the edits and the repair:
 - The round writes ``6_1_fill.odb`` and marks a good write with ``6_1_fill.odb.done``, which ``flow-eco`` requires before the final report and the GDS.
 - ``flow-eco`` runs a copy of the script, because OpenROAD reads a script while it runs it. Run r10's third round was edited while it routed, read part of a comment as a command at its last lines, and left no database.
 
-``make signoff`` runs the flow to GDS and then the rounds of the ECO stage that ``ECO_PLAN`` lists, each on the result of the one before, with the parasitics that sign-off extracted from its input. By default there are three rounds:
+``make signoff`` runs the flow to GDS and then the rounds of the ECO stage that ``ECO_PLAN`` lists, each on the result of the one before, with the parasitics that sign-off extracted from its input. By default there are two rounds:
 
 - ``eco1`` on the flow's routed block, clock edits alone;
-- ``eco`` on ``eco1``, repair alone, with the parasitics of ``eco1``'s routed clock;
-- ``eco2`` on ``eco``, clock edits limited to ``clknet_leaf_23_feature_clk`` together with repair. The leaf lay under the branch that ``eco1`` moved, so ``eco1`` left it, and sign-off read 70.8 ps of clock slew at TT on its far flops after that round. The leaf's buffer is the only clock edit, so the repair's reading of the old parasitics of that one net costs little.
+- ``eco`` on ``eco1``, repair, with the clock edits limited to ``clknet_leaf_23_feature_clk``. The leaf lies under the branch that ``eco1`` moved, so ``eco1`` left it, and sign-off read 70.8 ps of clock slew at TT on its far flops after that round. Its buffer is the round's only clock edit, so the repair's reading of the old parasitics of that one net costs little.
+
+Each round starts from a fresh copy of the filled database of the round before (``5_2_route.odb``), and ``base`` from the flow's own routed database.
 
 It then signs off the last round's variant and runs the project's own checks. ``SIGNOFF_VARIANT`` names an earlier round to sign off, and ``base`` the flow's routed block.
 

@@ -243,7 +243,7 @@ foreach clock [expr {$clock_steps && ![llength $clock_only_nets] ? {core_clk fab
       set leaf [parent_of_leaf $net $tree]
       # A branch net is slow at its far end, where it meets its leaf buffers, so a register joins
       # it only where it reads at most 64 ps at SS, and at most four registers join one net. Run
-      # r13's first round put 12 stream input registers on clknet_4_0__leaf_core_clk_regs, 55 um
+      # r13's first round put nine stream input registers on clknet_4_0__leaf_core_clk_regs, 55 um
       # from its buffer, and sign-off read 95.7 ps of clock slew at TT there.
       if {$leaf ne ""} {
         set join_pin [get_pins [[lindex $leaf 2] getName]]

@@ -24,6 +24,9 @@ Each check that the project writes was run once on an input made bad on purpose,
    * - short core reset and BUSY testbench (``tb/aec_faults_tb.sv``, ``make faults-bad``)
      - ``aec_ahb.sv`` and ``aec_seq.sv`` as they were before the mends of the AHB slave's core reset handshake and of STATUS.BUSY, restored one at a time from ``tb/faults/*-before.patch`` into copies, at ``LANES`` 2 and 1
      - each test fails on its own file at both lane counts, e.g. ``BENCH FAIL short_core_reset: LOG_OFFSET reads 5a030609 after a write answered ERROR, expected 14001400`` and ``BENCH FAIL busy: STATUS.BUSY reads 0 in cycle 1991 or 1992 of a busy window of 4254 cycles``; in the reset sweep 21 of 224 cases were carried out after an ERROR; ``make faults`` passes all four runs on the mended RTL
+   * - short core resets with late synchronizers (``late_sync`` in ``make faults``, ``tb/faults/aec_sync_late.sv``)
+     - ``aec_ahb.sv`` of commit 604c672, whose core raised ``core_ready`` on two synchronizers, restored from ``tb/faults/engaged-before.patch``, with every synchronizer's first stage taking a change one edge late at random; five seeds at each of ``LANES`` 2 and 1 (``make faults-bad``)
+     - all ten runs fail, e.g. ``BENCH FAIL short_core_reset: RUN reads 1 in CTRL and 1 in STATUS after the reset, expected 0`` and ``LOG_OFFSET reads 5a050a0f after a write answered ERROR, expected 14001400``; the same ten runs pass on the mended RTL (commit 4b8bacb), and the old file passes the sweep on exact synchronizers
    * - clock gate probe (``tb/aec_gate_probe.sv``, ``make bad-gate-probe``)
      - a copy of the RTL with one line changed: the GRU memory's macro gate enabled always, its read data gate enabled always, and its request gate enabled by ``enable_pin`` in place of ``en``
      - each caught in all three runs of the extra bench, e.g. ``u_gmem.u_macro_gate: macro clock runs in cycle 7 with ce_in low``, ``u_gmem.u_read_gate passes cycle 7 after no macro read`` and ``u_gmem.u_request_gate stops cycle 90 before a chip enable``

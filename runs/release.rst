@@ -31,6 +31,6 @@ The record check compared the run's figures with ``runs/signoff.csv``, written b
     PASS aec_ff.lib: 1138 tables shifted by one amount each, 1220 port checks within 0.8 ps of the block and within budget
     PASS hand-off views in build/handoff: 511M
 
-The release run was not started from a clean checkout; it ran in the working checkout at that commit, whose build folder held runs r11's and r12's databases. ``make signoff`` in its present form was not run from an empty build folder (``runs/full-10.rst``).
+Release 1.1 is not signed off. The requirements call a design signed off when one ``make signoff`` run from a clean checkout rebuilds every stage, the ECO rounds included, and gives SIGNOFF PASS with the project's own checks passing. No such run was made at commit 8c9742a. The verdict above was given on a database built in a working build folder: run r11's flow and first ECO round, made with the flow inputs and ``flow/eco.tcl`` of commit aa4a6f1, and run r12's five rounds, made with ``flow/eco.tcl`` of commits ad09d47 to df8d8d2 (``runs/full-10.rst``). ``make signoff`` at commit 8c9742a runs every round with that commit's ``flow/eco.tcl``, whose rules the early rounds did not have, so it does not rebuild that database. Release 1.1's RTL also keeps the fault of the core reset handshake that commit 4b8bacb mends, where a write answered with ERROR can be carried out after one short core reset.
 
 .. image:: route-r12.png

@@ -43,3 +43,6 @@ r12-eco2,ad09d47,ECO round 3 (clock edits),-31.4,,-11.4,0,0,,,,,"one branch buff
 r12-eco3,598b235,ECO round 4 (clock edits on clknet_leaf_67_core_clk_regs alone),-31.2,,-11.4,0,0,,,,,"make flow-eco ... ECO_STEPS=clock ECO_CLOCK_NETS=clknet_leaf_67_core_clk_regs; the leaf's buffer moved into the region at its sinks' centre; 26 nets routed again, clean (33 min); partial sign-off: clocks passed; runs/full-10.rst"
 r12-eco4,598b235,ECO round 5 (repair),14.5,,-10.2,0,0,,,,,"19 slew buffers, 36 cells resized for setup, 76 hold buffers (26 into the register-file group); 2,199 nets routed again, clean (36 min); partial sign-off: clocks passed, 13 data slew pins at SS on four nets (449.5 ps), hold -10.2 ps on 1 endpoint; runs/full-10.rst"
 r12-eco5,df8d8d2,ECO round 6 (repair with slew buffers beside drivers): release 1.1,18.3,,9.6,0,0,119250,15647,52.6,20.4,"make flow-eco FLOW_VARIANT=eco5 ECO_FROM=eco4 ECO_STEPS=repair ECO_CLEAR_NETS=net10712 (a first run restarted after DRT-1231 and stalled at 726 violations); 4 BUFx4f beside drivers of nets over the slew limit, 6 hold buffers, 3 cells resized; routed clean (33 min); signoff run -D variant=eco5 --record SIGNOFF PASS with 28 passed, then --release on 8c9742a SIGNOFF PASS with 29 passed; power 43.91 mW; own checks and make handoff passed; runs/full-10.rst"
+r13-eco1,189f738,ECO round 1 (clock edits) on run r13's routed block,,,,0,0,,,,,"make signoff in a clean clone with an empty build folder; the flow to GDS at 4b8bacb (detailed route clean in 38 min), the round again after commit 189f738 (a first attempt put nine port registers on clknet_4_0__leaf_core_clk_regs and read 95.7 ps of clock slew at TT); 19 port registers moved, 21 kept on their leaves, one branch buffer moved 54.6 um, two leaf buffers upsized; signoff --only parasitics,clocks: 70.8 ps at TT on 10 flops of clknet_leaf_23_feature_clk; runs/full-11.rst"
+r13-eco2,91f9e68,rounds eco (repair) and eco2 (leaf_23 and repair) on the first attempt's eco1,-0.9,,,0,0,,,,,"both rounds started from the stale 5_2_route.odb of the first attempt's eco1; whole sign-off stopped after slack and clocks: setup -0.9 ps at SS (s_axis_tvalid), clock slew 93.3 ps at TT on reference_fill_data[17]; set aside; runs/full-11.rst"
+r13-eco,729f183,ECO round eco (leaf_23 and repair) on the second attempt's eco1,-0.15,-0.15,4.8,0,0,116812,15427.7,56.3,,"make eco-round ECO_IN=eco1 ECO_OUT=eco ECO_STEPS=all ECO_CLOCK_NETS=clknet_leaf_23_feature_clk, then make signoff-run: SIGNOFF FAIL, 26 passed; failed: slack (setup -0.15 ps at SS, 1 endpoint), record (runs/signoff.csv holds run r12's figures); power 43.59 mW; runs/full-11.rst"

@@ -3,44 +3,44 @@ Shipki-AEC
 
 Shipki-AEC is the acoustic echo canceller of a conferencing media processor: a flat ASAP7 macro that takes one channel-frame at a time over a 128-bit AXI4-Stream input, filters the microphone bins with the record's eight partitions of weights, runs a GRU postfilter on band features to get band gains and step sizes, updates every weight in place by normalized LMS, and returns the new hidden state, the enhanced bins and the updated weights on a 128-bit AXI4-Stream output. A 32-bit AHB-Lite port on its own clock holds the configuration and the GRU weights. The RTL is SystemVerilog, and the flow is OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout](runs/route-r12.png)
+![routed layout](runs/route-r13.png)
 
-The routed block of release 1.1 (run r12, sixth ECO round): the macro row along the south edge, the register-file region (black flops) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey. Release 1.0's block (run r6) is drawn in `runs/route.png`.
+The routed block of run r13 (its last ECO round, variant `eco`): the macro row along the south edge, the register-file region (black flops) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey. Release 1.1's block (run r12) is drawn in `runs/route-r12.png` and release 1.0's (run r6) in `runs/route.png`.
 
 Status
 ------
 
+The RTL at this commit mends the core reset handshake of the AHB slave (commit 4b8bacb). The slave registers one level from its copy of `core_ready` and its request and returns it to `core_clk` through one synchronizer, and the core raises `core_ready` again only when that level is low. A request that the slave raised before it saw a core reset is therefore never served, whether each synchronizer takes two or three edges. `make faults` runs the short core reset sweep with synchronizers whose first stage takes a change one edge late at random, and the same runs fail on the RTL before the mend (`runs/checks.rst`). A core reset pin must now stay high for eleven `fab_clk` and three `core_clk` cycles after the release of the core reset before it (30.3 ns at the nominal periods), one `fab_clk` cycle more than before (Shipki-AEC interface and integration notes, sections Resets).
+
+This commit is not signed off. Run r13 laid out its RTL with `make signoff` in a clean clone with an empty build folder (`runs/full-11.rst`), and sign-off of its last ECO round (variant `eco`) gave `SIGNOFF FAIL aec (not signed off): 26 passed; failed: slack, record`. Setup misses by 0.15 ps at SS on one input path (`s_axis_tvalid` to `u_stream_in.reference_fill_data[66]`), and the record check compares with `runs/signoff.csv`, which still holds release 1.1's figures. Every other check passed, among them clocks, hold at every corner (+4.8 ps at FF), electrical, DRC, LVS, IR drop, gate-level simulation, equivalence and the mutants. Of the own checks, `reset-x` and `scan-shift` passed; `scan-hold` and `check-layout` ran after this text was written (`runs/full-11.rst`). `tb/pending` lists both misses with their figures. The flow ran once, at commit 4b8bacb; the ECO stage ran three times, because each of the first two attempts showed a fault of the ECO scripts that commits 189f738 and 729f183 mend, and its last round and the sign-off ran as `make eco-round` and `make signoff-run`, the targets that `make signoff` calls.
+
 Release 1.0, commit 8916e10, is signed off (`runs/release.rst`). Run c3 rebuilt it on this machine from a clean checkout of commit 3c310fb with an empty build folder: its routed database is byte for byte the release database, and its sign-off gave SIGNOFF PASS with 29 checks passed (`runs/power-1.rst`). The targets table below holds for it.
 
-Release 1.1, commit 8c9742a, is signed off (`runs/release.rst`): `signoff run signoff/aec.toml --release -D variant=eco5` gave SIGNOFF PASS with 29 checks passed (28 in the `--record` run before it) on the database of run r12's sixth ECO round (`runs/full-10.rst`), in both modes and at every corner, and `make handoff` built and checked its views. It recovers power at the same clock, outline, pins and limits. Each SRAM macro's clock and each memory wrapper's request and read data registers stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. Sign-off measured 43.91 mW on the workload at TT, against 72.96 mW for release 1.0 and a goal of 65.7 mW; power by kind and by group is in `runs/power-4.rst` (run r12).
-
-Release 1.1 also mends two faults of the AHB slave and the status register that release 1.0 keeps (commit ff478cb). After a core reset the core serves again only once the slave has seen `core_ready` low, so a write answered with ERROR is no longer carried out after a short core reset, and STATUS.BUSY reads 1 in the update's last slot. The testbench `aec_faults_tb` checks both at `LANES` 2 and 1 (`make faults`) and fails on the RTL before each mend (`make faults-bad`, `runs/checks.rst`). The interface states how soon a second core reset may follow the first: once a core domain reset is released, `core_rst_n` must stay high for ten `fab_clk` and three `core_clk` cycles (27.8 ns at the nominal periods) before it falls again, which is what the handshake needs for the slave to see `core_ready` high and for the core to see that back (Shipki-AEC interface and integration notes, sections Resets). A second reset that comes sooner can still let a write that gets ERROR be carried out; the RTL is not changed for it.
-
-The release database comes from run r11's flow (commit aa4a6f1's flow inputs, whose RTL differs from the release's only in the comment at `core_ready` that commit 626fa68 added; sign-off's equivalence and RTL checks compared the release RTL with the database's netlist) and first ECO round, followed by run r12's five rounds with `flow/eco.tcl` of commits ad09d47 to df8d8d2 (`runs/full-10.rst` names each round's commit). `make signoff` on the release commit runs the same rounds (`ECO_PLAN`) with the release's `flow/eco.tcl`, whose rules on neighbours' clock nets, fenced groups and slew buffers the first rounds did not have, so its database is not expected to be byte for byte the release database; it was not run from an empty build folder this time.
+Release 1.1, commit 8c9742a, is not signed off (`runs/release.rst`). Its SIGNOFF PASS was given on a database that a working build folder built over runs r11 and r12 with earlier versions of `flow/eco.tcl`, which `make signoff` at that commit does not rebuild, and its RTL keeps the handshake fault that commit 4b8bacb mends. Release 1.1 recovers power at the same clock, outline, pins and limits: each SRAM macro's clock and each memory wrapper's request and read data registers stop in the cycles in which they do not act (`doc/clock_gating.rst`), a clock buffer stands beside each macro's clock pin, and the clock tree is built from BUFx8 leaves of up to 30 sinks with no dummy loads. This commit keeps all of that. Both also mend two faults that release 1.0 keeps (commit ff478cb): a write answered with ERROR carried out after a short core reset with exact synchronizers, and STATUS.BUSY reading 0 in the update's last slot.
 
 Power by kind and by group is made by `make power-table` from a sign-off run (`scripts/power_table.py`), the clock gates' share of the workload's cycles by `make clock-activity`, and the clock tree's buffers, leaves and arrivals by `make clock-tree`.
 
 Releases
 --------
 
-| Figure | Release 1.0 (run c3) | Release 1.1 (run r12, sixth ECO round) |
-| --- | --- | --- |
-| Verdict of the release run | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (28 in the `--record` run before it) |
-| Power at TT on the workload | 72.96 mW | 43.91 mW (goal 65.7 mW, met) |
-| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.53, 12.73, 11.67 mW |
-| Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.98 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles |
-| Leakage at TT | 1.31 mW | 1.31 mW |
-| Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.23% (VSS), 1.22% (VDD) |
-| Clock skew (sign-off's figure) | (not recorded) | 127.9 ps |
-| Port skew, function mode at SS (at most 47.15 ps) | 26.9 ps | 41.9 ps |
-| Worst clock slew at TT (at most 60 ps) | 40.6 ps | 59.2 ps |
-| Worst data slew at SS (at most 320 ps) | 272.1 ps | 290.1 ps |
-| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 119,250 |
-| Setup WNS, SS, TT, FF (func); SS (shift) | +13.7, +157.2, +216.8; +654.8 ps | +18.3, +168.1, +230.1; +628.4 ps |
-| Hold WNS, SS, TT, FF (both modes) | +22.1, +14.6, +6.9 ps | +21.7, +15.8, +9.6 ps |
-| Frame, idle latency | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles |
+| Figure | Release 1.0 (run c3) | Release 1.1 (run r12, sixth ECO round) | Commit 729f183 (run r13) |
+| --- | --- | --- | --- |
+| Verdict of the release run | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (28 in the `--record` run before it) | SIGNOFF FAIL, 26 passed; failed: slack (setup -0.15 ps at SS on one endpoint), record |
+| Power at TT on the workload | 72.96 mW | 43.91 mW (goal 65.7 mW, met) | 43.59 mW |
+| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.53, 12.73, 11.67 mW | 5.53, 12.67, 11.41 mW |
+| Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.98 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles | 13.98 mW |
+| Leakage at TT | 1.31 mW | 1.31 mW | 1.31 mW |
+| Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.23% (VSS), 1.22% (VDD) | 1.19% |
+| Clock skew (sign-off's figure) | (not recorded) | 127.9 ps | 100.3 ps |
+| Port skew, function mode at SS (at most 47.15 ps) | 26.9 ps | 41.9 ps | 37.0 ps |
+| Worst clock slew at TT (at most 60 ps) | 40.6 ps | 59.2 ps | 56.5 ps |
+| Worst data slew at SS (at most 320 ps) | 272.1 ps | 290.1 ps | 277.7 ps |
+| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 119,250 | 110,778, 116,812 |
+| Setup WNS, SS, TT, FF (func); SS (shift) | +13.7, +157.2, +216.8; +654.8 ps | +18.3, +168.1, +230.1; +628.4 ps | -0.15, +110.7, +170.6; +614.6 ps |
+| Hold WNS, SS, TT, FF (both modes) | +22.1, +14.6, +6.9 ps | +21.7, +15.8, +9.6 ps | +19.5, +14.7, +4.8 ps |
+| Frame, idle latency | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles |
 
-Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r12's sign-off of its sixth ECO round (`runs/full-10.rst`, `runs/signoff.csv`); the power figures by group are sign-off's of the same run, and the macro clocks' share of cycles is `make clock-activity`'s (`runs/power-4.rst`). Port skew is the clocks item's figure in function mode, where it holds core_clk's 303 port registers to 47.15 ps (5% of the period) of their mean arrival at every corner; in shift mode it allows 500 ps, and sign-off's summary figure over both modes (71.0 ps on run r12) comes from there. The clock slew of release 1.1 is 0.8 ps under its limit, at `u_stream_out.beat_data[124]`.
+Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r12's sign-off of its sixth ECO round (`runs/full-10.rst`), and its power by group from `runs/power-4.rst`. Run r13's figures come from the sign-off of its last ECO round (`runs/full-11.rst`). Port skew is the clocks item's figure in function mode, where it holds core_clk's 303 port registers to 47.15 ps (5% of the period) of their mean arrival at every corner; in shift mode it allows 500 ps.
 
 Targets of release 1.0
 ----------------------
@@ -76,15 +76,21 @@ The cell count is about twice the estimate at either lane count (`runs/synth-1.r
 Open items
 ----------
 
+This commit (run r13):
+
+- Setup misses by 0.15 ps at SS on `s_axis_tvalid` to `u_stream_in.reference_fill_data[66]`, an input path whose register the clock round moved 56 ps earlier and on which the repair round put a hold buffer. No further repair round was run on it.
+- `runs/signoff.csv` holds release 1.1's figures, so the record check fails until a sign-off of this database runs with `--record`.
+- Hold at FF is +4.8 ps.
+- `make signoff` did not run as one command from end to end (Status above), and `make handoff` and `--release` were not run on this database.
+- A route that stops on DRT-1231 and starts again within the same session has stalled each time (runs r10, r11 and r12). Run r13 met no DRT-1231. The cause inside the router was not found.
+- The clock tree grew deeper with the gated memory clocks: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins in run r8, against 436.7 ps and 84.8 ps (`runs/clock-2.rst`).
+- The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`).
+- The tables of `doc/integration.rst` and `runs/handoff.rst` still hold release 1.0's figures (run r6).
+- A second core reset whose pin falls within eleven `fab_clk` and three `core_clk` cycles of the release of the first is outside the interface's stated use (Status above).
+
 Release 1.1:
 
-- Its clock slew at TT is 59.2 ps against 60 ps, and its hold at FF +9.6 ps, so a further ECO on it has little room.
-- `make signoff` from an empty build folder with the release's scripts was not run, and would not give the release database byte for byte (Status above).
-- The clock tree grew deeper: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins in r8, against 436.7 ps and 84.8 ps, because the builder balances every branch to the latest gated one (`runs/clock-2.rst`).
-- A route that stops on DRT-1231 and starts again within the same session has stalled each time (runs r10, r11 and r12); run r12's sixth round was run again from the start with the pin's net named in `ECO_CLEAR_NETS`. The cause inside the router was not found.
-- The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`).
-- The tables of `doc/integration.rst` and `runs/handoff.rst` still hold release 1.0's figures (run r6); release 1.1's views were built and checked (`runs/release.rst`) but those tables were not read again from them.
-- A second core reset whose pin falls within ten `fab_clk` and three `core_clk` cycles of the release of the first is outside the interface's stated use (Status above).
+- It is not signed off (Status above), and it keeps the handshake fault that commit 4b8bacb mends.
 
 Release 1.0, unchanged:
 
@@ -92,7 +98,7 @@ Release 1.0, unchanged:
 - One mutant survives the design's own bench (17 of the current draw, 16 of release 1.0's), argued to change no output in `runs/mutants.rst`.
 - DRC ran on the windows that sign-off draws, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
 - Reproducibility was checked at 12 threads only.
-- A write answered with ERROR can be carried out after a short core reset, and STATUS.BUSY reads 0 in the last update slot of each frame. Both are mended in release 1.1 only.
+- A write answered with ERROR can be carried out after a short core reset, and STATUS.BUSY reads 0 in the last update slot of each frame. Both are mended from commit ff478cb on, and the fault of the handshake with late synchronizers from commit 4b8bacb on.
 
 RTL and outline
 ---------------
@@ -144,14 +150,14 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit 8c9742a with an empty HOME in 17.7 minutes; the commits after it change only the README, the run records and a note in `doc/integration.rst`.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit 91f9e68 with an empty HOME in 21.3 minutes, beside the layout run; the commits after it change the ECO plan and round inputs in the top Makefile (which CI does not run), the run records and the documents.
 
 Sign-off and the project's own checks
 -------------------------------------
 
     make signoff
 
-rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in the rounds that `ECO_PLAN` lists (`flow/eco.tcl`), each on the result of the one before. Each round extracts its input with `signoff run --only parasitics`, works with those parasitics and reroutes only the nets that it touched. By default these are run r12's six rounds (`doc/floorplan.rst`, ECO): clock edits (variant `eco1`), repair (`eco`), clock edits (`eco2`), clock edits limited to one leaf (`eco3`) and two repair rounds (`eco4`, `eco5`). `ECO_CLOCK_NETS` limits a clock round to named nets and `ECO_CLEAR_NETS` routes named nets again. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco5`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `make layout` builds the database alone and `make signoff-run` signs off a database already built. `SIGNOFF_VARIANT` names an earlier round to sign off, `SIGNOFF_VARIANT=base` the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
+rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in the rounds that `ECO_PLAN` lists (`flow/eco.tcl`), each on the result of the one before. Each round extracts its input with `signoff run --only parasitics`, works with those parasitics and reroutes only the nets that it touched. By default there are two rounds (`doc/floorplan.rst`, ECO): clock edits (variant `eco1`), then repair with the clock edits limited to one leaf (`eco`). `ECO_CLOCK_NETS` limits a round's clock edits to named nets and `ECO_CLEAR_NETS` routes named nets again. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `make layout` builds the database alone and `make signoff-run` signs off a database already built. `SIGNOFF_VARIANT` names an earlier round to sign off, `SIGNOFF_VARIANT=base` the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
 
 The project's own checks run after the sign-off whatever its verdict, for what the command does not measure:
 
@@ -169,6 +175,6 @@ Hand-off
 
     make handoff VIEWS_RUN_NAME=NAME
 
-runs after `make signoff` and builds the views of its database (variant `eco5`, or `SIGNOFF_VARIANT`'s) for chip integration into `build/handoff`: the GDS, the abstract LEF, the scan-inserted netlist with its chain order, sign-off's SPEF at SS and FF, a stand-alone SDC for each mode, Liberty at SS and FF with its own check against the routed block and the port budgets, and a manifest naming the commit, the run and the database of each view. It needs `$FLOW_HOME` from the environment and fails if the database is not the one that sign-off judged. `doc/integration.rst` describes the views and what the top must supply.
+runs after `make signoff` and builds the views of its database (variant `eco`, or `SIGNOFF_VARIANT`'s) for chip integration into `build/handoff`: the GDS, the abstract LEF, the scan-inserted netlist with its chain order, sign-off's SPEF at SS and FF, a stand-alone SDC for each mode, Liberty at SS and FF with its own check against the routed block and the port budgets, and a manifest naming the commit, the run and the database of each view. It needs `$FLOW_HOME` from the environment and fails if the database is not the one that sign-off judged. `doc/integration.rst` describes the views and what the top must supply.
 
 The block is flat, with no partitions, so flat timing across a hierarchy has nothing to join, and no partition views are written.
