@@ -37,7 +37,7 @@ early: flow-ci
 # all. A round that repaired with clock nets it had just edited would read their old parasitics, so
 # a clock round comes before the repair round that follows it. SIGNOFF_VARIANT, by default the last
 # round, names the database to sign off, and base the flow's routed block alone.
-ECO_PLAN ?= eco1:clock eco:all:clknet_leaf_23_feature_clk
+ECO_PLAN ?= eco1:clock eco:all:clknet_leaf_23_feature_clk eco2:repair
 SIGNOFF_VARIANT ?= $(firstword $(subst :, ,$(lastword $(ECO_PLAN))) base)
 # ECO_WIRES=touched removes only the wires of the nets that the ECO touched (flow/eco.tcl); all
 # removes every wire and routes the block again from its guides
