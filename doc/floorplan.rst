@@ -162,10 +162,11 @@ After the edits and the repair:
 - The round writes ``6_1_fill.odb`` and marks a good write with ``6_1_fill.odb.done``, which ``flow-eco`` requires before the final report and the GDS.
 - ``flow-eco`` runs a copy of the script, because OpenROAD reads a script while it runs it. Run r10's third round was edited while it routed, read part of a comment as a command at its last lines, and left no database.
 
-``make signoff`` runs the flow to GDS and then the rounds of the ECO stage that ``ECO_PLAN`` lists, each on the result of the one before, with the parasitics that sign-off extracted from its input. By default there are two rounds:
+``make signoff`` runs the flow to GDS and then the rounds of the ECO stage that ``ECO_PLAN`` lists, each on the result of the one before, with the parasitics that sign-off extracted from its input. By default there are three rounds:
 
 - ``eco1`` on the flow's routed block, clock edits alone;
 - ``eco`` on ``eco1``, repair, with the clock edits limited to ``clknet_leaf_23_feature_clk``. The leaf lies under the branch that ``eco1`` moved, so ``eco1`` left it, and sign-off read 70.8 ps of clock slew at TT on its far flops after that round. Its buffer is the round's only clock edit, so the repair's reading of the old parasitics of that one net costs little.
+- ``eco2`` on ``eco``, repair alone. Sign-off of ``eco`` read setup -0.15 ps at SS on one input path (``s_axis_tvalid`` to ``u_stream_in.reference_fill_data[66]``), while the ECO's own timing of that database read a worst setup slack of +5.65 ps. The round resized 16 cells and added 53 hold and 3 slew buffers; it did not change that path, and sign-off read it at +1.4 ps, with its capture clock 1.5 ps later.
 
 Each round starts from a fresh copy of the filled database of the round before (``5_2_route.odb``), and ``base`` from the flow's own routed database.
 
