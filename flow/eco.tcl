@@ -10,13 +10,19 @@ set block [ord::get_db_block]
 # run r8's ECO repaired a long net with an HB1xp67 (wire16064, 422 ps of slew at SS).
 set_dont_use $::env(DONT_USE_CELLS)
 
-# constraints as sign-off reads them, and its parasitics at each corner
+# sign-off's parasitics at each corner, then the constraints as sign-off reads them. The parasitics
+# come first, as in sign-off, because the port budgets count from the register nearest the mean
+# clock arrival, which the SDC picks as it is read: read before them, on unextracted arrivals, it
+# picked a core_clk register 33 ps earlier than sign-off's on run r13's round eco, so the ECO read
+# the stream input paths 33 ps better for setup and 33 ps worse for hold than sign-off. That round
+# put a hold buffer on s_axis_tvalid to u_stream_in.reference_fill_data[66], which sign-off then
+# read at -0.15 ps of setup.
+read_spef -corner slow $::env(AEC_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(AEC_ECO_SPEF_FAST)
 set ::clock_tree_built 1
 source $::env(AEC_SDC)
 source $::env(AEC_GROUPS)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(AEC_ECO_SPEF_SLOW)
-read_spef -corner fast $::env(AEC_ECO_SPEF_FAST)
 
 puts "before the ECO"
 report_worst_slack -max
