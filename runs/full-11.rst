@@ -92,10 +92,72 @@ The own checks (``make -k own-checks``, after the sign-off): ``reset-x`` passed 
 
 .. image:: route-r13.png
 
-The routed block of round ``eco``, drawn by ``scripts/write_def.tcl`` and ``scripts/layout_picture.py`` from ``build/flow/results/asap7/aec/eco/6_final.odb``.
+The routed block of round ``eco2``, drawn by ``scripts/write_def.tcl`` and ``scripts/layout_picture.py`` from ``build/flow/results/asap7/aec/eco2/6_final.odb``.
+
+Round eco2 and the sign-off of its database
+-------------------------------------------
+
+A fourth round, ``eco2`` (repair alone), ran on ``eco`` with ``make eco-round ECO_IN=eco ECO_OUT=eco2 ECO_STEPS=repair`` at commit bd8dfda (``flow/eco.tcl`` of commit 189f738). Before the repair it read a worst setup slack of +5.65 ps and hold +4.82 ps. It put 3 slew buffers on 3 nets, resized 16 cells for 6 setup endpoints under its 25 ps margin (to +27.1 ps on its own reading) and put 53 hold buffers on the block, then routed 1,132 nets again, clean (21.4 minutes of detailed route, 40.9 GB at its peak).
+
+``make signoff-run SIGNOFF_VARIANT=eco2 SIGNOFF_RECORD=--record`` with ``tb/pending`` empty (``signoff run signoff/aec.toml -D variant=eco2 -j 8 --record``, 20.5 minutes)::
+
+    SIGNOFF PASS aec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv``. ``signoff run signoff/aec.toml --release -D variant=eco2 -j 8`` then ran in the same clone at commit b38dc03, which holds that file and the empty ``tb/pending``::
+
+    SIGNOFF PASS aec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in that clone, which stands outside the project's working folders; ``signoff lock`` in the working checkout gave LOCK PASS (40 files, 0 pending rows). The own checks ran after the ``--record`` run and passed: ``reset-x`` (three reset orders, 1,232 ``core_clk`` and 468 ``fab_clk`` cycles), ``scan-shift`` (16 chains, 14,142 flops, 128 bits through each), ``scan-hold`` (14,142 flops alike after 16 capture cycles with ``scan_in`` quiet and toggling, 14,169 SE pins at 0) and ``check-layout`` (7 items; SLVT 20.2%, utilization at synthesis 52.1%, register-file group +49.7 ps, 5,305 cells of the region inside it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r13 (``eco``)
+     - Run r13 (``eco2``)
+   * - setup WNS at SS, TT, FF (func); at SS (shift)
+     - -0.15, +110.7, +170.6; +614.6 ps
+     - +1.4, +109.6, +171.2; +614.6 ps
+   * - hold WNS at SS, TT, FF (both modes)
+     - +19.5, +14.7, +4.8 ps
+     - +19.7, +14.9, +7.7 ps
+   * - clock skew; port skew in function mode at SS; worst clock slew at TT
+     - 100.3 ps; 37.0 ps; 56.5 ps
+     - 100.2 ps; 37.6 ps; 56.5 ps
+   * - power at TT on the workload; static IR drop
+     - 43.59 mW; 1.19%
+     - 43.60 mW; 1.19%
+   * - cells placed; cell area; wire length
+     - 116,812; 15,428 um2; 740,781 um
+     - 116,868; 15,432 um2; 740,901 um
+
+The worst setup path at SS is still ``s_axis_tvalid`` to ``u_stream_in.reference_fill_data[66]``. Round ``eco2`` did not change it (data arrival 1,305.6 ps, with the hold buffer ``hold11167``); it passes by +1.4 ps because its capture clock arrives 1.5 ps later after the round's changes nearby.
+
+The ECO's port budgets
+----------------------
+
+Sign-off read that path at -0.15 ps on ``eco`` while the ECO's own timing read a worst setup slack of +5.65 ps. The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read (``at_mean_arrival``). ``flow/eco.tcl`` read the SDC before the parasitics, as two OpenROAD sessions on round ``eco2``'s input database with round ``eco``'s extraction showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - core_clk reference register, arrival at SS
+     - ``s_axis_tvalid`` to ``reference_fill_data[66]``
+     - worst setup slack
+   * - constraints, then parasitics (the ECO until commit ff0a27b)
+     - ``u_stream_in.reference_fill_data[105]``, 472.1 ps
+     - +34.1 ps
+     - +5.65 ps
+   * - parasitics, then constraints (as sign-off)
+     - ``u_wbuf0.wdata_pin[32]``, 505.0 ps
+     - +1.2 ps
+     - +1.2 ps
+
+Sign-off's reference for the same path is ``lanes[1].u_lane.pp_weight[22]`` at 506.2 ps. The ECO thus read the stream input paths 33 ps better for setup and 33 ps worse for hold than sign-off, which is why round ``eco`` put a hold buffer on the path and no repair took it. Commit ff0a27b reads the parasitics first. Run r13's rounds ran before it.
 
 Not run
 -------
 
-- ``make signoff`` as one command from end to end: the flow and ``eco1`` ran under it, and after the third attempt's commit the last round and the sign-off ran as ``make eco-round`` and ``make signoff-run``, the targets that it calls, with the same arguments.
-- ``make handoff`` and ``--release`` on this database.
+- ``make signoff`` as one command from end to end: the flow and ``eco1`` ran under it; the rounds ``eco`` and ``eco2`` and the sign-off ran as ``make eco-round`` and ``make signoff-run``, the targets that it calls, with the same arguments.
+- ``make handoff`` on this database.
