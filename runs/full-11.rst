@@ -123,7 +123,7 @@ It wrote ``runs/signoff.csv``. ``signoff run signoff/aec.toml --release -D varia
      - +19.7, +14.9, +7.7 ps
    * - clock skew; port skew in function mode at SS; worst clock slew at TT
      - 100.3 ps; 37.0 ps; 56.5 ps
-     - 100.2 ps; 37.6 ps; 56.5 ps
+     - 100.2 ps; 36.4 ps; 56.5 ps
    * - power at TT on the workload; static IR drop
      - 43.59 mW; 1.19%
      - 43.60 mW; 1.19%

@@ -5,14 +5,14 @@ Shipki-AEC is the acoustic echo canceller of a conferencing media processor: a f
 
 ![routed layout](runs/route-r13.png)
 
-The routed block of run r13 (its last ECO round, variant `eco`): the macro row along the south edge, the register-file region (black flops) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey. Release 1.1's block (run r12) is drawn in `runs/route-r12.png` and release 1.0's (run r6) in `runs/route.png`.
+The routed block of run r13 (its last ECO round, variant `eco2`): the macro row along the south edge, the register-file region (black flops) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey. Release 1.1's block (run r12) is drawn in `runs/route-r12.png` and release 1.0's (run r6) in `runs/route.png`.
 
 Status
 ------
 
 The RTL at this commit mends the core reset handshake of the AHB slave (commit 4b8bacb). The slave registers one level from its copy of `core_ready` and its request and returns it to `core_clk` through one synchronizer, and the core raises `core_ready` again only when that level is low. A request that the slave raised before it saw a core reset is therefore never served, whether each synchronizer takes two or three edges. `make faults` runs the short core reset sweep with synchronizers whose first stage takes a change one edge late at random, and the same runs fail on the RTL before the mend (`runs/checks.rst`). A core reset pin must now stay high for eleven `fab_clk` and three `core_clk` cycles after the release of the core reset before it (30.3 ns at the nominal periods), one `fab_clk` cycle more than before (Shipki-AEC interface and integration notes, sections Resets).
 
-This commit is not signed off. Run r13 laid out its RTL with `make signoff` in a clean clone with an empty build folder (`runs/full-11.rst`), and sign-off of its last ECO round (variant `eco`) gave `SIGNOFF FAIL aec (not signed off): 26 passed; failed: slack, record`. Setup misses by 0.15 ps at SS on one input path (`s_axis_tvalid` to `u_stream_in.reference_fill_data[66]`), and the record check compares with `runs/signoff.csv`, which still holds release 1.1's figures. Every other check passed, among them clocks, hold at every corner (+4.8 ps at FF), electrical, DRC, LVS, IR drop, gate-level simulation, equivalence and the mutants. Of the own checks, `reset-x` and `scan-shift` passed; `scan-hold` and `check-layout` ran after this text was written (`runs/full-11.rst`). `tb/pending` lists both misses with their figures. The flow ran once, at commit 4b8bacb; the ECO stage ran three times, because each of the first two attempts showed a fault of the ECO scripts that commits 189f738 and 729f183 mend, and its last round and the sign-off ran as `make eco-round` and `make signoff-run`, the targets that `make signoff` calls.
+This commit is not signed off. Run r13 laid out its RTL from an empty build folder in a clean clone (`runs/full-11.rst`): the flow to GDS and the first ECO round under `make signoff`, then rounds `eco` and `eco2` with `make eco-round` and the sign-off with `make signoff-run`, the targets that `make signoff` calls. Sign-off of round `eco2` with `--record` gave `SIGNOFF PASS aec: 27 passed`, and `--release` on its database at commit b38dc03 gave `SIGNOFF PASS aec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (`lock` does not apply in a clone outside the project's folders; `signoff lock` in the working checkout passes). The own checks passed on it. That database was not built by one `make signoff`, and commit ff0a27b then changed the ECO to read sign-off's parasitics before the constraints, so that its port budgets count from sign-off's reference register (it had read the stream input paths 33 ps better for setup and 33 ps worse for hold than sign-off). `make signoff` at this commit does not rebuild run r13's database. Run r14, `make signoff` from an empty build folder in a clean clone with the ECO of commit ff0a27b, had not ended when this text was written. `tb/pending` is empty.
 
 Release 1.0, commit 8916e10, is signed off (`runs/release.rst`). Run c3 rebuilt it on this machine from a clean checkout of commit 3c310fb with an empty build folder: its routed database is byte for byte the release database, and its sign-off gave SIGNOFF PASS with 29 checks passed (`runs/power-1.rst`). The targets table below holds for it.
 
@@ -23,24 +23,24 @@ Power by kind and by group is made by `make power-table` from a sign-off run (`s
 Releases
 --------
 
-| Figure | Release 1.0 (run c3) | Release 1.1 (run r12, sixth ECO round) | Commit 729f183 (run r13) |
+| Figure | Release 1.0 (run c3) | Release 1.1 (run r12, sixth ECO round) | Run r13, round eco2 (commit b38dc03) |
 | --- | --- | --- | --- |
-| Verdict of the release run | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (28 in the `--record` run before it) | SIGNOFF FAIL, 26 passed; failed: slack (setup -0.15 ps at SS on one endpoint), record |
-| Power at TT on the workload | 72.96 mW | 43.91 mW (goal 65.7 mW, met) | 43.59 mW |
+| Verdict of the release run | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (28 in the `--record` run before it) | SIGNOFF PASS, 28 checks (27 in the `--record` run before it); not built by one `make signoff` |
+| Power at TT on the workload | 72.96 mW | 43.91 mW (goal 65.7 mW, met) | 43.60 mW |
 | Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.53, 12.73, 11.67 mW | 5.53, 12.67, 11.41 mW |
 | Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.98 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles | 13.98 mW |
 | Leakage at TT | 1.31 mW | 1.31 mW | 1.31 mW |
-| Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.23% (VSS), 1.22% (VDD) | 1.19% |
-| Clock skew (sign-off's figure) | (not recorded) | 127.9 ps | 100.3 ps |
-| Port skew, function mode at SS (at most 47.15 ps) | 26.9 ps | 41.9 ps | 37.0 ps |
+| Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.23% (VSS), 1.22% (VDD) | 1.19% (VSS), 1.14% (VDD) |
+| Clock skew (sign-off's figure) | (not recorded) | 127.9 ps | 100.2 ps |
+| Port skew, function mode at SS (at most 47.15 ps) | 26.9 ps | 41.9 ps | 36.4 ps |
 | Worst clock slew at TT (at most 60 ps) | 40.6 ps | 59.2 ps | 56.5 ps |
-| Worst data slew at SS (at most 320 ps) | 272.1 ps | 290.1 ps | 277.7 ps |
-| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 119,250 | 110,778, 116,812 |
-| Setup WNS, SS, TT, FF (func); SS (shift) | +13.7, +157.2, +216.8; +654.8 ps | +18.3, +168.1, +230.1; +628.4 ps | -0.15, +110.7, +170.6; +614.6 ps |
-| Hold WNS, SS, TT, FF (both modes) | +22.1, +14.6, +6.9 ps | +21.7, +15.8, +9.6 ps | +19.5, +14.7, +4.8 ps |
+| Worst data slew at SS (at most 320 ps) | 272.1 ps | 290.1 ps | 270.9 ps |
+| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 119,250 | 110,778, 116,868 |
+| Setup WNS, SS, TT, FF (func); SS (shift) | +13.7, +157.2, +216.8; +654.8 ps | +18.3, +168.1, +230.1; +628.4 ps | +1.4, +109.6, +171.2; +614.6 ps |
+| Hold WNS, SS, TT, FF (both modes) | +22.1, +14.6, +6.9 ps | +21.7, +15.8, +9.6 ps | +19.7, +14.9, +7.7 ps |
 | Frame, idle latency | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles |
 
-Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r12's sign-off of its sixth ECO round (`runs/full-10.rst`), and its power by group from `runs/power-4.rst`. Run r13's figures come from the sign-off of its last ECO round (`runs/full-11.rst`). Port skew is the clocks item's figure in function mode, where it holds core_clk's 303 port registers to 47.15 ps (5% of the period) of their mean arrival at every corner; in shift mode it allows 500 ps.
+Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r12's sign-off of its sixth ECO round (`runs/full-10.rst`), and its power by group from `runs/power-4.rst`. Run r13's figures come from the `--record` sign-off of its round `eco2` (`runs/full-11.rst`). Port skew is the clocks item's figure in function mode, where it holds core_clk's 303 port registers to 47.15 ps (5% of the period) of their mean arrival at every corner; in shift mode it allows 500 ps.
 
 Targets of release 1.0
 ----------------------
@@ -76,12 +76,11 @@ The cell count is about twice the estimate at either lane count (`runs/synth-1.r
 Open items
 ----------
 
-This commit (run r13):
+This commit:
 
-- Setup misses by 0.15 ps at SS on `s_axis_tvalid` to `u_stream_in.reference_fill_data[66]`, an input path whose register the clock round moved 56 ps earlier and on which the repair round put a hold buffer. No further repair round was run on it.
-- `runs/signoff.csv` holds release 1.1's figures, so the record check fails until a sign-off of this database runs with `--record`.
-- Hold at FF is +4.8 ps.
-- `make signoff` did not run as one command from end to end (Status above), and `make handoff` and `--release` were not run on this database.
+- `make signoff` has not yet given this commit's database: run r14 had not ended when this text was written (Status above). Run r13's database, signed off at commit b38dc03, was built by the targets that `make signoff` calls, not by one run of it, and with the ECO before commit ff0a27b.
+- Setup at SS on run r13's round `eco2` is +1.4 ps, on `s_axis_tvalid` to `u_stream_in.reference_fill_data[66]`, a path that no repair round took because the ECO read it 33 ps better than sign-off before commit ff0a27b.
+- `make handoff` was not run on run r13's database.
 - A route that stops on DRT-1231 and starts again within the same session has stalled each time (runs r10, r11 and r12). Run r13 met no DRT-1231. The cause inside the router was not found.
 - The clock tree grew deeper with the gated memory clocks: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins in run r8, against 436.7 ps and 84.8 ps (`runs/clock-2.rst`).
 - The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`).
@@ -95,7 +94,7 @@ Release 1.1:
 Release 1.0, unchanged:
 
 - The ECO's first round sizes new repeaters without parasitics (`EST-0027`), so a second round is needed.
-- One mutant survives the design's own bench (17 of the current draw, 16 of release 1.0's), argued to change no output in `runs/mutants.rst`.
+- One mutant survives the design's own bench (survivor 16, in the draw of run r13's sign-off and of release 1.0's), argued to change no output in `runs/mutants.rst`.
 - DRC ran on the windows that sign-off draws, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
 - Reproducibility was checked at 12 threads only.
 - A write answered with ERROR can be carried out after a short core reset, and STATUS.BUSY reads 0 in the last update slot of each frame. Both are mended from commit ff478cb on, and the fault of the handshake with late synchronizers from commit 4b8bacb on.
@@ -150,14 +149,14 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit 91f9e68 with an empty HOME in 21.3 minutes, beside the layout run; the commits after it change the ECO plan and round inputs in the top Makefile (which CI does not run), the run records and the documents.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit 91f9e68 with an empty HOME in 21.3 minutes, beside the layout run; the commits after it change the ECO plan and round inputs in the top Makefile and the ECO script `flow/eco.tcl` (which CI does not run), `tb/pending`, `runs/signoff.csv`, the run records and the documents.
 
 Sign-off and the project's own checks
 -------------------------------------
 
     make signoff
 
-rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in the rounds that `ECO_PLAN` lists (`flow/eco.tcl`), each on the result of the one before. Each round extracts its input with `signoff run --only parasitics`, works with those parasitics and reroutes only the nets that it touched. By default there are two rounds (`doc/floorplan.rst`, ECO): clock edits (variant `eco1`), then repair with the clock edits limited to one leaf (`eco`). `ECO_CLOCK_NETS` limits a round's clock edits to named nets and `ECO_CLEAR_NETS` routes named nets again. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `make layout` builds the database alone and `make signoff-run` signs off a database already built. `SIGNOFF_VARIANT` names an earlier round to sign off, `SIGNOFF_VARIANT=base` the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
+rebuilds every stage from committed files: synthesis, floorplan, placement with scan stitching, clock tree, global and detailed routing on M2 to M7, fill, the final report and the GDS (variant `base`). It then runs the ECO stage on the routed block in the rounds that `ECO_PLAN` lists (`flow/eco.tcl`), each on the result of the one before. Each round extracts its input with `signoff run --only parasitics`, works with those parasitics and reroutes only the nets that it touched. By default there are three rounds (`doc/floorplan.rst`, ECO): clock edits (variant `eco1`), repair with the clock edits limited to one leaf (`eco`), then repair alone (`eco2`). `ECO_CLOCK_NETS` limits a round's clock edits to named nets and `ECO_CLEAR_NETS` routes named nets again. The whole sign-off, `signoff run signoff/aec.toml -D variant=eco2`, then runs in both modes and at every corner, followed by the project's own checks. The flow's stages are keyed on the content of their inputs, so an unchanged stage is kept. `make layout` builds the database alone and `make signoff-run` signs off a database already built. `SIGNOFF_VARIANT` names an earlier round to sign off, `SIGNOFF_VARIANT=base` the flow's routed block without the ECO stage, and `SIGNOFF_RECORD=--record` writes the run's figures to `runs/signoff.csv`. Items that are known to miss stand in `tb/pending` with their figures, the one list of open items, which the locked testbench holds.
 
 The project's own checks run after the sign-off whatever its verdict, for what the command does not measure:
 
@@ -175,6 +174,6 @@ Hand-off
 
     make handoff VIEWS_RUN_NAME=NAME
 
-runs after `make signoff` and builds the views of its database (variant `eco`, or `SIGNOFF_VARIANT`'s) for chip integration into `build/handoff`: the GDS, the abstract LEF, the scan-inserted netlist with its chain order, sign-off's SPEF at SS and FF, a stand-alone SDC for each mode, Liberty at SS and FF with its own check against the routed block and the port budgets, and a manifest naming the commit, the run and the database of each view. It needs `$FLOW_HOME` from the environment and fails if the database is not the one that sign-off judged. `doc/integration.rst` describes the views and what the top must supply.
+runs after `make signoff` and builds the views of its database (variant `eco2`, or `SIGNOFF_VARIANT`'s) for chip integration into `build/handoff`: the GDS, the abstract LEF, the scan-inserted netlist with its chain order, sign-off's SPEF at SS and FF, a stand-alone SDC for each mode, Liberty at SS and FF with its own check against the routed block and the port budgets, and a manifest naming the commit, the run and the database of each view. It needs `$FLOW_HOME` from the environment and fails if the database is not the one that sign-off judged. `doc/integration.rst` describes the views and what the top must supply.
 
 The block is flat, with no partitions, so flat timing across a hierarchy has nothing to join, and no partition views are written.
