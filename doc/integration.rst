@@ -3,7 +3,7 @@ Shipki-AEC integration notes
 
 The ``aec`` macro is the echo canceller of the media processor, and the chip places two instances of it. Each is a flat ASAP7 block with its own clock trees, power grid and scan chains. Records enter on a 128-bit AXI4-Stream port at the west edge and leave on one at the east edge, and configuration arrives over an AHB-Lite port at the north edge. ``make handoff`` builds the views below from the routed database and from the sign-off results on that database, and none of them is committed.
 
-Release 1.1 is signed off on run r12's sixth ECO round (variant ``eco5``), and its views are built by ``make handoff`` from that database; its power (43.91 mW on the workload at TT), timing and clock figures are given in the README and in the run record of run r12, and the tables of this document have not yet been read again from its views. The figures in this document come from release 1.0's release run, which is run r6 after the two rounds of the ECO stage (variant ``eco``, 341 cells added). Its sign-off gave SIGNOFF PASS, and the figures are read from its hand-off views and sign-off reports. ``make signoff`` on a clean checkout (run c2) gave the same database byte for byte, and ``make handoff`` the same views. Each table of figures is named after the run.
+The README says which database is signed off and gives its power, timing and clock figures; the tables of this document have not been read again from the views of any database after release 1.0's. The figures in this document come from release 1.0's release run, which is run r6 after the two rounds of the ECO stage (variant ``eco``, 341 cells added). Its sign-off gave SIGNOFF PASS, and the figures are read from its hand-off views and sign-off reports. ``make signoff`` on a clean checkout (run c2) gave the same database byte for byte, and ``make handoff`` the same views. Each table of figures is named after the run.
 
 Views
 -----
