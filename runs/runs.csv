@@ -47,3 +47,4 @@ r13-eco1,189f738,ECO round 1 (clock edits) on run r13's routed block,,,,0,0,,,,,
 r13-eco2,91f9e68,rounds eco (repair) and eco2 (leaf_23 and repair) on the first attempt's eco1,-0.9,,,0,0,,,,,"both rounds started from the stale 5_2_route.odb of the first attempt's eco1; whole sign-off stopped after slack and clocks: setup -0.9 ps at SS (s_axis_tvalid), clock slew 93.3 ps at TT on reference_fill_data[17]; set aside; runs/full-11.rst"
 r13-eco,729f183,ECO round eco (leaf_23 and repair) on the second attempt's eco1,-0.15,-0.15,4.8,0,0,116812,15427.7,56.3,,"make eco-round ECO_IN=eco1 ECO_OUT=eco ECO_STEPS=all ECO_CLOCK_NETS=clknet_leaf_23_feature_clk, then make signoff-run: SIGNOFF FAIL, 26 passed; failed: slack (setup -0.15 ps at SS, 1 endpoint), record (runs/signoff.csv holds run r12's figures); power 43.59 mW; runs/full-11.rst"
 r13-a3-eco2,bd8dfda,ECO round eco2 (repair) on the third attempt's eco,1.4,0,7.7,0,0,116868,15431.8,56.3,20.2,"make eco-round ECO_IN=eco ECO_OUT=eco2 ECO_STEPS=repair: 3 slew buffers, 16 cells resized, 53 hold buffers, 1,132 nets routed again, clean (21 min); make signoff-run SIGNOFF_RECORD=--record: SIGNOFF PASS, 27 passed; --release at b38dc03 in the same clone: SIGNOFF PASS, 28 passed (lock not applicable there); own checks passed; power 43.60 mW; runs/full-11.rst"
+r14,938bff8 and ff0a27b,make signoff from an empty build folder (flow and ECO rounds eco1 eco eco2),9.6,0,7.6,0,0,116694,15419.2,56.3,,"clean clone, 12 flow threads; flow inputs of 938bff8 (synthesis to the tree byte for byte run r13's), ECO of ff0a27b in every round (parasitics read before the constraints); eco: 557 hold buffers, eco2: 48; every detailed route clean; sign-off SIGNOFF PASS, 28 passed (record against run r13's eco2); power 43.58 mW; runs/full-12.rst"
