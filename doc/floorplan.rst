@@ -131,7 +131,7 @@ Closure on the routed block
 
 The flow's final extraction is sign-off's: both use OpenRCX with the platform's rules and cut resistances, and the SPEF files of run r3 differed only in their date line. The estimates before detailed routing are another matter. Against the extraction of r3, the global-route estimate read the register-file reads into the GRU lanes 64 to 95 ps optimistic at SS and the register-file scan paths 6 to 15 ps optimistic in hold at FF, while the layer values themselves agree within a few percent (``runs/rc-1.rst``). The error is local to the register-file region's west edge, so the flow repairs with margins (slew to 75% of the limit, setup with 10 ps in hand) rather than with changed layer values, and leaves the rest to an ECO stage on the routed database.
 
-Each round of the ECO stage (``flow/eco.tcl``) extracts its input with the sign-off command, reads those parasitics at the slow and fast corners and works on the detail-routed database before fill. ``ECO_STEPS`` chooses what a round does: ``clock`` edits the clock tree alone, ``repair`` repairs alone, and ``all`` does both. Repair reads arrivals from the input's parasitics, and a clock net that the same round edits keeps its old parasitics until it is routed and extracted again. Run r10's second round did both: it moved three register-file leaf buffers further east and then repaired hold on the old arrivals, and sign-off read -44.7 ps at FF on 156 register-file endpoints whose clocks arrived 35 to 54 ps later than the repair had seen (``runs/full-8.rst``).
+Each round of the ECO stage (``flow/eco.tcl``) extracts its input with the sign-off command, reads those parasitics at the slow and fast corners and works on the detail-routed database before fill. It reads the parasitics before the constraints, as sign-off does, because the SDC picks the reference register of the port budgets, the one nearest the mean clock arrival, as it is read: read first, on unextracted arrivals, it picked a register 33 ps earlier than sign-off's in run r13, and the ECO read the stream input paths 33 ps better for setup and 33 ps worse for hold (``runs/full-11.rst``). ``ECO_STEPS`` chooses what a round does: ``clock`` edits the clock tree alone, ``repair`` repairs alone, and ``all`` does both. Repair reads arrivals from the input's parasitics, and a clock net that the same round edits keeps its old parasitics until it is routed and extracted again. Run r10's second round did both: it moved three register-file leaf buffers further east and then repaired hold on the old arrivals, and sign-off read -44.7 ps at FF on 156 register-file endpoints whose clocks arrived 35 to 54 ps later than the repair had seen (``runs/full-8.rst``).
 
 The clock edits:
 
@@ -166,7 +166,7 @@ After the edits and the repair:
 
 - ``eco1`` on the flow's routed block, clock edits alone;
 - ``eco`` on ``eco1``, repair, with the clock edits limited to ``clknet_leaf_23_feature_clk``. The leaf lies under the branch that ``eco1`` moved, so ``eco1`` left it, and sign-off read 70.8 ps of clock slew at TT on its far flops after that round. Its buffer is the round's only clock edit, so the repair's reading of the old parasitics of that one net costs little.
-- ``eco2`` on ``eco``, repair alone. Sign-off of ``eco`` read setup -0.15 ps at SS on one input path (``s_axis_tvalid`` to ``u_stream_in.reference_fill_data[66]``), while the ECO's own timing of that database read a worst setup slack of +5.65 ps. The round resized 16 cells and added 53 hold and 3 slew buffers; it did not change that path, and sign-off read it at +1.4 ps, with its capture clock 1.5 ps later.
+- ``eco2`` on ``eco``, repair alone. Round ``eco``'s repair is read again with the parasitics of its routed result: in run r14 the ECO read +9.48 ps of setup and +4.64 ps of hold there, under its margins, and round ``eco2`` resized 14 cells and put 48 hold buffers on the block (``runs/full-12.rst``).
 
 Each round starts from a fresh copy of the filled database of the round before (``5_2_route.odb``), and ``base`` from the flow's own routed database.
 

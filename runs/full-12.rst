@@ -1,7 +1,7 @@
 Run r14: make signoff from an empty build folder, with the ECO reading sign-off's port budgets
 =============================================================================================
 
-Run r14 ran ``make signoff`` once, in a clean clone with an empty build folder, on 12 flow threads and 8 sign-off jobs, from 05:02 to 08:43 for the verdict. The clone was made at commit 938bff8. During the flow's detailed route, before the first ECO round had started, commit ff0a27b was pulled into it: that commit changes only ``flow/eco.tcl`` (the parasitics are read before the constraints, ``runs/full-11.rst``, The ECO's port budgets), and ``make flow-eco`` copies the script at the start of each round, so every round ran the ECO of commit ff0a27b. The flow's inputs are the same at both commits. The commits after ff0a27b change only documents, run records, ``tb/pending`` and ``runs/signoff.csv``.
+Run r14 ran ``make signoff`` once, in a clean clone with an empty build folder, on 12 flow threads and 8 sign-off jobs, from 05:02 to 08:43 for the verdict. The clone was made at commit 938bff8. During the flow's detailed route, before the first ECO round had started, it was brought to commit ff0a27b. Between the two, four files differ, and none of them is read by the flow: ``flow/eco.tcl`` (the parasitics are read before the constraints, ``runs/full-11.rst``, The ECO's port budgets), which ``make flow-eco`` copies at the start of each round, ``tb/pending`` (emptied) and ``runs/signoff.csv``, which the sign-off reads, and the floorplan notes. Every round thus ran the ECO of commit ff0a27b, and the sign-off read that commit's files. The run is therefore that of commit ff0a27b, but its checkout did not stand at one commit from its start. The commits after ff0a27b change only documents, run records and ``runs/signoff.csv``.
 
 Flow
 ----
@@ -74,6 +74,8 @@ The record check passed against run r13's figures. ``lock`` is not applicable in
      - 110,778, 116,694; 15,419 um2; 740,610 um; 1,141,044
 
 Also passed: bench 15 of 15, coverage (99.8% of lines, 99.4% of branches), mutants (96.7% of all and 100% of control; 90.0% of all by the design's own bench alone, survivor 16 left, ``runs/mutants.rst``), gate-level simulation 22 of 22, equivalence, RTL, crossings 7 of 7, clocks 16 of 16, electrical 13 of 13, LVS, DRC (0 violations), routing (0 violations), IR drop, power and goals.
+
+The own checks ran after the sign-off under ``make signoff`` and passed, so the run ended with exit 0: ``reset-x`` (three reset orders, 1,232 ``core_clk`` and 468 ``fab_clk`` cycles, no unknown control output), ``scan-shift`` (16 chains, 14,142 flops, 128 bits through each), ``scan-hold`` (14,142 flops alike after 16 capture cycles with ``scan_in`` quiet and toggling, 14,169 SE pins at 0) and ``check-layout`` (7 items; SLVT 20.2% of logic cells, utilization at synthesis 52.1%, register-file group +62.5 ps, 5,304 cells of the region inside it).
 
 .. image:: route-r14.png
 

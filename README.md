@@ -3,16 +3,16 @@ Shipki-AEC
 
 Shipki-AEC is the acoustic echo canceller of a conferencing media processor: a flat ASAP7 macro that takes one channel-frame at a time over a 128-bit AXI4-Stream input, filters the microphone bins with the record's eight partitions of weights, runs a GRU postfilter on band features to get band gains and step sizes, updates every weight in place by normalized LMS, and returns the new hidden state, the enhanced bins and the updated weights on a 128-bit AXI4-Stream output. A 32-bit AHB-Lite port on its own clock holds the configuration and the GRU weights. The RTL is SystemVerilog, and the flow is OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout](runs/route-r13.png)
+![routed layout](runs/route-r14.png)
 
-The routed block of run r13 (its last ECO round, variant `eco2`): the macro row along the south edge, the register-file region (black flops) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey. Release 1.1's block (run r12) is drawn in `runs/route-r12.png` and release 1.0's (run r6) in `runs/route.png`.
+The routed block of release 1.2 (run r14, its last ECO round, variant `eco2`): the macro row along the south edge, the register-file region (black flops) between the complex lanes (red) and the GRU lanes (green), with each unit's flops coloured and the unnamed logic in grey. Run r13's block is drawn in `runs/route-r13.png`, release 1.1's (run r12) in `runs/route-r12.png` and release 1.0's (run r6) in `runs/route.png`.
 
 Status
 ------
 
 The RTL at this commit mends the core reset handshake of the AHB slave (commit 4b8bacb). The slave registers one level from its copy of `core_ready` and its request and returns it to `core_clk` through one synchronizer, and the core raises `core_ready` again only when that level is low. A request that the slave raised before it saw a core reset is therefore never served, whether each synchronizer takes two or three edges. `make faults` runs the short core reset sweep with synchronizers whose first stage takes a change one edge late at random, and the same runs fail on the RTL before the mend (`runs/checks.rst`). A core reset pin must now stay high for eleven `fab_clk` and three `core_clk` cycles after the release of the core reset before it (30.3 ns at the nominal periods), one `fab_clk` cycle more than before (Shipki-AEC interface and integration notes, sections Resets).
 
-This commit is not signed off. Run r13 laid out its RTL from an empty build folder in a clean clone (`runs/full-11.rst`): the flow to GDS and the first ECO round under `make signoff`, then rounds `eco` and `eco2` with `make eco-round` and the sign-off with `make signoff-run`, the targets that `make signoff` calls. Sign-off of round `eco2` with `--record` gave `SIGNOFF PASS aec: 27 passed`, and `--release` on its database at commit b38dc03 gave `SIGNOFF PASS aec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (`lock` does not apply in a clone outside the project's folders; `signoff lock` in the working checkout passes). The own checks passed on it. That database was not built by one `make signoff`, and commit ff0a27b then changed the ECO to read sign-off's parasitics before the constraints, so that its port budgets count from sign-off's reference register (it had read the stream input paths 33 ps better for setup and 33 ps worse for hold than sign-off). `make signoff` at this commit does not rebuild run r13's database. Run r14, `make signoff` from an empty build folder in a clean clone with the ECO of commit ff0a27b, had not ended when this text was written. `tb/pending` is empty.
+Release 1.2, commit fff0e49, is signed off (`runs/release.rst`). Run r14 built it with one `make signoff` in a clean clone with an empty build folder: the flow to GDS and the three ECO rounds `eco1`, `eco` and `eco2`, every detailed route clean, then the whole sign-off, `SIGNOFF PASS aec: 28 passed`, and the own checks, which passed (`runs/full-12.rst`). The clone was made at commit 938bff8 and brought to commit ff0a27b during the flow's detailed route, before the first ECO round; the files that differ between the two are read only by the ECO rounds and the sign-off, so the run is that of commit ff0a27b, whose build files are those of the release commit, though its checkout did not stand at one commit from start to end. `signoff run signoff/aec.toml -D variant=eco2 --record` in the working checkout then wrote `runs/signoff.csv`, and `--release` on commit fff0e49 gave `SIGNOFF PASS aec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Its ECO reads sign-off's parasitics before the constraints (commit ff0a27b), so that its port budgets count from sign-off's reference register; before, it had read the stream input paths 33 ps better for setup and 33 ps worse for hold than sign-off, and run r13's database, laid out that way, passed setup at SS by 1.4 ps (`runs/full-11.rst`). Run r14 passes it by 9.6 ps on the same path. The commits after fff0e49 change only the README, the run records and the documents. `tb/pending` is empty.
 
 Release 1.0, commit 8916e10, is signed off (`runs/release.rst`). Run c3 rebuilt it on this machine from a clean checkout of commit 3c310fb with an empty build folder: its routed database is byte for byte the release database, and its sign-off gave SIGNOFF PASS with 29 checks passed (`runs/power-1.rst`). The targets table below holds for it.
 
@@ -23,24 +23,24 @@ Power by kind and by group is made by `make power-table` from a sign-off run (`s
 Releases
 --------
 
-| Figure | Release 1.0 (run c3) | Release 1.1 (run r12, sixth ECO round) | Run r13, round eco2 (commit b38dc03) |
+| Figure | Release 1.0 (run c3) | Release 1.1 (run r12, sixth ECO round) | Release 1.2 (run r14, round eco2) |
 | --- | --- | --- | --- |
-| Verdict of the release run | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (28 in the `--record` run before it) | SIGNOFF PASS, 28 checks (27 in the `--record` run before it); not built by one `make signoff` |
-| Power at TT on the workload | 72.96 mW | 43.91 mW (goal 65.7 mW, met) | 43.60 mW |
-| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.53, 12.73, 11.67 mW | 5.53, 12.67, 11.41 mW |
+| Verdict of the release run | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (28 in the `--record` run before it) | SIGNOFF PASS, 29 checks (28 in `make signoff`'s run) |
+| Power at TT on the workload | 72.96 mW | 43.91 mW (goal 65.7 mW, met) | 43.58 mW (goal 65.7 mW, met) |
+| Clock network, sequential, combinational | 13.30, 14.83, 11.86 mW | 5.53, 12.73, 11.67 mW | 5.53, 12.67, 11.40 mW |
 | Macros (of which the specification's stated figures) | 32.96 mW (9.00 mW) | 13.98 mW (9.00 mW); macro clocks run in 12.2% to 20.6% of the cycles | 13.98 mW |
 | Leakage at TT | 1.31 mW | 1.31 mW | 1.31 mW |
 | Static IR drop, worst rail | 2.51% (VDD), 2.28% (VSS) | 1.23% (VSS), 1.22% (VDD) | 1.19% (VSS), 1.14% (VDD) |
 | Clock skew (sign-off's figure) | (not recorded) | 127.9 ps | 100.2 ps |
-| Port skew, function mode at SS (at most 47.15 ps) | 26.9 ps | 41.9 ps | 36.4 ps |
-| Worst clock slew at TT (at most 60 ps) | 40.6 ps | 59.2 ps | 56.5 ps |
-| Worst data slew at SS (at most 320 ps) | 272.1 ps | 290.1 ps | 270.9 ps |
-| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 119,250 | 110,778, 116,868 |
-| Setup WNS, SS, TT, FF (func); SS (shift) | +13.7, +157.2, +216.8; +654.8 ps | +18.3, +168.1, +230.1; +628.4 ps | +1.4, +109.6, +171.2; +614.6 ps |
-| Hold WNS, SS, TT, FF (both modes) | +22.1, +14.6, +6.9 ps | +21.7, +15.8, +9.6 ps | +19.7, +14.9, +7.7 ps |
+| Port skew, function mode at SS (at most 47.15 ps) | 26.9 ps | 41.9 ps | 36.5 ps |
+| Worst clock slew at TT (at most 60 ps) | 40.6 ps | 59.2 ps | 56.7 ps |
+| Worst data slew at SS (at most 320 ps) | 272.1 ps | 290.1 ps | 271.3 ps |
+| Cells at synthesis, placed | 112,841, 121,592 | 113,550, 119,250 | 110,778, 116,694 |
+| Setup WNS, SS, TT, FF (func); SS (shift) | +13.7, +157.2, +216.8; +654.8 ps | +18.3, +168.1, +230.1; +628.4 ps | +9.6, +116.3, +175.0; +615.1 ps |
+| Hold WNS, SS, TT, FF (both modes) | +22.1, +14.6, +6.9 ps | +21.7, +15.8, +9.6 ps | +19.7, +14.9, +7.6 ps |
 | Frame, idle latency | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles | 1,992 and 2,264 cycles |
 
-Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r12's sign-off of its sixth ECO round (`runs/full-10.rst`), and its power by group from `runs/power-4.rst`. Run r13's figures come from the `--record` sign-off of its round `eco2` (`runs/full-11.rst`). Port skew is the clocks item's figure in function mode, where it holds core_clk's 303 port registers to 47.15 ps (5% of the period) of their mean arrival at every corner; in shift mode it allows 500 ps.
+Release 1.0's figures are those of run c3's sign-off, equal to run c2's. Release 1.1's figures come from run r12's sign-off of its sixth ECO round (`runs/full-10.rst`), and its power by group from `runs/power-4.rst`. Release 1.2's figures come from run r14's sign-off (`runs/full-12.rst`); the `--record` and `--release` runs on the same database gave the same figures. Port skew is the clocks item's figure in function mode, where it holds core_clk's 303 port registers to 47.15 ps (5% of the period) of their mean arrival at every corner; in shift mode it allows 500 ps.
 
 Targets of release 1.0
 ----------------------
@@ -76,15 +76,15 @@ The cell count is about twice the estimate at either lane count (`runs/synth-1.r
 Open items
 ----------
 
-This commit:
+Release 1.2:
 
-- `make signoff` has not yet given this commit's database: run r14 had not ended when this text was written (Status above). Run r13's database, signed off at commit b38dc03, was built by the targets that `make signoff` calls, not by one run of it, and with the ECO before commit ff0a27b.
-- Setup at SS on run r13's round `eco2` is +1.4 ps, on `s_axis_tvalid` to `u_stream_in.reference_fill_data[66]`, a path that no repair round took because the ECO read it 33 ps better than sign-off before commit ff0a27b.
-- `make handoff` was not run on run r13's database.
-- A route that stops on DRT-1231 and starts again within the same session has stalled each time (runs r10, r11 and r12). Run r13 met no DRT-1231. The cause inside the router was not found.
-- The clock tree grew deeper with the gated memory clocks: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins in run r8, against 436.7 ps and 84.8 ps (`runs/clock-2.rst`).
+- Setup at SS passes by 9.6 ps and hold at FF by 7.6 ps; clock slew at TT is 3.3 ps under its limit.
+- Run r14's checkout was brought from commit 938bff8 to ff0a27b during the flow, before any file that differs between them was read (Status above). No run has yet been made whose checkout stood at the release commit from its start.
 - The ECO's hold margin stays at 10 ps, of which 3.6 ps is measured (`doc/floorplan.rst`).
-- The tables of `doc/integration.rst` and `runs/handoff.rst` still hold release 1.0's figures (run r6).
+- The databases of two runs at 12 threads are equal up to the clock tree, and differ in a few hundred bytes from global routing on (runs r13 and r14, `runs/full-12.rst`), with the same wire length and vias after detailed routing. Runs at other thread counts were not compared.
+- A route that stops on DRT-1231 and starts again within the same session has stalled each time (runs r10, r11 and r12). Runs r13 and r14 met no DRT-1231. The cause inside the router was not found.
+- The clock tree grew deeper with the gated memory clocks: 521.3 ps mean insertion delay and 236.4 ps of skew with the macro pins in run r8, against 436.7 ps and 84.8 ps (`runs/clock-2.rst`).
+- The tables of `doc/integration.rst` and `runs/handoff.rst` still hold release 1.0's figures (run r6); the hand-off views of release 1.2 passed their own checks (`runs/release.rst`).
 - A second core reset whose pin falls within eleven `fab_clk` and three `core_clk` cycles of the release of the first is outside the interface's stated use (Status above).
 
 Release 1.1:
@@ -94,7 +94,7 @@ Release 1.1:
 Release 1.0, unchanged:
 
 - The ECO's first round sizes new repeaters without parasitics (`EST-0027`), so a second round is needed.
-- One mutant survives the design's own bench (survivor 16, in the draw of run r13's sign-off and of release 1.0's), argued to change no output in `runs/mutants.rst`.
+- One mutant survives the design's own bench (survivor 16, in the draws of runs r13 and r14 and of release 1.0's), argued to change no output in `runs/mutants.rst`.
 - DRC ran on the windows that sign-off draws, and the SRAMs are abstract views without layout, so DRC, LVS, power and IR drop treat them as black boxes.
 - Reproducibility was checked at 12 threads only.
 - A write answered with ERROR can be carried out after a short core reset, and STATUS.BUSY reads 0 in the last update slot of each frame. Both are mended from commit ff478cb on, and the fault of the handshake with late synchronizers from commit 4b8bacb on.
@@ -149,7 +149,7 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit 91f9e68 with an empty HOME in 21.3 minutes, beside the layout run; the commits after it change the ECO plan and round inputs in the top Makefile and the ECO script `flow/eco.tcl` (which CI does not run), `tb/pending`, `runs/signoff.csv`, the run records and the documents.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit 60c75ad with an empty HOME in 27.8 minutes, beside the sign-off of run r14; the commits after it change `runs/signoff.csv`, the run records and the documents.
 
 Sign-off and the project's own checks
 -------------------------------------
