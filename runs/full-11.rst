@@ -154,7 +154,7 @@ Sign-off read that path at -0.15 ps on ``eco`` while the ECO's own timing read a
      - +1.2 ps
      - +1.2 ps
 
-Sign-off's reference for the same path is ``lanes[1].u_lane.pp_weight[22]`` at 506.2 ps. The ECO thus read the stream input paths 33 ps better for setup and 33 ps worse for hold than sign-off, which is why round ``eco`` put a hold buffer on the path and no repair took it. Commit ff0a27b reads the parasitics first. Run r13's rounds ran before it.
+Each session read the liberty of both corners as the ECO does, round ``eco2``'s input database (``eco_in.odb``) and its SDC, then the project's SDC and the parasitics in the order shown, and reported the path at the slow corner; the script was a scratch file and is not kept in the tree. Sign-off's reference for the same path is ``lanes[1].u_lane.pp_weight[22]`` at 506.2 ps. The ECO thus read the stream input paths 33 ps better for setup and 33 ps worse for hold than sign-off, which is why round ``eco`` put a hold buffer on the path and no repair took it. Commit ff0a27b reads the parasitics first. Run r13's rounds ran before it.
 
 Not run
 -------
