@@ -149,7 +149,7 @@ Test command
 
     make test
 
-It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit 60c75ad with an empty HOME in 27.8 minutes, beside the sign-off of run r14; the commits after it change `runs/signoff.csv`, the run records and the documents.
+It runs the model's tests, `signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants` (with line and branch coverage, the mutants, and the two extra benches that probe the clock gates), the flow through detailed placement (without setup repair) with its checks at global placement, the floorplan and scan check against the fixed outline, and `signoff run --early` on the placed database. The goals, which hold the die area, need the routed block and are judged by the whole run. `.ci/run` installs pytest and calls it. `.ci/run` passed whole on a clean clone of commit c566c59 with an empty HOME in 20.7 minutes; the commit after it changes this sentence alone.
 
 Sign-off and the project's own checks
 -------------------------------------
